@@ -1,0 +1,506 @@
+Charmeuse-JSE interface
+=======================
+
+Charmeuse-JSE takes two SDI receive streams and one host command stream, and
+returns raster averages and Welch power spectra on a host response stream.
+This document gives everything that is seen at the ports and in the host
+registers, fully enough to write a testbench from.  The numerics behind the
+values (filters, bins, transform) are in the Charmeuse-JSE specification,
+section "Numerics".
+
+Ports
+-----
+
+Every port is a plain CMOS pin.  Inputs are sampled, and outputs change, on the
+rising edge of the clock named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rxC_clk``
+     - in
+     - 1
+     -
+     - receive clock of channel C (C = 0, 1), 74.25 MHz
+   * - ``rxC_rst_n``
+     - in
+     - 1
+     - async
+     - receive reset of channel C, active low
+   * - ``rxC_valid``
+     - in
+     - 1
+     - ``rxC_clk``
+     - a beat is present
+   * - ``rxC_hd``
+     - in
+     - 1
+     - ``rxC_clk``
+     - 1: HD beat, only ``rxC_video0`` carries a word; 0: 3G beat, two words
+   * - ``rxC_video0``, ``rxC_video1``
+     - in
+     - 20
+     - ``rxC_clk``
+     - video words, luma in bits 19:10, chroma in bits 9:0; ``video0`` is the earlier word
+   * - ``rxC_phase0``, ``rxC_phase1``
+     - in
+     - 12
+     - ``rxC_clk``
+     - phase-error samples, two's complement, both valid in every beat
+   * - ``host_in_valid``, ``host_in_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - command stream handshake
+   * - ``host_in_data``
+     - in
+     - 32
+     - ``clk``
+     - command words
+   * - ``host_out_valid``, ``host_out_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - response stream handshake
+   * - ``host_out_data``
+     - out
+     - 32
+     - ``clk``
+     - response words
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - scan test mode; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - per chain
+     - scan chain ends; chain 0 on ``rx0_clk``, chain 1 on ``rx1_clk``, chains 2 to 15 on ``clk``
+
+A beat is transferred on every ``rxC_clk`` edge where ``rxC_valid`` is 1.  The
+receive side cannot be stalled.  A host word is transferred on every ``clk``
+edge where valid and ready are both 1.  ``host_out_valid`` and
+``host_out_data`` hold their values until the word is taken.
+
+The parameter ``CHANNELS`` (1 or 2, default 2) removes channel 1.  Its ports
+then stay and are not read, and commands to channel 1 are answered with status
+``ABSENT``.
+
+Receive stream
+--------------
+
+Each 20-bit video word carries a 10-bit luma word in bits 19:10.  The block
+reads only the luma word, and only to find timing reference codes.  A timing
+reference code is the luma sequence ``3FF``, ``000``, ``000``, ``XYZ``.  In an
+``XYZ`` word bit 9 is 1, bit 8 is F, bit 7 is V and bit 6 is H (1 for EAV, 0
+for SAV).  Protection bits 5:2 are not checked.  The two words after an EAV's
+``XYZ`` are the line number words LN0 and LN1, which give the 11-bit line
+number L: LN0 bits 8:2 are L[6:0] and LN1 bits 5:2 are L[10:7].
+
+A 3G beat carries two words, ``video0`` first.  Timing reference codes are
+aligned to beats, so a 3G EAV fills two beats (``3FF`` ``000``, then ``000``
+``XYZ``) and LN0 and LN1 arrive together in the next beat.  An HD beat carries
+one word, so an EAV takes four beats and LN0 and LN1 the next two.
+
+The sample position of a word is the number of words received since the EAV's
+``XYZ`` word, less one, so the first word after ``XYZ`` (LN0) is at position 0.
+A beat's position is that of its first word.  Positions count to 4095 and then
+hold.
+
+Raster lock and tags
+~~~~~~~~~~~~~~~~~~~~
+
+A channel is locked from the first beat after an EAV whose line number is in
+1 to 2047.  It loses lock on an EAV with line number 0, on a dropped beat
+(receive FIFO overflow) and on either reset.  Every beat received while locked
+carries a raster tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - line bin
+     - ``min(511, (position * LINE_SCALE) >> 16)``
+   * - frame bin
+     - ``min(1023, ((L - 1) * FRAME_SCALE) >> 16)``, L being the line number of the current line
+   * - start of line
+     - 1 on the beat at position 0
+   * - start of frame
+     - 1 on the beat at position 0 of a line with L = 1
+
+The line number of the current line comes from the LN words that follow its
+own EAV.  The beat at position 0 carries LN0, so the tag of that beat already
+uses the new line number.  Beats received while not locked have no tag and are
+never accumulated.
+
+Host command stream
+-------------------
+
+The host sends packets on ``host_in``.  A packet is a header word followed by
+its payload.  The block answers every packet with one response on
+``host_out``: a header word followed by its data words.  Packets are executed
+one at a time, in arrival order, and responses leave in the same order.
+
+Request header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode
+   * - 27
+     - channel
+   * - 26:24
+     - target
+   * - 23:12
+     - address
+   * - 11:0
+     - count
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - targets
+     - count
+     - payload
+   * - 1
+     - WRITE
+     - 0 (registers)
+     - words that follow, 1 to 32
+     - count register values, written to address, address + 1, ...
+   * - 2
+     - READ
+     - 0 to 3
+     - words to read, 1 to the target's size
+     - none
+   * - 3
+     - CLEAR
+     - 1 to 3
+     - 0
+     - none
+   * - 4
+     - START
+     - 1 to 3
+     - 0
+     - none
+   * - 5
+     - STOP
+     - 1 to 3
+     - 0
+     - none
+
+Targets: 0 is the channel's register file (32 words), 1 its line array (512
+bins), 2 its frame array (1,024 bins) and 3 its spectrum accumulator (256
+bins).  A read of an array returns the bins from address to address + count -
+1, one word each.
+
+Response header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode of the request
+   * - 27
+     - channel of the request
+   * - 26:24
+     - target of the request
+   * - 23:20
+     - status
+   * - 19:12
+     - 0
+   * - 11:0
+     - number of data words that follow
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - cause
+     - what happens
+   * - 0
+     - OK
+     -
+     - the command is executed
+   * - 1
+     - OPCODE
+     - opcode 0 or 6 to 15
+     - nothing; count payload words are consumed
+   * - 2
+     - TARGET
+     - a target that the opcode does not take
+     - nothing; for WRITE, count payload words are consumed
+   * - 3
+     - RANGE
+     - count 0, or address + count beyond the target's size, or count not 0 for CLEAR, START or STOP
+     - nothing; for WRITE and for CLEAR, START and STOP, count payload words are consumed
+   * - 4
+     - VALUE
+     - a WRITE word to a read-only or unused address, or out of its range
+     - that word is discarded, the other words are written
+   * - 5
+     - ABSENT
+     - channel 1 when ``CHANNELS`` is 1
+     - nothing; count payload words are consumed for WRITE, CLEAR, START and STOP
+
+A response that is not OK carries no data words.  A WRITE whose words are all
+valid answers OK; otherwise it answers VALUE after all its words are consumed.
+A malformed packet is therefore always consumed to its stated length, and the
+next word is taken as a header.
+
+Execution and ordering
+~~~~~~~~~~~~~~~~~~~~~~
+
+``host_in_ready`` is 0 while ``rst_n`` is low and while the arrays are cleared
+after reset (see "Reset").  After that the block takes a header whenever no
+earlier command is still executing, and takes payload words as they come.  A
+command has finished executing when:
+
+* WRITE: its last payload word is written;
+* READ: every requested word has been fetched from the array or register into
+  the response buffer (not necessarily sent);
+* CLEAR: the array has been stopped, its update pipeline has drained and every
+  bin has been written with zero;
+* START, STOP: the average's state has changed.
+
+The next header is not taken before that.  A command therefore always sees the
+complete effect of every earlier command, in particular:
+
+* a READ issued after a CLEAR returns zeros for every bin, unless an average
+  started after the CLEAR has since updated it;
+* a CLEAR, START or configuration WRITE issued after a READ never changes the
+  data that the READ returns, however long ``host_out_ready`` stays low;
+* a START issued after a CLEAR starts on a fully cleared array;
+* responses of both channels leave in the order of the requests.
+
+Reads that meet updates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A READ of an array while an average runs takes the array's read port only in
+cycles where the update pipeline issues no read, and never stalls the
+pipeline.  Each word returns the bin's sum including every update written to
+the array up to and including the cycle in which that word's read is issued to
+the memory.  When an update writes the bin being read in that same cycle, the
+read returns the newly written sum.  Successive words of one READ are issued
+in address order, so for any one bin the value read is one of the bin's
+partial sums, and a later READ never returns an earlier partial sum than an
+earlier READ did.  Which partial sum is returned depends on the cycle and is
+not otherwise specified.
+
+The same holds for READs of the spectrum accumulator while a Welch average
+runs.  Register reads return the value in the cycle of the read.
+
+Registers
+---------
+
+Each channel has 32 register addresses (target 0).  Unlisted addresses read 0
+and are read-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits and meaning
+   * - 0x00
+     - CONTROL
+     - rw
+     - 1
+     - bit 0 ENABLE: 0 discards received beats at the front end (not counted as dropped)
+   * - 0x01
+     - BAND
+     - rw
+     - 4
+     - 2:0 high-pass band: 0 = 10 Hz, 1 = 100 Hz, 2 = 1 kHz, 3 = 10 kHz, 4 = 100 kHz; 5 to 7 are VALUE errors
+   * - 0x02
+     - LINE_COUNT
+     - rw
+     - 1
+     - 15:0 lines in a line average, 1 to 65535 (0 is a VALUE error)
+   * - 0x03
+     - FRAME_COUNT
+     - rw
+     - 1
+     - 15:0 frames in a frame average, 1 to 65535
+   * - 0x04
+     - WELCH_COUNT
+     - rw
+     - 1
+     - 15:0 segments in a Welch average, 1 to 65535
+   * - 0x05
+     - LINE_SCALE
+     - rw
+     - 15251
+     - 23:0 position to line bin scale, 2^16 * 512 / samples per line
+   * - 0x06
+     - FRAME_SCALE
+     - rw
+     - 59652
+     - 23:0 line to frame bin scale, 2^16 * 1024 / lines per frame
+   * - 0x08 to 0x0C
+     - SETTLE_0 to SETTLE_4
+     - rw
+     - see Numerics
+     - 23:0 settling length of band 0 to 4, in decimated samples, 1 to 2^24 - 1
+   * - 0x10
+     - STATUS
+     - ro
+     - 0
+     - see below
+   * - 0x11
+     - LINES_DONE
+     - ro
+     - 0
+     - 15:0 lines accumulated in the current or last line average
+   * - 0x12
+     - FRAMES_DONE
+     - ro
+     - 0
+     - 15:0 frames accumulated in the current or last frame average
+   * - 0x13
+     - SEGMENTS_DONE
+     - ro
+     - 0
+     - 15:0 segments accumulated in the current or last Welch average
+   * - 0x14
+     - LINE_FIRST
+     - ro
+     - 0
+     - 31:0 line sequence number of the first line of the current or last line average
+   * - 0x15
+     - FRAME_FIRST
+     - ro
+     - 0
+     - 31:0 frame sequence number of the first frame of the current or last frame average
+   * - 0x16
+     - WELCH_FIRST
+     - ro
+     - 0
+     - 31:0 block number q of the first segment of the current or last Welch average
+   * - 0x17
+     - SEGMENT_CYCLES
+     - ro
+     - 0
+     - 15:0 longest segment time since ``rst_n``, in ``clk`` cycles
+   * - 0x18
+     - RX_DROPPED
+     - ro
+     - 0
+     - 31:0 beats dropped at the receive FIFO since the last ``rst_n`` or receive reset
+   * - 0x19
+     - BEATS
+     - ro
+     - 0
+     - 31:0 beats taken by the front end since the last channel restart
+   * - 0x1A
+     - SAMPLES
+     - ro
+     - 0
+     - 31:0 decimated samples since the last channel restart
+
+STATUS bits: 0 LOCKED, 1 SETTLED, 2 LINE_RUN, 3 LINE_DONE, 4 FRAME_RUN, 5
+FRAME_DONE, 6 WELCH_RUN, 7 WELCH_DONE, 8 LINE_ARMED, 9 FRAME_ARMED, 10
+WELCH_ARMED, 11 HD (the last beat's ``rxC_hd``), 12 F and 13 V (of the last
+timing reference code), 14 ABORTED (an average was stopped by a band change,
+a receive reset or STOP since the last START), 16 CLEARING.
+
+A WRITE to BAND, even of the value it holds, or to CONTROL that changes
+ENABLE, is a band event (see the specification, section "Settling").
+
+Averages
+--------
+
+Each channel has three averages: line (target 1), frame (target 2) and Welch
+(target 3).  Each is idle, armed, running or done.
+
+* START arms an idle, done or stopped average, clearing its count (LINES_DONE,
+  FRAMES_DONE or SEGMENTS_DONE) and its DONE and ABORTED bits.  It does not
+  clear the array.  START of an armed or running average answers OK and
+  changes nothing.
+* An armed line average begins at the first start-of-line beat that reaches
+  the averager while SETTLED is 1.  It then adds every tagged beat into the
+  line array until LINE_COUNT more start-of-line beats have arrived; the beat
+  carrying the last of these is not added.  It then sets LINE_DONE.
+* A frame average is the same with start-of-frame beats and FRAME_COUNT.
+* An armed Welch average begins at the first decimated sample whose index n is
+  a multiple of 256 while SETTLED is 1, taking q = n / 256 as its first block.
+  Its first segment holds samples 256 q to 256 q + 511, and each further
+  segment starts 256 samples after the one before.  After WELCH_COUNT
+  segments it sets WELCH_DONE.
+* STOP returns an armed or running average to idle and sets ABORTED.  A band
+  event and a receive reset do the same to every armed and running average of
+  the channel.
+* CLEAR first does what STOP does, then waits for the pipeline to drain and
+  writes zero to every bin of the array.  It does not touch the counts.
+
+The line sequence number counts start-of-line beats that reach the averager,
+from 0 at the first after the last channel restart.  The frame sequence number
+does the same with start-of-frame beats.  The decimated sample index n counts
+from 0 at the first decimated sample after the last channel restart.
+
+Bins are sums, not means: the host divides by the count.  Line and frame bins
+are 32-bit two's complement and saturate at -2^31 and 2^31 - 1.  Spectrum bins
+are 32-bit unsigned and saturate at 2^32 - 1.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 4 cycles of the slowest running clock, 54 ns at 74.25 MHz
+     - everything: both channels, configuration, host unit, and then every array bin (by hardware, 1,024 cycles)
+     -
+   * - ``rxC_rst_n``
+     - 4 cycles of the slower of ``rxC_clk`` and ``clk``, 54 ns
+     - channel C's capture logic, its FIFO on both sides, its raster lock, its filter chain and ring fill; stops its averages (ABORTED)
+     - configuration, arrays, counts, the other channel
+
+The receive clock of a channel must run while its reset is low, and for 8
+cycles after it rises.  A channel restart is the release of either reset.
+
+After ``rst_n`` rises, ``host_in_ready`` stays 0 until every array bin has
+been written with zero, at most 1,100 ``clk`` cycles.  The first header after
+that is taken in the cycle ``host_in_ready`` rises.  Reads then return zero.
+
+After ``rxC_rst_n`` rises, channel C takes no beat until its FIFO write side
+has left reset, at most 8 ``rxC_clk`` cycles plus 6 ``clk`` cycles later.
+The first beat after that is taken normally, and the channel locks at the
+first EAV.  The host interface is not affected by a receive reset, and a
+command in the first cycle after it ends is executed normally.

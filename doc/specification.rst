@@ -1,0 +1,443 @@
+Charmeuse-JSE specification
+===========================
+
+Charmeuse-JSE measures jitter on two SDI receive channels of a broadcast
+waveform monitor.  Each channel takes the two phase-error samples of every
+receive beat, tags the beat with its raster position, high-pass filters the
+phase in one of five bands, accumulates it by raster position into a line array
+and a frame array, and transforms decimated segments into a Welch-averaged
+power spectrum.  A shared host unit takes configuration packets and returns
+array and spectrum readout.  The block is closed flat in sky130hd at 100 MHz on
+the approved cell list, with 14 SRAM macros in an L-shaped outline.
+
+The ports, packets, registers and the outcome of every request that can meet
+another are in the Charmeuse-JSE interface document.  This document gives the
+arithmetic, the structure, and the sizes and margins behind them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - registers
+   * - ``clk``
+     - 100 MHz (10 ns)
+     - 25 MHz
+     - core: front ends from the FIFO read side on, filters, averagers, spectrum engines, host unit
+   * - ``rx0_clk``
+     - 74.25 MHz (13.468 ns)
+     - 25 MHz
+     - channel 0 capture and FIFO write side
+   * - ``rx1_clk``
+     - 74.25 MHz
+     - 25 MHz
+     - channel 1 capture and FIFO write side
+
+The three clocks are asynchronous to each other.  The modes are ``func`` and
+``shift``; in ``shift`` both ``scan_mode`` and ``scan_en`` are 1.
+
+``rst_n`` is asserted asynchronously and released through a two-stage reset
+synchronizer (``jse_reset_sync``) in ``clk``, ``rx0_clk`` and ``rx1_clk``.
+In the receive domains it holds the FIFO write side in reset, so no beat is
+taken while the core is in reset.
+
+``rxC_rst_n`` is asserted asynchronously and released through a reset
+synchronizer in ``rxC_clk`` only.  In ``clk`` it is never used as an
+asynchronous clear.  It passes through a two-stage synchronizer (``jse_sync``)
+into ``clk``, and the synchronized level is a synchronous clear of the
+channel's FIFO read side, front end, filter chain and ring fill count, held
+for as long as it is 0.  The FIFO write side stays in reset until the core
+side reports, through a second synchronizer back into ``rxC_clk``, that its
+clear has been seen and released.  This avoids an asynchronous clear of core
+registers that feed core registers which the receive reset does not clear.
+
+Minimum reset lengths: the core side needs the low level for two ``clk``
+edges to pass its synchronizer, and the receive side two ``rxC_clk`` edges.
+Four cycles of the slower clock (54 ns) leaves a cycle of margin on each.
+
+Numerics
+--------
+
+Every value below is an integer.  ``>>>`` is an arithmetic (floor) right
+shift, ``sat16`` clips to -32768 to 32767, and products are exact.  The Python
+reference model in model/ computes exactly these steps, and the RTL matches it
+bit for bit.
+
+Beat index and pair sum
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The beats of a channel are numbered k = 0, 1, 2, ... from the first beat
+taken after the last channel restart (the release of ``rst_n`` or of the
+channel's receive reset).  Beats discarded while ENABLE is 0 are not numbered.
+For each beat, the pair sum is x[k] = phase0 + phase1 (13 bits, signed).
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Order 3, decimation 8, differential delay 1, all registers 22 bits wide and
+wrapping, all zero at a channel restart.  For every beat:
+
+::
+
+    I1 = I1 + x[k];  I2 = I2 + I1;  I3 = I3 + I2        (new values, in this order)
+
+When k mod 8 = 7, CIC sample m = (k - 7) / 8 is produced:
+
+::
+
+    C1 = I3 - I3_last;  C2 = C1 - C1_last;  C3 = C2 - C2_last
+    c[m] = C3 (22 bits, signed)
+
+The gain is 512, so c carries x with 9 fractional bits.
+
+Halfband decimator
+~~~~~~~~~~~~~~~~~~
+
+Eleven taps, decimation 2.  The taps h[0..10] are 400, 0, -3200, 0, 19184,
+32768, 19184, 0, -3200, 0, 400 (sum 65536).  When CIC sample m is odd,
+decimated sample n = (m - 1) / 2 is produced, which is beat k = 16 n + 15:
+
+::
+
+    v[n] = ( sum over i = 0..10 of h[i] * c[m - i] ) >>> 16        (c[m - i] = 0 for m - i < 0)
+
+v is held as 23 bits, signed.
+
+Band filter and settling
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first-order low-pass with state S (48 bits, signed, 24 fractional bits)
+gives the wander w[n] = S >>> 24 after each update.  The coefficient K
+(24 bits, unsigned) is ``round(2 pi f 2^24 / 4640625)`` for the band's corner f
+at the 74.25 MHz beat rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - corner
+     - K
+     - SETTLE reset value (ceil(11 * 2^24 / K))
+   * - 0
+     - 10 Hz
+     - 227
+     - 812,993
+   * - 1
+     - 100 Hz
+     - 2,272
+     - 81,228
+   * - 2
+     - 1 kHz
+     - 22,716
+     - 8,125
+   * - 3
+     - 10 kHz
+     - 227,156
+     - 813
+   * - 4
+     - 100 kHz
+     - 2,271,555
+     - 82
+
+For every decimated sample:
+
+::
+
+    if first sample after a channel restart or band event:
+        S = v[n] << 24;  e[n] = 0
+    else:
+        e[n] = v[n] - (S >>> 24)             (24 bits, signed)
+        S = S + e[n] * K
+    w[n] = S >>> 24
+
+The band loop has 16 core cycles per decimated sample at one beat per cycle,
+and its 24 by 24 multiply is sequenced over several of them by the RTL.  The
+decimated jitter sample sent to the spectrum engine is j[n] = sat16(e[n] >>>
+5), which keeps 4 fractional bits.
+
+A settle counter restarts at 0 at every channel restart and band event and
+counts decimated samples.  SETTLED is 1 once it has reached SETTLE_b of the
+current band b, and stays 1 until the next restart or event.
+
+Beat-rate high-pass and delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combined delay of CIC and halfband puts the centre of decimated sample n
+at beat 16 n - 35.5.  Sample n's wander is assigned to beat b[n] = 16 n - 36.
+Every beat k is paired with the wander linearly interpolated at its own
+position: for b[n] <= k < b[n + 1],
+
+::
+
+    W(k) = w[n] + ( ((w[n + 1] - w[n]) * (k - b[n])) >>> 4 )
+    h[k] = ( (x[k] << 9) - W(k) ) >>> 5               (20 bits, signed)
+
+h keeps 4 fractional bits of the phase.  Beats 0 to 11 use w[2] and w[3]
+(b[2] = -4), so every beat has an h.
+
+Beat k can leave the delay line only once w[n + 1] exists, which needs beat
+16 n + 31 and then the wander path's latency L.  The earliest such beat is
+k = b[n] = 16 n - 36, so the delay line must hold D >= 67 + L beats.  The wander
+path (halfband accumulate and band multiply) is allowed L <= 45 core cycles
+from the cycle that takes beat 16 n + 15 to the cycle in which w[n] is
+available, so D = 112.  The delay line advances once per beat, and a beat
+never comes faster than one per core cycle, so L cycles are never more than L
+beats.  An assertion in the RTL checks that w[n + 1] is available whenever a
+beat leaves.
+
+The delay line holds, for every beat, x, the tag valid bit, the line and frame
+bins and the start-of-line and start-of-frame bits.  The tag leaves with its
+own beat, so whatever the beat rate, every h carries the tag of its own beat.
+At 3G one line bin is about 2.15 beats wide and at HD 4.3 beats; the tag is
+exact, so alignment is within half a beat, the rounding of b[n].
+
+Raster averager
+~~~~~~~~~~~~~~~
+
+Each h with a valid tag is added, while the average runs, into bin ``line bin``
+of the line array and bin ``frame bin`` of the frame array, with saturation to
+32-bit two's complement.  The frame array's bin bit 9 selects one of its two
+512-word memories.
+
+Spectrum
+~~~~~~~~
+
+The input ring holds the last 512 decimated samples, two per 32-bit word:
+sample n is in word (n >> 1) mod 256, bits 15:0 for even n and 31:16 for odd
+n.  A segment starting at sample s = 256 q covers s to s + 511.
+
+Window.  The Hann table has 256 entries, T[i] = round(32767 * (0.5 - 0.5 cos(2
+pi (i + 0.5) / 512))), and T[511 - i] = T[i] for the second half.  For segment
+sample i (0 to 511), xw[i] = (j[s + i] * T[i]) >>> 15.
+
+Packing.  z[m] = xw[2 m] + i xw[2 m + 1] for m = 0 to 255 (16-bit real and
+imaginary parts).
+
+Transform.  A 256-point radix-2 decimation-in-frequency FFT, in place,
+natural order in and bit-reversed order out.  Stage t = 0 to 7 has span H =
+128 >> t.  For every index a with bit (7 - t) clear, with b = a + H and
+twiddle index u = (a mod H) << t:
+
+::
+
+    C = round(32767 cos(2 pi u / 256));  S = round(32767 sin(2 pi u / 256))
+    dr = ar - br;  di = ai - bi                         (17 bits)
+    a' = ( (ar + br) >>> 1, (ai + bi) >>> 1 )
+    b' = ( sat16((dr C + di S) >>> 16), sat16((di C - dr S) >>> 16) )
+
+After stage 7, Z[k] is at address bitrev8(k).
+
+Split.  For bin k = 0 to 255, with A = Z[k] and B = conj(Z[(256 - k) mod
+256]), and Cs = round(32767 cos(2 pi k / 512)), Ss = round(32767 sin(2 pi k /
+512)):
+
+::
+
+    Er = Ar + Br;  Ei = Ai + Bi;  Or = Ar - Br;  Oi = Ai - Bi         (17 bits)
+    Xr = ( Er + ((Cs Oi - Ss Or) >>> 15) ) >>> 1                      (18 bits)
+    Xi = ( Ei + ((-Cs Or - Ss Oi) >>> 15) ) >>> 1
+    P[k] = (Xr^2 + Xi^2) >> 4                                         (32 bits, unsigned)
+
+Accumulate.  P[k] is added into accumulator bin k with saturation at 2^32 - 1.
+
+A segment takes its samples from the ring only after all 512 are written.
+The first segment after a channel restart, a band event or a Welch START
+therefore needs 512 new samples, so no segment holds unwritten or stale ring
+words.
+
+Segment time
+~~~~~~~~~~~~
+
+The segment time is counted in ``clk`` cycles from the cycle in which the
+segment's last sample is written to the ring to the cycle of its last
+accumulator write.  It must be at most 3,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - window and load, one ring word (two samples) a cycle
+     - 256 and pipeline
+   * - FFT, 8 stages of 128 butterflies, one butterfly a cycle, drain between stages
+     - about 1,090
+   * - split, power and accumulate
+     - about 260
+   * - control
+     - about 50
+   * - total
+     - about 1,660
+
+A new segment arrives every 256 decimated samples, 4,096 beats: 5,517 core
+cycles at 74.25 MHz and 4,096 at one beat per core cycle.  The engine keeps
+up either way, and a segment that arrives while the previous one is still in
+the engine would be a design fault (an assertion checks it).
+
+Units
+-----
+
+Module and instance names are fixed, because the floorplan, the constraints
+and the reports find objects by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_channel0``, ``u_channel1``
+     - ``jse_channel``
+     - one receive channel
+   * - ``u_channelC/u_capture``
+     - ``jse_rx_capture``
+     - pin registers and FIFO write side, in ``rxC_clk``
+   * - ``u_channelC/u_fifo``
+     - ``jse_async_fifo``
+     - 8 entries of 66 bits, Gray pointers, drop counter
+   * - ``u_channelC/u_frontend``
+     - ``jse_frontend``
+     - timing reference decoding, lock, positions and tags
+   * - ``u_channelC/u_filter``
+     - ``jse_filter_chain``
+     - pair sum, ``jse_cic``, ``jse_halfband``, ``jse_band_filter``, ``jse_delay_line``, ``jse_interpolator``
+   * - ``u_channelC/u_averager``
+     - ``jse_averager``
+     - line and frame arrays, read-add-write pipelines
+   * - ``u_channelC/u_averager/u_line_ram``
+     - ``jse_sram_512x32``
+     - line array
+   * - ``u_channelC/u_averager/u_frame_ram0``, ``u_frame_ram1``
+     - ``jse_sram_512x32``
+     - frame array bins 0 to 511 and 512 to 1,023
+   * - ``u_channelC/u_spectrum``
+     - ``jse_spectrum``
+     - ring, window, FFT, split, power, accumulate
+   * - ``u_channelC/u_spectrum/u_ring_ram``
+     - ``jse_sram_256x32``
+     - input ring
+   * - ``u_channelC/u_spectrum/u_bank_a_ram``, ``u_bank_b_ram``
+     - ``jse_sram_256x32``
+     - transform banks, even and odd address parity
+   * - ``u_channelC/u_spectrum/u_accum_ram``
+     - ``jse_sram_256x32``
+     - spectrum accumulator
+   * - ``u_host``
+     - ``jse_host``
+     - packet parser, registers, readout
+
+Inside every SRAM wrapper the macro instance is ``u_macro``.  Other wrappers:
+``jse_clock_gate`` (sky130_fd_sc_hd__sdlclkp, test enable on ``scan_en``),
+``jse_sync`` (two-stage synchronizer) and ``jse_reset_sync`` (two-stage reset
+synchronizer, bypassed to the raw reset while ``scan_mode`` is 1).
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+``jse_sram_512x32`` and ``jse_sram_256x32`` have the same behaviour.  Port 0
+writes and port 1 reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``scan_en``
+     - in
+     - clock; chip selects are held inactive while ``scan_en`` is 1
+   * - ``write_en``, ``write_addr``, ``write_data``, ``write_mask[3:0]`` (256x32 only)
+     - in
+     - a write request, taken at the rising edge
+   * - ``read_en``, ``read_addr``
+     - in
+     - a read request, taken at the rising edge
+   * - ``read_data``
+     - out
+     - the word read
+
+Requests are taken into launch registers beside the macro at rising edge E.
+The macro samples them at edge E + 1, writes during that cycle, and returns read
+data after its falling edge.  The data is captured into registers beside the
+macro, with no logic in front of them, at edge E + 2, and ``read_data`` shows
+it from then until the next capture.  When a read and a write are taken at the
+same edge with the same address, ``read_data`` shows the write data (masked
+bytes from the array's old word are not merged: a masked write and a read of
+the same word in one cycle is a design fault in the ring, which never does it).
+
+Averager pipeline
+~~~~~~~~~~~~~~~~~
+
+An update request for bin A at edge E reads A (taken at E), captures the old
+sum at E + 2, adds h and registers the sum at E + 3 into the write launch
+registers, and the macro writes it during cycle E + 4.  Address to write is
+within the five cycles allowed.  Until then, an update to A takes its operand
+from the newest in-flight sum of A, never from the memory.  A register holds
+the last bin and its sum: an update to the same bin as the update before it
+issues no memory read at all.  CLEAR invalidates the last-bin register and
+every forwarding entry when its sweep starts, so no old sum can come back.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Inside a channel, every unit runs on ``clk`` and has ``clk`` and ``rst_n``
+(the core reset after its synchronizer: asserted asynchronously, released on a
+clock edge).  The channel also drives:
+
+* ``restart``: a level, 1 while the channel's receive reset is seen in
+  ``clk`` (after ``jse_sync``).  It is a synchronous clear of the FIFO read
+  side, the front end, the filter chain and the ring fill, and it aborts every
+  average.  Arrays, counts and configuration stay.
+* ``band_event``: a one-cycle pulse from the host unit when BAND is written or
+  ENABLE changes.  It restarts the band filter's state and settle count and the
+  ring fill, and aborts every average.
+
+Front end to filter chain, at most one beat a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``beat_valid``
+     - 1
+     - a beat is present
+   * - ``beat_phase0``, ``beat_phase1``
+     - 12
+     - the beat's phase samples
+   * - ``beat_tagged``
+     - 1
+     - the channel was locked, the tag below is valid
+   * - ``beat_line_bin``, ``beat_frame_bin``
+     - 9, 10
+     - raster tag
+   * - ``beat_line_start``, ``beat_frame_start``
+     - 1
+     - start of line, start of frame
+
+Filter chain to averager, one update per beat leaving the delay line:
+``update_valid``, ``update_h`` (20 bits), ``update_tagged``,
+``update_line_bin``, ``update_frame_bin``, ``update_line_start``,
+``update_frame_start``.  Filter chain to spectrum engine: ``sample_valid``,
+``sample`` (16 bits, j[n]), and to both: ``settled``.
+
+Host unit to channel.  Configuration is held in the host unit and drives the
+channel as static values: ``enable``, ``band``, ``line_count``,
+``frame_count``, ``welch_count``, ``line_scale``, ``frame_scale`` and
+``settle0`` to ``settle4``.  Commands are one-cycle pulses, for each of the
+line, frame and Welch averages: ``*_start``, ``*_stop`` and ``*_clear``.
+Each average reports ``*_armed``, ``*_running``, ``*_done``, ``*_aborted``
+and ``*_clearing``, and its count and first index (LINES_DONE and LINE_FIRST
+and so on).  The averager and the spectrum engine each clear their arrays
+after ``rst_n`` and report ``init_done``.
+
+Readout.  The host unit sends one read at a time: ``read_req`` (one cycle),
+``read_target`` (1 line, 2 frame, 3 spectrum) and ``read_addr`` (10 bits).
+The channel answers, some cycles later, with ``read_valid`` (one cycle) and
+``read_data`` (32 bits).  Both directions are registered at the channel
+boundary and again in the host unit.  Register reads never leave the host
+unit: channel status arrives there as registered values.
