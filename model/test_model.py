@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model, with no RTL.
+
+Run with "python3 -m pytest model" or "python3 model/test_model.py".  Given
+--fft-sin FILE, the script instead runs only the transform check with that
+sine ROM and exits 1 if the check fails (tests/cases/model_bad_twiddles holds a
+ROM with the sign of S inverted, which must fail).
+"""
+
+import argparse
+import cmath
+import math
+import os
+import sys
+import tempfile
+import traceback
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import gen_cases
+import jse_model as model
+
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+# K and SETTLE reset values as printed in the specification, section Numerics
+SPEC_BANDS = [(227, 812993), (2272, 81228), (22716, 8125), (227156, 813), (2271555, 82)]
+
+FFT_TOLERANCE = 6
+
+
+def read_hex(path):
+    words = []
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line and not line.startswith("//"):
+                words.append(int(line, 16))
+    return words
+
+
+def dft(values):
+    size = len(values)
+    return [sum(values[n] * cmath.exp(-2j * math.pi * k * n / size) for n in range(size)) for k in range(size)]
+
+
+def random_vectors(seed, amplitude):
+    rng = gen_cases.Xorshift(seed)
+    return [(rng.uniform(-amplitude, amplitude), rng.uniform(-amplitude, amplitude)) for _ in range(model.FFT_POINTS)]
+
+
+def fft_error(twiddles, seed=7, amplitude=8000):
+    """Largest distance between the integer FFT and a float DFT scaled by 1/256."""
+    z = random_vectors(seed, amplitude)
+    result = model.natural_order(model.fft256(z, twiddles))
+    expected = dft([complex(re, im) for re, im in z])
+    return max(abs(complex(*result[k]) - expected[k] / 256) for k in range(model.FFT_POINTS))
+
+
+def check_fft(twiddles):
+    error = max(fft_error(twiddles, seed) for seed in (7, 8, 9))
+    assert error <= FFT_TOLERANCE, "FFT differs from the DFT by %.2f LSB" % error
+
+
+# Tables
+
+def test_band_table_matches_specification():
+    for band, (coefficient, settle) in enumerate(SPEC_BANDS):
+        assert model.band_coefficient(band) == coefficient
+        assert model.settle_default(band) == settle
+
+
+def test_rom_values_are_not_rounding_ties():
+    angles = [(0.5 - 0.5 * math.cos(2 * math.pi * (i + 0.5) / 512)) for i in range(256)]
+    angles += [math.cos(2 * math.pi * u / 256) for u in range(128)] + [math.sin(2 * math.pi * u / 256) for u in range(128)]
+    angles += [math.cos(2 * math.pi * k / 512) for k in range(256)] + [math.sin(2 * math.pi * k / 512) for k in range(256)]
+    for value in angles:
+        scaled = abs(32767 * value)
+        assert abs(scaled - math.floor(scaled) - 0.5) > 1e-3
+
+
+def test_rom_ranges():
+    table = model.hann_table()
+    assert len(table) == 256 and table[0] == 0 and table[255] == 32767
+    assert all(0 <= value <= 32767 for value in table)
+    assert model.fft_twiddles()[0] == (32767, 0) and model.fft_twiddles()[64] == (0, 32767)
+    assert model.split_twiddles()[128] == (0, 32767)
+    assert len(model.rom_words("split_sin")) == 256 and len(model.rom_words("fft_cos")) == 128
+
+
+# Filter chain
+
+def test_cic_gain_on_constant():
+    c = model.cic([1000] * 80)
+    assert c[3:] == [512000] * (len(c) - 3)
+    c = model.cic([-4096] * 80)
+    assert c[-1] == -4096 * 512
+
+
+def test_halfband_dc_gain():
+    v = model.halfband([1 << 20] * 40)
+    assert v[5:] == [1 << 20] * (len(v) - 5)
+    assert model.halfband([-12345] * 40)[-1] == -12345
+
+
+def test_band_filter_converges_to_constant():
+    for band in (2, 3, 4):
+        target = 700 * 512
+        v = [0] + [target] * (2 * model.settle_default(band))
+        samples = model.band_filter(v, band)
+        settle = model.settle_default(band)
+        assert abs(samples[settle].w - target) <= target * math.exp(-11) + 1, band
+        assert samples[-1].w == target and samples[-1].j == 0
+        assert samples[settle - 2].settled == 0 and samples[settle - 1].settled == 1
+
+
+def test_band_filter_first_sample_loads_state():
+    samples = model.band_filter([5000, 5000, 5000], 0)
+    assert [sample.j for sample in samples] == [0, 0, 0]
+    assert [sample.w for sample in samples] == [5000] * 3
+
+
+def test_jitter_saturates():
+    samples = model.band_filter([0, 1 << 21, -(1 << 21)], 0)
+    assert samples[1].j == 32767 and samples[2].j == -32768
+
+
+def test_interpolation_of_a_ramp():
+    wander = [160 * n for n in range(10)]
+    h = model.high_pass([0] * 200, wander)
+    assert len(h) == 16 * 9 - 36
+    for k, value in enumerate(h):
+        assert value == (-(160 * ((k + 36) // 16) + 10 * ((k + 36) % 16))) >> 5
+
+
+def test_channel_constant_input():
+    beats = [(0, 0, 0, 300, 200)] * 8000
+    updates, samples = model.Channel(band=4).run(beats)
+    assert len(samples) == 500 and len(updates) == 16 * 499 - 36
+    assert all(update.h == 0 for update in updates[-1000:])
+    assert all(sample.w == 500 * 512 and sample.j == 0 for sample in samples[-60:])
+    assert all(update.tagged == 0 for update in updates)
+
+
+# Raster tags
+
+def test_tags_of_a_three_g_raster():
+    words = gen_cases.raster_words(136, 20, 19, 6, gen_cases.Xorshift(3))
+    beats = [(0, words[2 * k], words[2 * k + 1], 0, 0) for k in range(len(words) // 2)]
+    tags = model.raster_tags(beats, 1 << 18, 1 << 16)
+    assert [t.tagged for t in tags[:3]] == [0, 0, 1]
+    starts = [k for k, tag in enumerate(tags) if tag.line_start]
+    assert starts == [2 + 68 * i for i in range(6)]
+    assert [tags[k].line for k in starts] == [19, 20, 1, 2, 3, 4]
+    assert [k for k, tag in enumerate(tags) if tag.frame_start] == [2 + 68 * 2]
+    line = tags[2:70]
+    assert [tag.position for tag in line] == list(range(0, 136, 2))
+    assert [tag.line_bin for tag in line] == [min(511, 4 * p) for p in range(0, 136, 2)]
+    assert all(tag.frame_bin == 18 for tag in line)
+
+
+def test_tags_of_an_hd_raster_with_a_zero_line():
+    words = gen_cases.raster_words(48, 135, 126, 5, gen_cases.Xorshift(4), zero_line_at=3)
+    beats = [(1, word, 0, 0, 0) for word in words]
+    tags = model.raster_tags(beats, 1 << 16, 1 << 16)
+    starts = [k for k, tag in enumerate(tags) if tag.line_start]
+    assert starts == [4, 52, 100, 196]
+    assert [tags[k].line for k in starts] == [126, 127, 128, 130]
+    assert tags[100].frame_bin == 127 and tags[100 + 47].line_bin == 47
+    assert all(tag.tagged == 0 for tag in tags[148:196])
+    assert tags[147].tagged == 1 and tags[196].tagged == 1
+
+
+def test_position_holds_at_limit():
+    eav = [0x3FF << 10, 0, 0, 0x240 << 10, 0x204 << 10, 0x200 << 10]
+    beats = [(1, word, 0, 0, 0) for word in eav] + [(1, 0x100 << 10, 0, 0, 0)] * 4200
+    tags = model.raster_tags(beats, 1 << 16, 1 << 16)
+    assert tags[4].position == 0 and tags[-1].position == 4095 and tags[-1].line_bin == 511
+
+
+# Spectrum
+
+def test_fft_against_dft():
+    check_fft(model.fft_twiddles())
+
+
+def test_fft_check_fails_with_wrong_twiddle_sign():
+    sines = read_hex(os.path.join(CASES, "model_bad_twiddles", "fft_sin.hex"))
+    twiddles = [(cosine, model.wrap(sine, 16)) for (cosine, _), sine in zip(model.fft_twiddles(), sines)]
+    try:
+        check_fft(twiddles)
+    except AssertionError:
+        return
+    raise AssertionError("the transform check passed with inverted twiddle signs")
+
+
+def test_fft_output_is_bit_reversed():
+    z = [(0, 0)] * 256
+    z[1] = (4096, 0)
+    stored = model.fft256(z)
+    spectrum = model.natural_order(stored)
+    assert stored[model.bit_reverse8(1)] == spectrum[1]
+    for k in (0, 1, 64, 255):
+        expected = 16 * cmath.exp(-2j * math.pi * k / 256)
+        assert abs(complex(*spectrum[k]) - expected) <= 1.5
+
+
+def test_segment_power_against_float():
+    samples = [int(round(9000 * math.cos(2 * math.pi * 37.3 * n / 512) + 700 * math.sin(2 * math.pi * 150 * n / 512)))
+               for n in range(512)]
+    powers = model.segment_power(samples)
+    table = model.hann_table()
+    windowed = [samples[i] * (table[i] if i < 256 else table[511 - i]) / 32768 for i in range(512)]
+    expected = [abs(value) ** 2 / 256 ** 2 / 16 for value in dft(windowed)[:256]]
+    assert max(range(256), key=lambda k: powers[k]) == 37
+    for k in range(256):
+        assert abs(powers[k] - expected[k]) <= 0.02 * expected[k] + 400, k
+
+
+def test_segment_count():
+    assert model.segment_count(511) == 0 and model.segment_count(512) == 1
+    assert model.segment_count(767) == 1 and model.segment_count(768) == 2
+
+
+# Averaging
+
+def test_saturating_sums():
+    assert model.add_signed32(2 ** 31 - 10, 100) == 2 ** 31 - 1
+    assert model.add_signed32(-2 ** 31 + 10, -100) == -2 ** 31
+    assert model.add_unsigned32(2 ** 32 - 5, 10) == 2 ** 32 - 1
+
+
+def test_line_average_window():
+    Update = model.Update
+    updates = [Update(1, 1, 0, 0, 0, 5), Update(1, 0, 0, 3, 0, 7), Update(1, 1, 0, 0, 0, 11),
+               Update(1, 0, 0, 3, 0, 13), Update(0, 0, 0, 3, 0, 99), Update(1, 1, 0, 0, 0, 17)]
+    sums, complete = model.line_average(updates, 1, 1)
+    assert complete and sums[0] == 11 and sums[3] == 13
+    sums, complete = model.line_average(updates, 0, 2)
+    assert complete and sums[0] == 16 and sums[3] == 20
+    assert model.line_average(updates, 1, 2)[1] is False
+
+
+# Committed cases
+
+def test_short_case_is_current():
+    with tempfile.TemporaryDirectory() as folder:
+        gen_cases.write_case(folder, "short", gen_cases.all_cases()["short"])
+        for name in sorted(os.listdir(os.path.join(folder, "short"))):
+            fresh = open(os.path.join(folder, "short", name)).read()
+            committed = open(os.path.join(CASES, "short", name)).read()
+            assert fresh == committed, "tests/cases/short/%s differs from the generator" % name
+
+
+def run_all():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print("PASS", name)
+        except Exception:
+            failed += 1
+            print("FAIL", name)
+            traceback.print_exc()
+    print("%d of %d checks passed" % (len(tests) - failed, len(tests)))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="reference model self-checks")
+    parser.add_argument("--fft-sin", help="run only the transform check with this sine ROM")
+    arguments = parser.parse_args()
+    if arguments.fft_sin:
+        sines = read_hex(arguments.fft_sin)
+        twiddles = [(cosine, model.wrap(sine, 16)) for (cosine, _), sine in zip(model.fft_twiddles(), sines)]
+        error = fft_error(twiddles)
+        print("FFT against DFT: largest error %.2f LSB, tolerance %d" % (error, FFT_TOLERANCE))
+        return 0 if error <= FFT_TOLERANCE else 1
+    return run_all()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
