@@ -1,0 +1,394 @@
+// Receive path unit testbench against the model's case files
+`timescale 1ns / 1ps
+
+module jse_filter_tb;
+
+    localparam int MAX_BEATS = 32768;
+    localparam int MAX_SAMPLES = 4096;
+    localparam int FLUSH_BEATS = 160;
+    localparam int MAX_REPORTS = 8;
+
+    string case_dir;
+    string expect_dir;
+    real   rx_period_ns;
+
+    // Case folder, expected files and receive period
+    initial begin
+        if (!$value$plusargs("case=%s", case_dir)) begin
+            case_dir = "tests/cases/short";
+        end
+        if (!$value$plusargs("expect=%s", expect_dir)) begin
+            expect_dir = case_dir;
+        end
+        if (!$value$plusargs("rx_period_ns=%f", rx_period_ns)) begin
+            rx_period_ns = 13.468;
+        end
+    end
+
+    // Core clock and reset
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic scan_en = 1'b0;
+    logic scan_mode = 1'b0;
+    longint cycle = 0;
+
+    always #5 clk = ~clk;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    logic core_rst_n;
+
+    jse_reset_sync u_core_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (core_rst_n)
+    );
+
+    int errors [2];
+    int done [2];
+    int worst_latency [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_channel
+
+        // Case files
+        logic [31:0] config_words [8];
+        logic [67:0] stimulus [MAX_BEATS + 1];
+        logic [63:0] updates [MAX_BEATS + 1];
+        logic [63:0] samples_expected [MAX_SAMPLES + 1];
+        int          beat_count;
+        int          update_count;
+        int          sample_count;
+
+        initial begin
+            $readmemh({case_dir, c == 0 ? "/config.hex" : "/config1.hex"}, config_words);
+            $readmemh({case_dir, $sformatf("/stimulus%0d.hex", c)}, stimulus);
+            $readmemh({expect_dir, $sformatf("/updates%0d.hex", c)}, updates);
+            $readmemh({expect_dir, $sformatf("/samples%0d.hex", c)}, samples_expected);
+            beat_count   = int'(stimulus[0]);
+            update_count = int'(updates[0]);
+            sample_count = int'(samples_expected[0]);
+            if (beat_count <= 0 || beat_count > MAX_BEATS || update_count <= 0 || sample_count <= 0
+                    || sample_count > MAX_SAMPLES || ^config_words[0] === 1'bx) begin
+                $fatal(1, "channel %0d: case files in %s are missing or unreadable", c, case_dir);
+            end
+        end
+
+        // Receive clock, offset from the core clock
+        logic rx_clk = 1'b0;
+        logic rx_rst_n = 1'b0;
+
+        initial begin
+            #(1.7 + 2.3 * c);
+            forever begin
+                #(rx_period_ns / 2.0) rx_clk = ~rx_clk;
+            end
+        end
+
+        // Configuration
+        logic [2:0]       band;
+        logic [23:0]      line_scale;
+        logic [23:0]      frame_scale;
+        logic [4:0][23:0] settle;
+
+        always_comb begin
+            band        = config_words[0][2:0];
+            line_scale  = config_words[1][23:0];
+            frame_scale = config_words[2][23:0];
+            for (int b = 0; b < 5; b++) begin
+                settle[b] = (b == int'(band)) ? config_words[6][23:0] : 24'd1;
+            end
+        end
+
+        // Units under test
+        logic        rx_side_rst_n;
+        logic        restart;
+        logic        rx_valid = 1'b0;
+        logic        rx_hd = 1'b0;
+        logic [19:0] rx_video0 = '0;
+        logic [19:0] rx_video1 = '0;
+        logic [11:0] rx_phase0 = '0;
+        logic [11:0] rx_phase1 = '0;
+        logic        write_valid;
+        logic [64:0] write_data;
+        logic        fifo_valid;
+        logic        fifo_ready;
+        logic [65:0] fifo_data;
+        logic [31:0] dropped;
+
+        jse_rx_reset u_rx_reset (
+            .clk           (clk),
+            .rst_n         (core_rst_n),
+            .rst_n_async   (rst_n),
+            .scan_mode     (scan_mode),
+            .rx_clk        (rx_clk),
+            .rx_rst_n      (rx_rst_n),
+            .rx_side_rst_n (rx_side_rst_n),
+            .restart       (restart)
+        );
+
+        jse_rx_capture u_capture (
+            .rx_clk      (rx_clk),
+            .rx_rst_n    (rx_side_rst_n),
+            .rx_valid    (rx_valid),
+            .rx_hd       (rx_hd),
+            .rx_video0   (rx_video0),
+            .rx_video1   (rx_video1),
+            .rx_phase0   (rx_phase0),
+            .rx_phase1   (rx_phase1),
+            .write_valid (write_valid),
+            .write_data  (write_data)
+        );
+
+        jse_async_fifo u_fifo (
+            .write_clk   (rx_clk),
+            .write_rst_n (rx_side_rst_n),
+            .write_valid (write_valid),
+            .write_data  (write_data),
+            .clk         (clk),
+            .rst_n       (core_rst_n),
+            .scan_en     (scan_en),
+            .restart     (restart),
+            .read_valid  (fifo_valid),
+            .read_ready  (fifo_ready),
+            .read_data   (fifo_data),
+            .dropped     (dropped)
+        );
+
+        logic        beat_valid;
+        logic [11:0] beat_phase0;
+        logic [11:0] beat_phase1;
+        logic        beat_tagged;
+        logic [8:0]  beat_line_bin;
+        logic [9:0]  beat_frame_bin;
+        logic        beat_line_start;
+        logic        beat_frame_start;
+        logic        locked;
+        logic        hd;
+        logic        field;
+        logic        vertical;
+        logic [31:0] beats;
+
+        jse_frontend u_frontend (
+            .clk              (clk),
+            .rst_n            (core_rst_n),
+            .restart          (restart),
+            .enable           (1'b1),
+            .line_scale       (line_scale),
+            .frame_scale      (frame_scale),
+            .fifo_valid       (fifo_valid),
+            .fifo_ready       (fifo_ready),
+            .fifo_data        (fifo_data),
+            .beat_valid       (beat_valid),
+            .beat_phase0      (beat_phase0),
+            .beat_phase1      (beat_phase1),
+            .beat_tagged      (beat_tagged),
+            .beat_line_bin    (beat_line_bin),
+            .beat_frame_bin   (beat_frame_bin),
+            .beat_line_start  (beat_line_start),
+            .beat_frame_start (beat_frame_start),
+            .locked           (locked),
+            .hd               (hd),
+            .field            (field),
+            .vertical         (vertical),
+            .beats            (beats)
+        );
+
+        logic        update_valid;
+        logic [19:0] update_h;
+        logic        update_tagged;
+        logic [8:0]  update_line_bin;
+        logic [9:0]  update_frame_bin;
+        logic        update_line_start;
+        logic        update_frame_start;
+        logic        sample_valid;
+        logic [15:0] sample;
+        logic        settled;
+        logic [31:0] samples;
+
+        jse_filter_chain u_filter (
+            .clk                (clk),
+            .rst_n              (core_rst_n),
+            .scan_en            (scan_en),
+            .restart            (restart),
+            .band_event         (1'b0),
+            .band               (band),
+            .settle             (settle),
+            .beat_valid         (beat_valid),
+            .beat_phase0        (beat_phase0),
+            .beat_phase1        (beat_phase1),
+            .beat_tagged        (beat_tagged),
+            .beat_line_bin      (beat_line_bin),
+            .beat_frame_bin     (beat_frame_bin),
+            .beat_line_start    (beat_line_start),
+            .beat_frame_start   (beat_frame_start),
+            .update_valid       (update_valid),
+            .update_h           (update_h),
+            .update_tagged      (update_tagged),
+            .update_line_bin    (update_line_bin),
+            .update_frame_bin   (update_frame_bin),
+            .update_line_start  (update_line_start),
+            .update_frame_start (update_frame_start),
+            .sample_valid       (sample_valid),
+            .sample             (sample),
+            .settled            (settled),
+            .samples            (samples)
+        );
+
+        // Beats, then blank beats
+        // With +rx_reset_at=K channel 0's receive reset is pulled for 60 ns
+        // after beat K while beats keep coming, and the case starts again.
+        int sent = 0;
+        int reset_at = 0;
+
+        initial begin
+            if (c != 0 || !$value$plusargs("rx_reset_at=%d", reset_at)) begin
+                reset_at = 0;
+            end
+            #200 rx_rst_n = 1'b1;
+            wait (rx_side_rst_n === 1'b1);
+            @(negedge rx_clk);
+            for (int k = 0; k < beat_count + FLUSH_BEATS; k++) begin
+                rx_valid = 1'b1;
+                if (k < beat_count) begin
+                    {rx_hd, rx_video0, rx_video1, rx_phase0, rx_phase1} = stimulus[k + 1][64:0];
+                end else begin
+                    rx_video0 = {10'h040, 10'h200};
+                    rx_video1 = rx_hd ? 20'd0 : {10'h040, 10'h200};
+                    rx_phase0 = 12'd0;
+                    rx_phase1 = 12'd0;
+                end
+                sent = k + 1;
+                @(negedge rx_clk);
+                if (reset_at > 0 && k == reset_at) begin
+                    reset_at = 0;
+                    rx_rst_n = 1'b0;
+                    #60 rx_rst_n = 1'b1;
+                    wait (rx_side_rst_n === 1'b1);
+                    @(negedge rx_clk);
+                    k = -1;
+                end
+            end
+            rx_valid = 1'b0;
+        end
+
+        // Compare
+        int updates_seen = 0;
+        int samples_seen = 0;
+        int reports = 0;
+
+        always @(posedge clk) begin
+            if (restart) begin
+                updates_seen = 0;
+                samples_seen = 0;
+            end
+            if (update_valid) begin
+                if (updates_seen < update_count) begin
+                    logic [63:0] got;
+                    got = {update_tagged, update_line_start, update_frame_start, update_line_bin, update_frame_bin,
+                           update_h, 22'd0};
+                    if (got !== updates[updates_seen + 1]) begin
+                        errors[c]++;
+                        if (reports < MAX_REPORTS) begin
+                            reports++;
+                            $display("channel %0d update %0d: got %016x expected %016x", c, updates_seen, got,
+                                     updates[updates_seen + 1]);
+                        end
+                    end
+                end
+                updates_seen++;
+            end
+            if (sample_valid) begin
+                if (samples_seen < sample_count) begin
+                    logic [63:0] got;
+                    got = {sample, u_filter.wander, 23'd0, settled};
+                    if (got !== samples_expected[samples_seen + 1]) begin
+                        errors[c]++;
+                        if (reports < MAX_REPORTS) begin
+                            reports++;
+                            $display("channel %0d sample %0d: got %016x expected %016x", c, samples_seen, got,
+                                     samples_expected[samples_seen + 1]);
+                        end
+                    end
+                end
+                samples_seen++;
+            end
+            if (updates_seen >= update_count && samples_seen >= sample_count) begin
+                done[c] = 1;
+            end
+        end
+
+        // Wander path latency: from the cycle the chain takes beat 16 n + 15
+        // to the first cycle in which w[n] can be read
+        longint take_cycle [MAX_SAMPLES];
+        int     chain_beats = 0;
+        int     wander_count = 0;
+
+        initial worst_latency[c] = 0;
+
+        always @(posedge clk) begin
+            if (restart) begin
+                chain_beats = 0;
+                wander_count = 0;
+            end
+            if (beat_valid) begin
+                if (chain_beats % 16 == 15 && chain_beats / 16 < MAX_SAMPLES) begin
+                    take_cycle[chain_beats / 16] = cycle;
+                end
+                chain_beats++;
+            end
+            if (u_filter.wander_valid) begin
+                if (wander_count < MAX_SAMPLES && int'(cycle + 1 - take_cycle[wander_count]) > worst_latency[c]) begin
+                    worst_latency[c] = int'(cycle + 1 - take_cycle[wander_count]);
+                end
+                wander_count++;
+            end
+        end
+    end
+
+    // Hiding w values from the interpolator for a while, to see its pair
+    // assertion fail
+    initial begin
+        if ($test$plusargs("hide_wander")) begin
+            #20000;
+            force g_channel[0].u_filter.wander_valid = 1'b0;
+            #2000;
+            release g_channel[0].u_filter.wander_valid;
+        end
+    end
+
+    // Run and verdict
+    initial begin
+        errors[0] = 0;
+        errors[1] = 0;
+        done[0] = 0;
+        done[1] = 0;
+        #60 rst_n = 1'b1;
+        fork
+            wait (done[0] == 1 && done[1] == 1);
+            begin
+                #(real'(MAX_BEATS + FLUSH_BEATS + 400) * 20.0);
+                $display("timeout");
+            end
+        join_any
+        #1000;
+        if (g_channel[0].dropped != 0 || g_channel[1].dropped != 0) begin
+            $display("beats dropped at the FIFO: %0d and %0d", g_channel[0].dropped, g_channel[1].dropped);
+            errors[0]++;
+        end
+        $display("channel 0: %0d updates, %0d samples, %0d errors, latency %0d cycles", g_channel[0].updates_seen,
+                 g_channel[0].samples_seen, errors[0], worst_latency[0]);
+        $display("channel 1: %0d updates, %0d samples, %0d errors, latency %0d cycles", g_channel[1].updates_seen,
+                 g_channel[1].samples_seen, errors[1], worst_latency[1]);
+        $display("FIGURE wander_latency_cycles %0d", worst_latency[0] > worst_latency[1] ? worst_latency[0] : worst_latency[1]);
+        if (errors[0] == 0 && errors[1] == 0 && done[0] == 1 && done[1] == 1) begin
+            $display("%s at %.3f ns: PASS", case_dir, rx_period_ns);
+        end else begin
+            $fatal(1, "%s at %.3f ns: FAIL", case_dir, rx_period_ns);
+        end
+        $finish;
+    end
+
+endmodule
