@@ -151,9 +151,16 @@ carries a raster tag:
      - 1 on the beat at position 0 of a line with L = 1
 
 The line number of the current line comes from the LN words that follow its
-own EAV.  The beat at position 0 carries LN0, so the tag of that beat already
-uses the new line number.  Beats received while not locked have no tag and are
-never accumulated.
+own EAV.  The tag of the beat at position 0 already uses the new line number.
+In HD, LN1 arrives one beat after that beat, so the front end holds every beat
+for one beat before tagging it; the last beat of a stream therefore leaves the
+front end only when the next beat arrives.  Beats received while not locked
+have no tag and are never accumulated.  An EAV with line number 0 drops lock,
+so the beat at position 0 after it is untagged and counts as neither a start
+of line nor a start of frame.
+
+While ENABLE is 0, received beats are still decoded, so lock and position stay
+right, but they are neither numbered nor passed on.
 
 Host command stream
 -------------------

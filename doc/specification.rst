@@ -160,8 +160,15 @@ decimated jitter sample sent to the spectrum engine is j[n] = sat16(e[n] >>>
 5), which keeps 4 fractional bits.
 
 A settle counter restarts at 0 at every channel restart and band event and
-counts decimated samples.  SETTLED is 1 once it has reached SETTLE_b of the
-current band b, and stays 1 until the next restart or event.
+counts decimated samples, including the sample that loads S.  SETTLED is 1
+after the sample that brings the count to SETTLE_b of the current band b, and
+stays 1 until the next restart or event (the counter saturates).
+
+After a channel restart, v[0] to v[5] are the start-up transient of the CIC
+and halfband (for a constant input, v[0] is about 0.5% of its final value), so
+the load of S from v[0] is in effect a start from zero.  SETTLE covers this,
+so results stay correct, but the load helps only after a band event, when the
+chain is already in steady state.
 
 Beat-rate high-pass and delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

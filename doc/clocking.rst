@@ -1,0 +1,272 @@
+Charmeuse-JSE clocks and resets
+===============================
+
+Charmeuse-JSE has three clocks: the core clock ``clk`` and one receive clock
+for each channel.  A receive clock drives only its channel's pin registers and
+the write side of its receive FIFO.  Everything from the FIFO read side on,
+the host unit included, runs on ``clk``.  The three clocks are asynchronous to
+each other, and every signal that passes between them goes through one of the
+few structures described below.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - registers
+   * - ``clk``
+     - 10 ns (100 MHz)
+     - 40 ns (25 MHz)
+     - FIFO read sides, front ends, filter chains, averagers, spectrum
+       engines, host unit
+   * - ``rx0_clk``
+     - 13.468 ns (74.25 MHz)
+     - 40 ns
+     - channel 0 pin registers, FIFO write side and entries
+   * - ``rx1_clk``
+     - 13.468 ns (74.25 MHz)
+     - 40 ns
+     - channel 1 pin registers, FIFO write side and entries
+
+Each clock enters at its own pin and has its own tree.  In ``func``,
+``scan_mode`` and ``scan_en`` are 0.  In ``shift``, both are 1 by case
+analysis and every clock runs at 40 ns.  No capture mode is signed off.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - structure
+   * - FIFO write pointer
+     - ``rxC_clk``, ``clk``
+     - 4-bit Gray count (three address bits and a wrap bit) through
+       ``jse_sync``
+   * - FIFO read pointer
+     - ``clk``, ``rxC_clk``
+     - 4-bit Gray count through ``jse_sync``
+   * - FIFO entries
+     - ``rxC_clk``, ``clk``
+     - 8 words of 66 bits, read only once the synchronized write pointer
+       covers them
+   * - drop counter
+     - ``rxC_clk``, ``clk``
+     - counted in Gray code, every bit through ``jse_sync``, converted back
+       to binary in ``clk`` for RX_DROPPED
+   * - receive reset, core side
+     - ``rxC_rst_n``, ``clk``
+     - ``jse_sync``, then the synchronous ``restart`` clear
+   * - core release, back
+     - ``clk``, ``rxC_clk``
+     - ``jse_sync``, then the release of the FIFO write side
+   * - core reset
+     - ``rst_n``, every clock
+     - ``jse_reset_sync`` in ``clk``, ``rx0_clk`` and ``rx1_clk``
+   * - receive reset, receive side
+     - ``rxC_rst_n``, ``rxC_clk``
+     - ``jse_reset_sync``
+   * - scan enable
+     - ``scan_en``, ``rxC_clk``
+     - static in each mode, reaches the clock gates and scan flops of the
+       receive side
+
+A Gray pointer changes one bit at a time, so the first synchronizer stage
+takes either the old or the new value, never a mix.  That holds only while the
+bits arrive within one update interval of each other.  The write pointer
+changes at most once every 13.468 ns and the read pointer at most once every
+10 ns, so a bound of 10 ns on each bit is enough for both.  A FIFO word is
+written no later than the pointer that covers it, and that pointer needs at
+least one full ``clk`` period to pass the two stages.  With the same 10 ns
+bound on the entry registers' paths, the word has settled before the core can
+select it.
+
+The receive reset is the one crossing with a protocol of its own.  A receive
+reset must never clear ``clk`` registers asynchronously, because those feed
+``clk`` registers that it does not clear and the clear could land inside their
+setup window.  It works in four steps:
+
+1. ``rxC_rst_n`` falls and clears the pin registers and the FIFO write side at
+   once, through the reset synchronizer in ``rxC_clk``.
+2. The low level passes ``jse_sync`` into ``clk``.  While it reads 0,
+   ``restart`` is 1 and synchronously clears the FIFO read side, the front
+   end, the filter chain and the ring fill, and aborts every average of the
+   channel.  Configuration, arrays and counts stay.
+3. ``rxC_rst_n`` rises.  The reset synchronizer in ``rxC_clk`` releases two
+   edges later, but the FIFO write side stays in reset.
+4. The core side sees the rise through its ``jse_sync`` and ends ``restart``.
+   That released state passes a second ``jse_sync`` back into ``rxC_clk``,
+   and only then does the write side leave reset.
+
+Both FIFO sides therefore start from the same empty state.  With each step
+registered once, the first beat can be taken about 4 ``clk`` and 4
+``rxC_clk`` cycles after the rise (three edges through a synchronizer, since
+the first may be lost, and one to act).  The interface allows 6 and 8.
+
+The configuration that the host unit drives into a channel (ENABLE, BAND, the
+counts, the scales and the settle lengths) is not a crossing.  It is held in
+``clk`` registers and read by ``clk`` logic, and no receive-side register reads
+it.  These are ordinary single-cycle paths with no exception, even where they
+run up to 3 mm across the block.  Readout from a channel is registered at the
+channel boundary and again in the host unit.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - exception
+   * - every crossing in the table above, from the launching register to
+       the first synchronizer stage or to the FIFO's read registers
+     - ``set_max_delay 10 -ignore_clock_latency`` and ``set_false_path
+       -hold``
+   * - ``rst_n`` and ``rxC_rst_n`` to the clear pins of their reset
+       synchronizers, and ``rxC_rst_n`` to its ``jse_sync``
+     - the same pair
+   * - ``scan_en`` to the clock gates and scan flops of the receive side,
+       in ``func``
+     - the same pair
+
+The bound is at most the period of the faster clock, ``clk``.  Hold has no
+meaning between asynchronous clocks, and the synchronizers cover it.  We use
+no clock groups and no full false paths, because either would remove the
+bound and leave the crossing paths untimed.  The reset network behind each
+``jse_reset_sync`` is a synchronous release in its own clock, timed by
+recovery and removal checks with no exception.  In ``shift`` the reset
+synchronizers are bypassed, so ``rst_n`` reaches the clear pins directly and
+is timed as an input port with the shift mode's budget.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+     - minimum low time
+   * - ``rst_n``
+     - asynchronously in all three clocks
+     - through ``jse_reset_sync`` in each clock, then the arrays are cleared
+       by hardware (1,024 cycles) before ``host_in_ready`` rises
+     - 54 ns
+   * - ``rxC_rst_n``
+     - asynchronously in ``rxC_clk``, as ``restart`` in ``clk``
+     - as in the steps above
+     - 54 ns
+
+A low level that must pass a two-stage synchronizer is certain to be seen only
+if it spans two clean edges of that clock.  The first edge after the fall can
+land in the first stage's setup and hold window and be lost, so the level must
+last three cycles.  The receive reset must be seen by ``jse_sync`` in
+``clk`` (three cycles, 30 ns) and by the handshake on the receive side (three
+cycles, 40.4 ns).  Four cycles of the slower clock, 4 x 13.468 = 53.9 ns,
+leaves one cycle of margin on ``rxC_clk`` and more than two on ``clk``.  The
+interface rounds this to 54 ns.  A receive clock must run while its reset is
+low and for 8 cycles after it, because the synchronizer and the handshake move
+only on its edges.
+
+``rst_n`` clears every register asynchronously, so it needs no clock edge to
+act.  The flops' own minimum pulse on the clear pin is under 0.4 ns at the
+slow corner.  It is given the same 54 ns, so that one figure serves for every
+reset and the testbench applies both resets at the same length.
+
+Clock gating
+------------
+
+Wide registers with an enable are clock-gated: the FIFO entries, the
+configuration, the halfband and band-filter datapaths, the delay line and the
+spectrum pipeline.  ``jse_clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp``, which
+latches GATE or SCE while CLK is low and passes CLK while the latched value is
+1.  SCE is tied to ``scan_en``, so every gated register is clocked during
+shift.
+
+Each gate is placed beside the registers that it drives.  The gate's own clock
+pin is reached earlier than those registers, so its enable check sees a
+clock a few hundred picoseconds earlier than a register would.  Enables should
+come from registers or shallow logic for that reason.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ports
+   * - 0
+     - ``rx0_clk``
+     - channel 0 pin registers, FIFO entries and write side
+     - beside receive 0
+   * - 1
+     - ``rx1_clk``
+     - channel 1 pin registers, FIFO entries and write side
+     - beside receive 1
+   * - 2 to 15
+     - ``clk``
+     - every core register, balanced in length
+     - right edge, upper half
+
+No chain crosses a clock domain, so no lockup latches are needed.  A chain
+never ends on the first stage of a ``jse_sync`` or ``jse_reset_sync``, because
+that stage's output would then reach a port without passing the second stage.
+With ``CHANNELS`` at 1, chain 1 is moved onto ``clk`` and takes a share of the
+core registers, so all 16 chains carry flops.  Its ports stay beside receive
+1.
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after the first global placement.  In ``shift``, ``scan_en`` opens every clock
+gate and holds the chip selects of every SRAM inactive, and ``scan_mode``
+bypasses the reset synchronizers so that the tester drives the resets
+directly.
+
+As an estimate before synthesis, a receive chain holds about 650 flops (66
+pin registers, 528 FIFO entry bits, pointers and synchronizers), and the 14
+core chains share the rest of roughly 12,600, about 810 each.  At 40 ns a
+shift through the longest chain takes about 32 us.
+
+Clock tree
+----------
+
+The ``clk`` root is at the ``clk`` pin on the right edge, in the host corner
+of the upper half.  Its sinks are the core registers, the clock gates and 28
+SRAM clock pins (``clk0`` and ``clk1`` of each of the 14 macros).  The farthest
+are about 3 mm away, at channel 0's line array in the upper-left corner and at
+channel 1's frame array at the foot of the lower arm (see the Charmeuse-JSE
+floorplan, section "Packing").
+
+The SRAM clock pins are balanced with the mean arrival at the registers.  The
+half-cycle read budget assumes that the macro and its capture flops see the
+same edge.  A macro clocked early or late makes every path into or out of it
+pay the difference in one direction, and a spread among the 28 pins costs hold
+buffers on the late side.  The two clock pins of a macro are on different
+faces, so the tree enters two channels for every macro.  On the 512x32
+``clk0`` is on the left face and ``clk1`` near the right end of the top face.
+On the 256x32 ``clk0`` is near the left end of the bottom face and ``clk1``
+near the right end of the top face.
+
+Clock gates sit near their registers, and the tree balances gated branches
+with free ones.  Registers on port paths must arrive within 3% of the period
+or 500 ps of the mean arrival at every corner, which is the sign-off rule for
+a block with macros.  The host port registers lie next to the root and tend to
+be early, so the tree has to bring them to the mean.  Each receive clock
+enters at its notch edge and reaches only its channel's capture registers and
+FIFO, a small tree along the front-end strip.
+
+The slew at every clock pin must be at most 150 ps at the typical corner, the
+sign-off rule.  We build the tree to meet 150 ps at the slow corner, which
+leaves margin at typical.  If the constraints set a clock-path slew limit
+(``set_max_transition -clock_path``), a project script reads the slew at every
+pin of each clock tree (buffers, gates and clock pins) on the final layout, at
+each corner and mode, and ``make signoff`` fails on any pin over the limit.
