@@ -1,0 +1,102 @@
+# Charmeuse-JSE build
+#
+# Every stage reruns when the content of its inputs changes, not their dates:
+# each stage has a checksum file that is rewritten only when the checksums of
+# its inputs differ from the last run, and the stage depends on that file.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+export KIT_DIR := build/kit
+export BUILD_DIR := build/jse
+export NETLIST := $(BUILD_DIR)/synth/jse.v
+
+include tools/tools.mk
+
+PDK_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+PDK_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+KIT_FILES := $(KIT_DIR)/approved_cells.txt $(KIT_DIR)/sky130_fd_sc_hd.lef \
+    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+    $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro).lef $(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/jse.sdc /opt/signoff/sdc.tcl $(KIT_FILES)
+CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(foreach macro,$(MACROS),--macro $(macro))
+
+FLOORPLAN_STAGES := floorplan macros pins taps pdn
+PLACE_STAGES := scan place stitch detail_place
+
+.PHONY: all kit synth floorplan place check-cells check-floorplan clean-jse FORCE
+all: place
+
+# Checksum files: $(call checksums,FILE,INPUTS)
+define checksums
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Approved cell kit
+KIT_INPUTS := scripts/approved_cells.py scripts/macro_views.py \
+    $(PDK_CELLS)/lef/sky130_fd_sc_hd.lef $(wildcard $(PDK_CELLS)/lib/sky130_fd_sc_hd__{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib) \
+    $(foreach macro,$(MACROS),$(PDK_SRAM)/lef/$(macro).lef $(PDK_SRAM)/lib/$(macro)_TT_1p8V_25C.lib)
+
+kit: $(KIT_DIR)/kit.done
+
+$(KIT_DIR)/inputs.sha256: FORCE
+	$(call checksums,$@,$(KIT_INPUTS))
+
+$(KIT_DIR)/kit.done: $(KIT_DIR)/inputs.sha256
+	$(PYTHON) scripts/approved_cells.py --out $(KIT_DIR)
+	$(PYTHON) scripts/macro_views.py --out $(KIT_DIR)
+	touch $@
+
+$(KIT_FILES): $(KIT_DIR)/kit.done
+
+# Synthesis
+synth: $(NETLIST)
+
+$(BUILD_DIR)/synth/inputs.sha256: $(KIT_DIR)/kit.done FORCE
+	$(call checksums,$@,$(RTL) tools/synth.tcl $(FLOW_COMMON))
+
+$(NETLIST): $(BUILD_DIR)/synth/inputs.sha256 $(KIT_DIR)/kit.done
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL) > $(@D)/files.txt
+	$(call synth_run,$(@D)/files.txt,$(@D))
+	$(CHECK_CELLS) $@
+
+# Layout stages, each on the database of the one before
+stage_input = $(if $(filter floorplan,$(1)),$(NETLIST),$(BUILD_DIR)/$(2)/jse.odb)
+
+define layout_stage
+$(BUILD_DIR)/$(1)/inputs.sha256: $(KIT_DIR)/kit.done $(call stage_input,$(1),$(2)) FORCE
+	$$(call checksums,$$@,flow/$(1).tcl $(FLOW_COMMON) $(call stage_input,$(1),$(2)))
+
+$(BUILD_DIR)/$(1)/jse.odb: $(BUILD_DIR)/$(1)/inputs.sha256 $(call stage_input,$(1),$(2)) $(KIT_DIR)/kit.done
+	@mkdir -p $(BUILD_DIR)/$(1)
+	$$(call pnr_run,$(1))
+	$$(CHECK_CELLS) --quiet $(BUILD_DIR)/$(1)/jse.def
+endef
+
+ALL_STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
+PREVIOUS_STAGES := none $(ALL_STAGES)
+$(foreach index,$(shell seq 1 $(words $(ALL_STAGES))),$(eval $(call layout_stage,$(word $(index),$(ALL_STAGES)),$(word $(index),$(PREVIOUS_STAGES)))))
+
+floorplan: $(BUILD_DIR)/pdn/jse.odb
+place: $(BUILD_DIR)/detail_place/jse.odb
+
+# Checks
+check-cells: $(NETLIST)
+	@$(CHECK_CELLS) $(NETLIST)
+	@for stage in $(ALL_STAGES); do \
+	    if [ -f $(BUILD_DIR)/$$stage/jse.def ]; then $(CHECK_CELLS) $(BUILD_DIR)/$$stage/jse.def || exit 1; fi; \
+	done
+
+check-floorplan: $(BUILD_DIR)/detail_place/jse.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/detail_place/jse.def --settings flow/settings.tcl
+
+clean-jse:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,159 @@
+# Macro placement: the 14 SRAMs packed around each channel's data flow
+
+source flow/common.tcl
+load_stage floorplan
+
+set S $die_side
+set h $notch_side
+set edge $macro_edge_channel
+set gap $macro_gap
+
+# Macros by role
+# Every SRAM is found by its instance path, channel and role, so that the
+# packing below follows the data flow whatever order the netlist has. A
+# generate block may stand before the channel's name.
+set macros [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {(?:^|[./])u_channel([01])/u_(averager|spectrum)/u_([a-z0-9_]+)/u_macro$} $name -> channel unit role]} {
+        error "macros: unexpected macro $name"
+    }
+    dict set macros $channel $role $inst
+}
+foreach channel {0 1} {
+    foreach role {line_ram frame_ram0 frame_ram1 ring_ram bank_a_ram bank_b_ram accum_ram} {
+        if {![dict exists $macros $channel $role]} {
+            error "macros: channel $channel has no $role memory"
+        }
+    }
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]
+}
+
+# Lower-left corners go onto the site grid in x, and the top edge sits 0.8 um
+# above a multiple of 6.9 um, where the router was seen to reach every
+# top-face pin. Rows hung from the top edge snap down, columns standing on
+# the bottom edge snap up.
+proc snap_x {x} {
+    expr {round($x / $::site_width) * $::site_width}
+}
+proc snap_y {y height direction} {
+    set steps [expr {($y + $height - 0.8) / 6.9}]
+    set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
+    expr {round(($steps * 6.9 + 0.8 - $height) * 1000) / 1000.0}
+}
+
+proc put_macro {inst x y orientation direction} {
+    lassign [macro_size $inst] width height
+    set x [snap_x $x]
+    set y [snap_y $y $height $direction]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend ::placed [list [$inst getName] $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+set placed {}
+
+# Upper half, top row: channel 0's three 512x32s and channel 1's accumulator.
+# Mirrored in x, so that each macro's read port faces down toward its logic.
+set x $edge
+set top [expr {$S - $edge}]
+foreach {channel role} {0 line_ram 0 frame_ram0 0 frame_ram1 1 accum_ram} {
+    set inst [dict get $macros $channel $role]
+    lassign [macro_size $inst] width height
+    put_macro $inst $x [expr {$top - $height}] MX down
+    set x [expr {[lindex $placed end 3] + $gap}]
+}
+set row1_bottom [tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]]
+
+# Upper half, second row: channel 0's spectrum memories, in the order of the
+# engine's flow (ring, the two transform banks, accumulator).
+set x $edge
+foreach role {ring_ram bank_a_ram bank_b_ram accum_ram} {
+    set inst [dict get $macros 0 $role]
+    lassign [macro_size $inst] width height
+    put_macro $inst $x [expr {$row1_bottom - $gap - $height}] MX down
+    set x [expr {[lindex $placed end 3] + $gap}]
+}
+
+# Lower arm: channel 1's 512x32s in a column against the right edge, its
+# other three 256x32s in a column beside them, facing the notch strip.
+set y $edge
+foreach role {frame_ram1 frame_ram0 line_ram} {
+    set inst [dict get $macros 1 $role]
+    lassign [macro_size $inst] width height
+    put_macro $inst [expr {$S - $edge - $width}] $y R0 up
+    set y [expr {[lindex $placed end 4] + $gap}]
+}
+set column_a_left [lindex $placed end 1]
+set y $edge
+foreach role {bank_b_ram bank_a_ram ring_ram} {
+    set inst [dict get $macros 1 $role]
+    lassign [macro_size $inst] width height
+    put_macro $inst [expr {$column_a_left - $gap - $width}] $y R0 up
+    set y [expr {[lindex $placed end 4] + $gap}]
+}
+
+# Legality
+# Every macro must lie in the L, keep the edge channel and keep the gap to
+# every other macro.
+foreach entry $placed {
+    lassign $entry name x1 y1 x2 y2
+    if {$x1 < $edge - 0.5 || $y1 < $edge - 0.5 || $x2 > $S - $edge + 0.5 || $y2 > $S - $edge + 0.5} {
+        error "macros: $name is closer than $edge um to the die edge"
+    }
+    if {$x1 < $h + $edge - 0.5 && $y1 < $h + $edge - 0.5} {
+        error "macros: $name reaches into the notch or its channel"
+    }
+    foreach other $placed {
+        lassign $other other_name ox1 oy1 ox2 oy2
+        if {$other_name eq $name} continue
+        set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
+        set dy [expr {max($oy1 - $y2, $y1 - $oy2)}]
+        if {max($dx, $dy) < $gap - 0.5} {
+            error "macros: $name and $other_name are closer than $gap um"
+        }
+    }
+    puts [format "macros: %-45s %8.2f %8.2f %8.2f %8.2f" $name $x1 $y1 $x2 $y2]
+}
+
+# Channel mouths
+# The placer fills the channels between macros, and global routing then
+# overflows where they open. A soft blockage keeps each open end clear for
+# the wires, and the rest of the channel stays free for the launch and
+# capture registers.
+set block [ord::get_db_block]
+set mouth_depth 40.0
+foreach entry $placed {
+    lassign $entry name x1 y1 x2 y2
+    foreach other $placed {
+        lassign $other other_name ox1 oy1 ox2 oy2
+        if {$other_name eq $name} continue
+        # side by side, this one on the left
+        if {$ox1 >= $x2 && $ox1 - $x2 < 2 * $gap} {
+            set low [expr {max($y1, $oy1)}]
+            set high [expr {min($y2, $oy2)}]
+            if {$high > $low} {
+                foreach mouth [list [list $low [expr {$low + $mouth_depth}]] [list [expr {$high - $mouth_depth}] $high]] {
+                    create_blockage -region [list $x2 [lindex $mouth 0] $ox1 [lindex $mouth 1]] -soft
+                }
+            }
+        }
+        # stacked, this one below
+        if {$oy1 >= $y2 && $oy1 - $y2 < 2 * $gap} {
+            set low [expr {max($x1, $ox1)}]
+            set high [expr {min($x2, $ox2)}]
+            if {$high > $low} {
+                foreach mouth [list [list $low [expr {$low + $mouth_depth}]] [list [expr {$high - $mouth_depth}] $high]] {
+                    create_blockage -region [list [lindex $mouth 0] $y2 [lindex $mouth 1] $oy1] -soft
+                }
+            }
+        }
+    }
+}
+
+save_stage macros

@@ -1,0 +1,76 @@
+# Pin placement: each receive channel on its own notch edge, the host and
+# core control on the right edge's upper half
+
+source flow/common.tcl
+load_stage macros
+
+set S $die_side
+set h $notch_side
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+proc receive_pins {channel} {
+    set prefix rx$channel
+    concat [bus_bits ${prefix}_video0 20] [bus_bits ${prefix}_phase0 12] \
+        [list ${prefix}_valid ${prefix}_hd ${prefix}_rst_n ${prefix}_clk "scan_in\[$channel\]" "scan_out\[$channel\]"] \
+        [bus_bits ${prefix}_phase1 12] [bus_bits ${prefix}_video1 20]
+}
+
+# Places the pins in the given order along one edge, centred on middle.
+# The edge is given by its fixed coordinate and by which side the die lies.
+proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle} {
+    set count [llength $pins]
+    set start [expr {$middle - ($count - 1) * $pitch / 2.0}]
+    set length $::pin_length
+    set index 0
+    foreach pin $pins {
+        if {[llength [get_ports $pin]] != 1} {
+            error "pins: no port $pin"
+        }
+        set along [expr {$start + $index * $pitch}]
+        set along [expr {round(($along - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+        switch $edge_kind {
+            die_above { set location [list $along [expr {$fixed + $length / 2.0}]] }
+            die_right { set location [list [expr {$fixed + $length / 2.0}] $along] }
+            die_left  { set location [list [expr {$fixed - $length / 2.0}] $along] }
+        }
+        if {$edge_kind eq "die_above"} {
+            set size [list $::pin_width_vertical $length]
+        } else {
+            set size [list $length $::pin_width_horizontal]
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+        incr index
+    }
+}
+
+# Channel 0: the notch's top inner edge, vertical layer
+place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $h [expr {$h / 2.0}]
+
+# Channel 1: the notch's right inner edge, horizontal layer
+place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $h [expr {$h / 2.0}]
+
+# Host streams, core clock and reset, scan control and the core chains: the
+# right edge, upper half
+set core_pins [concat \
+    [bus_bits host_out_data 32] [list host_out_valid host_out_ready] \
+    [list clk rst_n scan_en scan_mode] \
+    [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }] \
+    [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }] \
+    [list host_in_valid host_in_ready] [bus_bits host_in_data 32]]
+place_row $core_pins $pin_layer_horizontal $pin_pitch 0.34 0.68 die_left $S [expr {($h + $S) / 2.0}]
+
+# Every port must now be placed
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+        error "pins: [$term getName] is not placed"
+    }
+}
+
+save_stage pins

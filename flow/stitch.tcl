@@ -1,0 +1,183 @@
+# Scan stitching by location: chain 0 the rx0_clk flops, chain 1 the rx1_clk
+# flops, chains 2 to 15 the clk flops, cut into equal lengths
+
+source flow/common.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_scan_flop {inst} {
+    regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]
+}
+
+# Domains
+# Each flop belongs to the clock that reaches its clock pin in func.
+set domain [dict create]
+foreach clock {rx0_clk rx1_clk clk} {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![is_scan_flop $inst]} continue
+        if {[dict exists $domain [$inst getName]]} {
+            error "stitch: [$inst getName] is clocked by both [dict get $domain [$inst getName]] and $clock"
+        }
+        dict set domain [$inst getName] $clock
+    }
+}
+set flops [dict create rx0_clk {} rx1_clk {} clk {}]
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    if {![dict exists $domain [$inst getName]]} {
+        error "stitch: [$inst getName] has no clock"
+    }
+    dict lappend flops [dict get $domain [$inst getName]] $inst
+}
+
+# Serpentine order
+# Flops are taken in bands of the die, left to right and back, so that each
+# chain runs through a compact region and every hop is short.
+proc serpentine {insts} {
+    set band [expr {round($::scan_band_height * $::dbu)}]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc output_net {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+        [$inst findITerm Q] connect $net
+    }
+    return $net
+}
+
+# Synchronizer stages
+# A chain must never leave from the first stage of a synchronizer to another
+# flop or a port, so each first stage is followed in its chain by the stage
+# that it feeds.
+proc keep_stages_together {chain} {
+    set followers [dict create]
+    foreach inst $chain {
+        if {![regexp {(^|/)stage1_q(\[|\$|$)} [$inst getName]]} continue
+        foreach iterm [[output_net $inst] getITerms] {
+            set reader [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $chain $reader] >= 0} {
+                dict set followers $inst $reader
+            }
+        }
+        if {![dict exists $followers $inst]} {
+            error "stitch: [$inst getName] feeds no second stage in its chain"
+        }
+    }
+    dict for {first second} $followers {
+        set chain [lsearch -all -inline -not -exact $chain $second]
+        set chain [linsert $chain [expr {[lsearch -exact $chain $first] + 1}] $second]
+    }
+    return $chain
+}
+
+proc port_net {name} {
+    set term [$::block findBTerm $name]
+    if {$term eq "NULL"} {
+        error "stitch: no port $name"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+# The scan outputs were tied low until now: the port leaves its tie net,
+# and a tie cell left without a reader goes.
+proc drive_output {name net} {
+    set term [$::block findBTerm $name]
+    set old [$term getNet]
+    $term disconnect
+    $term connect $net
+    if {$old ne "NULL" && $old ne $net && [llength [$old getBTerms]] == 0} {
+        set readers 0
+        set drivers {}
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr readers
+            }
+        }
+        if {$readers == 0} {
+            foreach driver $drivers {
+                if {[string match sky130_fd_sc_hd__conb_* [[$driver getMaster] getName]]} {
+                    set other_used 0
+                    foreach iterm [$driver getITerms] {
+                        set other [$iterm getNet]
+                        if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $old} {
+                            set other_used 1
+                        }
+                    }
+                    if {!$other_used} {
+                        odb::dbInst_destroy $driver
+                    }
+                }
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+proc stitch_chain {index chain} {
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $chain {
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [output_net $inst]
+    }
+    drive_output "scan_out\[$index\]" $previous
+}
+
+# Chains
+# A core chain never ends between a first stage and the stage that it feeds.
+set chains [dict create]
+dict set chains 0 [keep_stages_together [serpentine [dict get $flops rx0_clk]]]
+dict set chains 1 [keep_stages_together [serpentine [dict get $flops rx1_clk]]]
+set core [keep_stages_together [serpentine [dict get $flops clk]]]
+set core_chains [expr {$scan_chain_count - 2}]
+set total [llength $core]
+set first 0
+for {set part 0} {$part < $core_chains} {incr part} {
+    set last [expr {($part + 1) * $total / $core_chains - 1}]
+    while {$last < $total - 1 && [regexp {(^|/)stage1_q(\[|\$|$)} [[lindex $core $last] getName]]} {
+        incr last
+    }
+    dict set chains [expr {$part + 2}] [lrange $core $first $last]
+    set first [expr {$last + 1}]
+}
+
+dict for {index chain} $chains {
+    if {[llength $chain] == 0} {
+        error "stitch: chain $index is empty"
+    }
+    if {[regexp {(^|/)stage1_q(\[|\$|$)} [[lindex $chain end] getName]]} {
+        error "stitch: chain $index ends on a synchronizer's first stage"
+    }
+    stitch_chain $index $chain
+    set length 0.0
+    lassign [[lindex $chain 0] getLocation] last_x last_y
+    foreach inst [lrange $chain 1 end] {
+        lassign [$inst getLocation] x y
+        set length [expr {$length + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+        lassign [list $x $y] last_x last_y
+    }
+    puts [format "stitch: chain %2d %-8s %6d flops, %8.0f um between flops" $index \
+        [dict get $domain [[lindex $chain 0] getName]] [llength $chain] $length]
+}
+
+save_stage stitch
