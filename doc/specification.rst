@@ -288,7 +288,10 @@ Units
 -----
 
 Module and instance names are fixed, because the floorplan, the constraints
-and the reports find objects by them.
+and the reports find objects by them.  Channel 1 stands in a generate block
+(``g_channel1``) so that ``CHANNELS`` can remove it, and its flattened
+instance path starts with ``g_channel1.u_channel1``; ``u_channelC`` below
+means ``u_channel0`` or that path.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +299,7 @@ and the reports find objects by them.
    * - instance
      - module
      - contents
-   * - ``u_channel0``, ``u_channel1``
+   * - ``u_channel0``, ``g_channel1.u_channel1``
      - ``jse_channel``
      - one receive channel
    * - ``u_channelC/u_capture``

@@ -11,12 +11,10 @@ gds = "build/jse/final/jse.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/jse.sdc"]
-vars = { JSE_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/jse.sdc"]
-vars = { JSE_MODE = "shift" }
 
 # SRAM macros, simulated by our own zero-delay models
 [[macro]]
@@ -33,3 +31,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# The SRAM views set a 0.04 ns slew limit on address and mask pins that no
+# cell of the kit can drive; those pins are held to the SDC's limit instead.
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the macro's 0.04 ns input slew limit is below what any kit cell drives; the SDC's max_transition applies"
