@@ -1,0 +1,23 @@
+#!/bin/sh
+# Builds and runs the averager unit testbench in the simulator.
+# With --bad, the bin updater is first patched with the defect in
+# tests/cases/bin_updater_no_older_forward.patch, and the run must fail.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/unit_averager
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+rm -rf "$work"
+mkdir -p "$work/rtl"
+cp "$root"/rtl/jse_averager.sv "$root"/rtl/jse_bin_updater.sv "$root"/rtl/jse_average_control.sv \
+   "$root"/rtl/jse_sram_512x32.sv "$root"/rtl/jse_clock_gate.sv "$work/rtl/"
+if [ "$1" = "--bad" ]; then
+    patch -d "$work/rtl" -p1 < "$root/tests/cases/bin_updater_no_older_forward.patch"
+fi
+cd "$work"
+verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module jse_averager_tb \
+    "$root/tests/unit/jse_averager_tb.sv" rtl/*.sv "$root"/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+    -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" > build.log 2>&1 || { tail -30 build.log; exit 1; }
+./obj_dir/Vjse_averager_tb > run.log 2>&1 || true
+grep "BENCH" run.log
+grep -q "^BENCH PASS" run.log && ! grep -q "BENCH FAIL" run.log
