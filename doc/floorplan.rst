@@ -1,12 +1,12 @@
 Charmeuse-JSE floorplan
 =======================
 
-Charmeuse-JSE is an L-shaped block.  Its bounding box is a square of side S,
-and the lower-left quarter (S/2 by S/2) is notched out for the receive PHY's
-CDR and equalizer.  Fourteen SRAM macros take about half of the L, so the
-macros and the channels around them decide S, and the logic fills what is
-left.  All coordinates below are in um from the lower-left corner of the
-bounding box, so the notch is x < S/2, y < S/2.
+Charmeuse-JSE is an L-shaped block.  Its bounding box is 2,790 um wide and
+2,672 um tall, and a notch of 1,200 by 1,440 um at the lower left is left for
+the receive PHY's CDR and equalizer.  Fourteen SRAM macros with their channels
+take almost three quarters of the L, so the macros decide the shape, and the
+logic fills what is left.  All coordinates below are in um from the lower-left
+corner of the bounding box, so the notch is x < 1,200, y < 1,440.
 
 The outline is set at the first floorplan, fixed at RTL freeze and never grows.
 It must stay under the specification's 7 mm2.
@@ -82,8 +82,14 @@ Signals cannot cross a macro below met5, and every face has pins, so every face
 faces a channel with placement rows.  A channel at a die edge is 40 um wide.
 A channel between two macros is 60 um, because it carries the pins of both
 faces.  The read-data capture flops and the write-data launch flops of each
-macro are placed in these rows, beside the pins.  Soft placement blockages over
-the channel mouths keep the placer from filling them with other logic.
+macro are placed in these rows, beside the pins.
+
+The placer likes to fill these channels with datapath logic, and global
+routing then overflows in them, because every wire to the pins of a stacked
+macro runs along its channel.  Soft placement blockages therefore cover each
+channel's two open ends (40 um deep) and its middle.  Only a strip 10 um deep
+along each macro face stays open, for the launch and capture registers at the
+pins.
 
 We count the area that a macro blocks as the macro plus half of each channel
 between macros (30 um) and the whole of a die-edge channel (40 um).  For a
@@ -93,12 +99,16 @@ macro with neighbours on every side that is:
 * 256x32: (479.78 + 60) x (397.50 + 60) = 0.2469 mm2
 
 Fourteen macros give 6 x 0.3541 + 8 x 0.2469 = 4.100 mm2.  The die-edge
-channels of the packing below add 0.065 mm2, so the macros block 4.17 mm2.
-The architecture gives about 4.3 mm2.  The difference is only in how much of
-the channels is counted, and we use 4.17 mm2.
+channels of the packing below add 0.084 mm2, so the macros block 4.184 mm2,
+as the floorplan check measures it on the placed layout.
 
 Area budget
 -----------
+
+The first synthesis gave 0.689 mm2 of cells, well under the architecture's
+estimate of 1.17 mm2, and every one of its 20,867 flops becomes a scan flop
+after the floorplan.  Utilization is judged on the placed layout, after the
+scan swap and the placer's repair.
 
 .. list-table::
    :header-rows: 1
@@ -107,207 +117,290 @@ Area budget
      - area (mm2)
      - source
    * - macros with channels
-     - 4.17
+     - 4.184
      - above
-   * - standard cells after synthesis, A
-     - from the first synthesis, runs/
-     - placeholder until the first synthesis
+   * - standard cells after synthesis
+     - 0.689
+     - first synthesis, 55,804 cells
    * - growth from the swap to scan flops
-     - 0.08
-     - 12,600 flops x 6.26 um2
-   * - free area needed at 55%
-     - (A + 0.08) / 0.55
-     - starting utilization
-   * - L area
-     - 4.17 + (A + 0.08) / 0.55
-     -
+     - 0.131
+     - 20,867 flops x 6.3 um2
+   * - placement repair, and the scan estimate's error
+     - 0.031
+     - the rest of A
+   * - cells at placement, A
+     - 0.852
+     - measured at placement
+   * - free core needed at 55%
+     - 1.549
+     - A / 0.55
+   * - L area needed
+     - 5.733
+     - 4.184 + 1.549
 
-The scan swap adds 6.26 um2 a flop in the library (sky130_fd_sc_hd__dfxtp_1
-20.02 um2 to sdfxtp_1 26.28 um2, and dfrtp_1 25.02 um2 to sdfrtp_1 31.28 um2),
-so roughly 12,600 flops add 0.079 mm2.  Taps, timing repair and the clock tree
-add another 7 to 10 points after placement, so a 55% start ends at 62 to 65%.
+The scan swap adds about 6.3 um2 a flop in the library (sky130_fd_sc_hd__dfxtp_1
+20.02 um2 to sdfxtp_1 26.28 um2, and dfrtp_1 25.02 um2 to sdfrtp_1 31.28 um2).
+Taps, timing repair and the clock tree add another 7 to 10 points after
+placement, so a 55% start ends at 62 to 65%.
 
-Utilization here is the cell area over the L less the macros and their
-channels.  Placement reports usually divide by the core less the macros alone,
-which counts the channels as free and reads about 15 points lower (at S = 2.97
-mm and A + 0.08 = 1.25 mm2, 1.25 / (6.62 - 3.23) = 37% against 51%).  The
-project's own utilization check must use this definition.
+Utilization here is the cell area, taps left out, over the L less the macros
+and their channels.  Placement reports usually divide by the core less the
+macros alone, which counts the channels as free and reads lower (on this
+outline 0.852 / (5.727 - 3.233) = 34% against 55%).  The project's own utilization
+check uses this definition.
 
 Outline
 -------
 
-The L area is 3 S^2 / 4, and these bounds set S:
+The L is a box of W by H less a notch of w by h, so its area is W H - w h.
+The packing below sets W, w and h, and the area budget then sets H.
 
 .. list-table::
    :header-rows: 1
 
-   * - bound
-     - S (mm)
+   * - size
+     - um
      - arithmetic
-   * - packing, lower arm
-     - at least 2.940
-     - S/2 >= 40 + 3 x 416.54 + 2 x 60 + 60 = 1,469.6 um
-   * - packing, top row
-     - at least 2.789
-     - 40 + 3 x 683.10 + 479.78 + 3 x 60 + 40 = 2,789.1 um
-   * - area at 55%
-     - sqrt(4/3 x (4.17 + (A + 0.08) / 0.55))
-     - 2.930 at the architecture's estimate A = 1.17 mm2
-   * - the specification's 7 mm2
-     - at most 3.055
-     - sqrt(4/3 x 7)
-
-S is the larger of the packing bound and the area bound, rounded up to the row
-grid (2.72 um).  At the architecture's estimate the packing decides, not the
-area.  The drawing below uses S = 2.97 mm, the architecture's figure.  The
-table gives the outline at the packing bound, at 2.97 mm and at the 7 mm2
-limit.
+   * - W, from the top row
+     - 2,790
+     - 40 + 3 x 683.10 + 479.78 + 3 x 60 + 40 = 2,789.1
+   * - lower arm, W - w
+     - 1,590
+     - 40 + 683.10 (512x32 column) + 150 (logic band) + 479.78 (256x32 column) + 60 + 177 (front-end strip)
+   * - w, the notch's width
+     - 1,200
+     - 2,790 - 1,590
+   * - h, the notch's height
+     - 1,440
+     - three 512x32s stacked from the bottom edge reach 1,429.1 as placed (40 + 3 x 416.54 + 2 x 60, on the 6.9 um grid)
+   * - H, at least, from the upper rows
+     - 2,564
+     - 1,440 + 150 (front-end strip) + 60 + 397.50 + 60 + 416.54 + 40
+   * - H, from the area
+     - 2,672
+     - (5.733 + 1.200 x 1.440) / 2.790 = 2.674 mm, rounded down
 
 .. list-table::
    :header-rows: 1
 
-   * - S (mm)
-     - L (mm2)
-     - bounding box (mm2)
-     - free for cells (mm2)
-     - largest A at 55% (mm2)
-   * - 2.94
-     - 6.48
-     - 8.64
-     - 2.32
-     - 1.19
-   * - 2.97
-     - 6.62
-     - 8.82
-     - 2.45
-     - 1.27
-   * - 3.055
-     - 7.00
-     - 9.33
-     - 2.84
-     - 1.48
+   * - figure
+     - value
+   * - L area
+     - 5.727 mm2 (2,790 x 2,672 - 1,200 x 1,440)
+   * - bounding box
+     - 7.455 mm2
+   * - notch
+     - 1.728 mm2, 23.2% of the bounding box
+   * - margin to the specification's 7 mm2
+     - 1.273 mm2
 
-If the first synthesis gives more than 1.48 mm2 of cells, the outline cannot
-hold it at 55% under 7 mm2, and the logic must shrink before the outline is
-set.  At A = 1.17 mm2 and S = 2.97 mm the start is 1.25 / 2.45 = 51%.
+H was rounded down by 2 um, which puts the start at 55.2%.  The notch is a
+little under a quarter because the lower arm must hold two macro columns, a
+logic band and the front-end strip.  Until RTL freeze, only H would move if the
+logic grows.  At this W and notch the outline reaches 7 mm2 at H = 3,128 um,
+which would hold 1.55 mm2 of cells at 55%.
 
 Packing
 -------
 
-The architecture's first packing is sketched here, not to scale and with the
-channels left out.
+The packing is sketched here, not to scale and with the channels left out.
 
 ::
 
      y (um)
-     2970 +------------+------------+------------+----------+-------+
-          | c0 line    | c0 frame0  | c0 frame1  | c0 accum |       |
-     2513 +---------+--+-------+----+----+-----+-+----------+       |
-          | c0 ring | c0 bank_a| c0 bank_b | c1 accum |  host unit, |
-          |         |          |           |          |  clock root |
-     2056 +---------+----------+-----------+----------+          <--+ host pins
-          |                                                         |
-          |  upper strip: c0 front end, filters, logic   c1 logic   |
-     1485 +--------- rx0 pins ----------+-----+-----------+---------+
-                                        |     | c1 ring   | c1 line |
-                                        | c1  +-----------+---------+
-                    notch (PHY)    rx1  |front| c1 bank_a |c1 frame0|
-                                   pins |end  +-----------+---------+
-                                        |     | c1 bank_b |c1 frame1|
-        0                               +-----+-----------+---------+
-          0                           1485   1707       2247     2970  x (um)
+     2672 +-------------+-------------+-------------+-----------+
+          | c0 line     | c0 frame0   | c0 frame1   | c1 accum  |
+     2213 +-------------+-------------+-------------+-----------+
+          +-------+     +------+      +------+     +-------+    |
+          |c0 ring|     |c0    |      |c0    |     |c0     |    |
+          |       |     |bank_a|      |bank_b|     |accum  |    |<- host
+     1749 +-------+     +------+      +------+     +-------+    |   pins
+          |  upper strip: c0 front end, filter, spectrum and    |
+          |  averager logic, c1 filter, host unit               |
+     1440 +------ rx0 pins ------+-----+-------+-----+----------+
+                                 |     |c1 ring|     |c1 line   |
+                                 | c1  +-------+     +----------+
+                    notch (PHY)  |front|c1     |band |c1 frame0 |
+                                 |end  |bank_a |     +----------+
+                            rx1  |     +-------+     |c1 frame1 |
+                            pins |     |c1     |     |          |
+                                 |     |bank_b |     |          |
+        0                        +-----+-------+-----+----------+
+          0                    1200  1437   1917  2067       2790  x (um)
 
-The top row holds {512, 512, 512, 256}, 2,789 um wide with its channels.  The
-second row holds {256, 256, 256, 256}, 2,179 um wide.  Below them the upper
-strip runs the full width, from y = 1,485 up to the second row's channel at
-y = 1,996, so it is 511 um tall.  Channel 0's front end and FIFO sit against
-the notch's top edge, its filter chain follows, and its averager and spectrum
-engine sit below their macros, with readout toward the host corner.
+The top row holds channel 0's three 512x32s and channel 1's accumulator, each
+mirrored (MX) so that its read port faces down toward the logic.  The second
+row holds channel 0's spectrum memories in the order of the engine's flow
+(ring, the two transform banks, accumulator), also mirrored.  Its macros stand
+150 um apart instead of 60.  Every wire between the channel above the second
+row and the logic below passes between them, and the extra room also takes
+channel 0's averager and spectrum logic beside their macros.  The pocket to the
+right of the second row (x 2,469 to 2,750, y 1,689 to 2,172) lies beside the
+host pins.
 
-The lower arm holds a column of three 512x32s against the right edge and a
-column of three 256x32s beside it.  Together with a 40 um edge channel, the
-60 um channel between the columns and a 60 um channel toward the notch side
-they take 1,323 um of the arm's 1,485 um, which leaves a strip 162 um wide
-along the notch's right edge for channel 1's front end and FIFO.  The
-architecture gives about 180 um here (from a rounded 1,300 um).  Channel 1's
-filter chain, averager and spectrum logic take the right end of the upper
-strip, and the pocket to the right of the second row (x 2,199 to 2,970, y
-1,996 to 2,453) holds the host unit and the clock root.
+The upper strip runs the full width below the second row, 249 um tall from the
+notch's top edge (y = 1,440) to the second row's channel (y = 1,689).  Channel
+0's front end and FIFO sit against the notch's top edge, beside the rx0 pins,
+and its filter chain follows in the strip.
+
+The lower arm holds channel 1's three 512x32s in a column against the right
+edge and its ring and transform banks in a column further in, all in R0.  A
+band of rows 150 um wide between the columns holds channel 1's averager and
+spectrum logic, so that the channels between stacked macros open on logic at
+both ends.  The front-end strip along the notch's right edge is 177 um wide,
+from x = 1,200 to the inner column's 60 um channel.  It holds channel 1's
+front end and FIFO beside the rx1 pins.  Channel 1's filter chain takes the
+rest of that strip and the upper strip's right part.  The macro placement
+script stops if either front-end strip comes out narrower than 150 um.
+
+The placer is free within these regions, and in the measured run (below) it
+kept to them with two exceptions.  Channel 1's spectrum logic went to the
+lower part of the front-end strip, beside its ring and banks, and its filter
+chain to the band and the pocket.  The host unit was centred at (1,892,
+1,594), in the upper strip between the two channels, and spread over x 1,242
+to 2,535 (10th to 90th percentile of its cells).
 
 .. list-table::
    :header-rows: 1
 
    * - place
-     - instance
+     - instance (``/u_macro`` inside)
      - macro
+     - orientation
      - lower-left (x, y)
    * - top row, 1
      - ``u_channel0/u_averager/u_line_ram``
      - 512x32
-     - 40.00, 2513.46
+     - MX
+     - 40.02, 2213.16
    * - top row, 2
      - ``u_channel0/u_averager/u_frame_ram0``
      - 512x32
-     - 783.10, 2513.46
+     - MX
+     - 782.92, 2213.16
    * - top row, 3
      - ``u_channel0/u_averager/u_frame_ram1``
      - 512x32
-     - 1526.20, 2513.46
+     - MX
+     - 1525.82, 2213.16
    * - top row, 4
-     - ``u_channel0/u_spectrum/u_accum_ram``
+     - ``g_channel1.u_channel1/u_spectrum/u_accum_ram``
      - 256x32
-     - 2269.30, 2532.50
+     - MX
+     - 2268.72, 2232.20
    * - second row, 1
      - ``u_channel0/u_spectrum/u_ring_ram``
      - 256x32
-     - 40.00, 2055.96
+     - MX
+     - 40.02, 1749.20
    * - second row, 2
      - ``u_channel0/u_spectrum/u_bank_a_ram``
      - 256x32
-     - 579.78, 2055.96
+     - MX
+     - 669.76, 1749.20
    * - second row, 3
      - ``u_channel0/u_spectrum/u_bank_b_ram``
      - 256x32
-     - 1119.56, 2055.96
+     - MX
+     - 1299.50, 1749.20
    * - second row, 4
-     - ``u_channel1/u_spectrum/u_accum_ram``
+     - ``u_channel0/u_spectrum/u_accum_ram``
      - 256x32
-     - 1659.34, 2055.96
+     - MX
+     - 1929.24, 1749.20
    * - right column, top
-     - ``u_channel1/u_averager/u_line_ram``
+     - ``g_channel1.u_channel1/u_averager/u_line_ram``
      - 512x32
-     - 2246.90, 993.08
+     - R0
+     - 2066.78, 1012.56
    * - right column, middle
-     - ``u_channel1/u_averager/u_frame_ram0``
+     - ``g_channel1.u_channel1/u_averager/u_frame_ram0``
      - 512x32
-     - 2246.90, 516.54
+     - R0
+     - 2066.78, 529.56
    * - right column, bottom
-     - ``u_channel1/u_averager/u_frame_ram1``
+     - ``g_channel1.u_channel1/u_averager/u_frame_ram1``
      - 512x32
-     - 2246.90, 40.00
+     - R0
+     - 2066.78, 46.56
    * - inner column, top
-     - ``u_channel1/u_spectrum/u_ring_ram``
+     - ``g_channel1.u_channel1/u_spectrum/u_ring_ram``
      - 256x32
-     - 1707.12, 955.00
+     - R0
+     - 1437.04, 969.50
    * - inner column, middle
-     - ``u_channel1/u_spectrum/u_bank_a_ram``
+     - ``g_channel1.u_channel1/u_spectrum/u_bank_a_ram``
      - 256x32
-     - 1707.12, 497.50
+     - R0
+     - 1437.04, 507.20
    * - inner column, bottom
-     - ``u_channel1/u_spectrum/u_bank_b_ram``
+     - ``g_channel1.u_channel1/u_spectrum/u_bank_b_ram``
      - 256x32
-     - 1707.12, 40.00
+     - R0
+     - 1437.04, 44.90
 
-The coordinates are for S = 2.97 mm and move with S.  Channel 1's accumulator
-sits at the right end of the second row, above the upper strip where channel
-1's spectrum logic lies, and channel 0's accumulator takes the 256 slot of the
-top row, near the host corner.  Both are about 1.5 mm from their own
-transform banks, so the power values of the accumulate step are pipelined
-across that distance.  Each macro's orientation is chosen at the first
-floorplan so that its read face (``dout1``, top in R0) faces the logic that
-captures it.  Any better packing
-must be tried at placement before the outline is set, and must keep the notch
-at about a quarter of the bounding box.
+The coordinates are those placed by the macro placement script on this outline
+(lower-left corners on the site grid, top edges 0.8 um above a multiple of
+6.9 um).  Channel 1's accumulator sits at the top row's right end, near the
+host corner and about 1.3 mm from its transform banks, so the power values of
+the accumulate step are pipelined across that distance.  Channel 0's
+accumulator ends its row, beside the averager's third 512x32.
+
+Packing at placement
+--------------------
+
+The packing was judged on the netlist of the first synthesis (55,804 cells) by
+the front half of the layout flow (``make place``), the floorplan check
+(``make check-floorplan``) and a global route of the placed design on met1 to
+met4, with the placement threads set to 4.  Detailed routing was not run.  The
+square L's figures are those of the first placement, with its global route
+repeated the same way.  At ss, with ideal clocks, 5% OCV, 10% on
+the SRAMs and 0.3 ns of uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - square L, S = 2,970 um
+     - this packing
+   * - L area / bounding box (mm2)
+     - 6.616 / 8.821
+     - 5.727 / 7.455
+   * - notch share
+     - 25.0%
+     - 23.2%
+   * - utilization of the free core
+     - 34.9%
+     - 55.2%
+   * - global-route overflow
+     - 11 edges, in the lower arm's gap between its macro columns
+     - 0
+   * - worst setup slack at placement
+     - +0.35 ns
+     - +0.38 ns
+   * - worst setup slack with global-route parasitics
+     - -0.80 ns
+     - +0.05 ns
+   * - worst hold slack at placement
+     - +0.19 ns
+     - +0.20 ns
+
+The placer's result depends on its random seed, so the same packing was also
+placed with seeds 2 and 3 in a copy of the placement script.  Both gave no
+overflow and 55.2% and 55.3% utilization, with worst setup slack at placement
+of -0.15 ns and +0.34 ns.  The -0.15 ns path is the 32-bit drop counter in
+channel 0's receive FIFO (``rx0_clk``), a long carry chain.
+
+With the second row's macros 60 um apart, global routing overflowed in two
+of six trials, on 791 edges with only the channel ends blocked and on 256 with
+the channel middles blocked too.  Both were in the gaps of the two upper rows,
+where the placer had filled the channels with spectrum and averager logic.
+With the second row spread to about 150 um there was no overflow in any of
+ten trials, three seeds on this outline and seven on near variants (a spacing
+of 147 um, a height of 2,663 to 2,693 um, or a 60 um channel at the top
+edge).  The tightest spot left is about 121% of what detailed routing can
+fill, in the second row's gaps or the lower arm's band, and about 2% of the
+die is above 100%, so detailed routing may still need room there.
 
 Pins
 ----
@@ -318,22 +411,28 @@ Pins
    * - group
      - pins
      - edge
+     - span (um)
    * - receive 0
      - ``rx0_*`` (68) and ``scan_in[0]``, ``scan_out[0]``
-     - notch's top inner edge (y = S/2, x < S/2)
+     - notch's top inner edge, y = 1,440
+     - x 283 to 917
    * - receive 1
      - ``rx1_*`` (68) and ``scan_in[1]``, ``scan_out[1]``
-     - notch's right inner edge (x = S/2, y < S/2)
+     - notch's right inner edge, x = 1,200
+     - y 403 to 1,037
    * - host and control
      - ``host_in_*`` (34), ``host_out_*`` (34), ``clk``, ``rst_n``,
        ``scan_en``, ``scan_mode``, ``scan_in[15:2]``, ``scan_out[15:2]``
-     - right edge, upper half (x = S, y > S/2)
+     - right edge, x = 2,790
+     - y 1,600 to 2,512
 
-Each receive group is kept together within about 300 um, centred on its front
-end rather than at the notch corner, so that the two front ends and their
-FIFOs do not crowd the corner.  ``clk`` sits in the middle of the host group,
-beside the clock root.  With ``CHANNELS`` at 1 the ``rx1_*`` pins stay where
-they are.
+Pins are 9.2 um apart.  Each receive group is centred on the middle of its
+notch edge rather than at the notch corner, so that the two front ends and
+their FIFOs do not crowd the corner.  The host group is centred on the right
+edge's upper part (y 1,440 to 2,672).  Its top 30 or so pins lie beside
+channel 1's accumulator, whose 40 um edge channel carries their wires down to
+the pocket.  ``clk`` sits in the middle of the host group, beside the clock
+root.  With ``CHANNELS`` at 1 the ``rx1_*`` pins stay where they are.
 
 Power grid
 ----------
@@ -346,15 +445,15 @@ of each macro's supply ring.  Met4 straps stop at the macros.
 
 The block's supply pins are the met5 straps' ends on the die boundary, where
 the chip grid joins, and IR drop is judged with the block fed only there.  In
-the upper half a strap runs the full width S and is fed at x = 0 and x = S.
-In the lower arm it runs from the notch's right edge to the right edge, S/2
-long, and is fed at both ends.  The specification's limit is 3% of the supply
+the upper part a strap runs the full width (2,790 um) and is fed at x = 0 and
+x = 2,790.  In the lower arm it runs from the notch's right edge to the right
+edge, 1,590 um long, and is fed at both ends.  The specification's limit is 3% of the supply
 on each rail, 54 mV at 1.8 V.
 
 Power is 14 x 8 = 112 mW for the SRAMs and about 70 mW for the logic, 182 mW
-or 101 mA a rail.  The densest area is a 256x32 at 8 / 0.1907 = 42 mW/mm2, and
-the logic averages 70 / 2.45 = 29 mW/mm2.  For a first estimate we load every
-strap with 42 mW/mm2 over its 27.2 um share of the area.  A strap of length
+or 101 mA a rail.  A 256x32 draws 8 / 0.1907 = 42 mW/mm2, and the logic
+averages 70 / 1.54 = 45 mW/mm2 over the free core.  For a first estimate we
+load every strap with 45 mW/mm2 over its 27.2 um share of the area.  A strap of length
 l fed at both ends then drops I R / 8 at its middle, and I R / 2 at the far
 end if it is fed at one end only.  Met5 is 0.0285 ohm a square.
 
@@ -366,22 +465,22 @@ end if it is fed at one end only.  Met5 is 0.0285 ohm a square.
      - I (mA)
      - fed at both ends
      - fed at one end
-   * - upper half, l = 2.97 mm
-     - 0.0285 x 2970 / 1.6 = 52.9
-     - 42 x 0.0272 x 2.97 / 1.8 = 1.89
-     - 12.5 mV (0.69%)
-     - 49.9 mV (2.77%)
-   * - lower arm, l = 1.485 mm
-     - 26.5
-     - 0.94
-     - 3.1 mV (0.17%)
-     - 12.5 mV (0.69%)
+   * - upper part, l = 2.79 mm
+     - 0.0285 x 2790 / 1.6 = 49.7
+     - 45 x 0.0272 x 2.79 / 1.8 = 1.90
+     - 11.8 mV (0.65%)
+     - 47.1 mV (2.62%)
+   * - lower arm, l = 1.59 mm
+     - 28.3
+     - 1.08
+     - 3.8 mV (0.21%)
+     - 15.3 mV (0.85%)
 
 Met1 rails and met4 straps add well under 1 mV at this density, because each
-met1 segment is only 27 um long between met4 straps.  The estimate is 0.7% a
+met1 segment is only 27 um long between met4 straps.  The estimate is 0.65% a
 rail, well inside 3%, but only with supply pins at both ends of every upper
-strap.  Fed from the right edge alone, the upper half would use almost the
-whole limit.  The current at a strap end is under 1 mA, against 16 mA for a
+strap.  Fed from the right edge alone, the upper part would use most of the
+limit.  The current at a strap end is about 1 mA, against 16 mA for a
 1.6 um met5 strap and 2.49 mA for each via4 in the technology's current
 limits.  The measured drop comes from the layout and is recorded in runs/.
 

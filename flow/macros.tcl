@@ -3,8 +3,8 @@
 source flow/common.tcl
 load_stage floorplan
 
-set S $die_side
-set h $notch_side
+set width $die_width
+set height $die_height
 set edge $macro_edge_channel
 set gap $macro_gap
 
@@ -58,55 +58,61 @@ proc put_macro {inst x y orientation direction} {
 
 set placed {}
 
-# Upper half, top row: channel 0's three 512x32s and channel 1's accumulator.
+# Upper part, top row: channel 0's three 512x32s and channel 1's accumulator.
 # Mirrored in x, so that each macro's read port faces down toward its logic.
 set x $edge
-set top [expr {$S - $edge}]
+set top [expr {$height - $edge}]
 foreach {channel role} {0 line_ram 0 frame_ram0 0 frame_ram1 1 accum_ram} {
     set inst [dict get $macros $channel $role]
-    lassign [macro_size $inst] width height
-    put_macro $inst $x [expr {$top - $height}] MX down
+    lassign [macro_size $inst] macro_width macro_height
+    put_macro $inst $x [expr {$top - $macro_height}] MX down
     set x [expr {[lindex $placed end 3] + $gap}]
 }
 set row1_bottom [tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]]
 
-# Upper half, second row: channel 0's spectrum memories, in the order of the
-# engine's flow (ring, the two transform banks, accumulator).
+# Upper part, second row: channel 0's spectrum memories, in the order of the
+# engine's flow (ring, the two transform banks, accumulator). They stand
+# wider apart than the gap, because every wire between the channel above
+# them and the logic below passes between them.
 set x $edge
 foreach role {ring_ram bank_a_ram bank_b_ram accum_ram} {
     set inst [dict get $macros 0 $role]
-    lassign [macro_size $inst] width height
-    put_macro $inst $x [expr {$row1_bottom - $gap - $height}] MX down
-    set x [expr {[lindex $placed end 3] + $gap}]
+    lassign [macro_size $inst] macro_width macro_height
+    put_macro $inst $x [expr {$row1_bottom - $gap - $macro_height}] MX down
+    set x [expr {[lindex $placed end 3] + $macro_row_spread}]
 }
+set row2_bottom [lindex $placed end 2]
 
-# Lower arm: channel 1's 512x32s in a column against the right edge, its
-# other three 256x32s in a column beside them, facing the notch strip.
+# Lower arm: channel 1's 512x32s in a column against the right edge and its
+# other three 256x32s in a column further in. The band of rows between the
+# columns holds the averager and spectrum logic, so that the channels between
+# stacked macros open on logic at both ends.
 set y $edge
 foreach role {frame_ram1 frame_ram0 line_ram} {
     set inst [dict get $macros 1 $role]
-    lassign [macro_size $inst] width height
-    put_macro $inst [expr {$S - $edge - $width}] $y R0 up
+    lassign [macro_size $inst] macro_width macro_height
+    put_macro $inst [expr {$width - $edge - $macro_width}] $y R0 up
     set y [expr {[lindex $placed end 4] + $gap}]
 }
 set column_a_left [lindex $placed end 1]
 set y $edge
 foreach role {bank_b_ram bank_a_ram ring_ram} {
     set inst [dict get $macros 1 $role]
-    lassign [macro_size $inst] width height
-    put_macro $inst [expr {$column_a_left - $gap - $width}] $y R0 up
+    lassign [macro_size $inst] macro_width macro_height
+    put_macro $inst [expr {$column_a_left - $macro_arm_band - $macro_width}] $y R0 up
     set y [expr {[lindex $placed end 4] + $gap}]
 }
+set column_b_left [lindex $placed end 1]
 
 # Legality
 # Every macro must lie in the L, keep the edge channel and keep the gap to
 # every other macro.
 foreach entry $placed {
     lassign $entry name x1 y1 x2 y2
-    if {$x1 < $edge - 0.5 || $y1 < $edge - 0.5 || $x2 > $S - $edge + 0.5 || $y2 > $S - $edge + 0.5} {
+    if {$x1 < $edge - 0.5 || $y1 < $edge - 0.5 || $x2 > $width - $edge + 0.5 || $y2 > $height - $edge + 0.5} {
         error "macros: $name is closer than $edge um to the die edge"
     }
-    if {$x1 < $h + $edge - 0.5 && $y1 < $h + $edge - 0.5} {
+    if {$x1 < $notch_width + $edge - 0.5 && $y1 < $notch_height + $edge - 0.5} {
         error "macros: $name reaches into the notch or its channel"
     }
     foreach other $placed {
@@ -121,13 +127,24 @@ foreach entry $placed {
     puts [format "macros: %-45s %8.2f %8.2f %8.2f %8.2f" $name $x1 $y1 $x2 $y2]
 }
 
-# Channel mouths
-# The placer fills the channels between macros, and global routing then
-# overflows where they open. A soft blockage keeps each open end clear for
-# the wires, and the rest of the channel stays free for the launch and
-# capture registers.
-set block [ord::get_db_block]
+# Front-end strips
+# Each channel's front end and FIFO need free rows along their notch edge,
+# outside the macros' channels.
+set strip_top [expr {$row2_bottom - $gap - $notch_height}]
+set strip_right [expr {$column_b_left - $gap - $notch_width}]
+puts [format "macros: front-end strips %.1f um above the notch, %.1f um beside it" $strip_top $strip_right]
+if {min($strip_top, $strip_right) < $front_end_strip} {
+    error "macros: a front-end strip is narrower than $front_end_strip um"
+}
+
+# Channels between macros
+# Every wire to the pins of a stacked macro runs along its channel, and the
+# placer likes to fill these channels with datapath logic, after which global
+# routing overflows in them. Soft blockages keep each open end clear and the
+# middle of the channel free for wires. Only a strip along each macro face
+# stays open, for the launch and capture registers beside the pins.
 set mouth_depth 40.0
+set channels {}
 foreach entry $placed {
     lassign $entry name x1 y1 x2 y2
     foreach other $placed {
@@ -138,9 +155,7 @@ foreach entry $placed {
             set low [expr {max($y1, $oy1)}]
             set high [expr {min($y2, $oy2)}]
             if {$high > $low} {
-                foreach mouth [list [list $low [expr {$low + $mouth_depth}]] [list [expr {$high - $mouth_depth}] $high]] {
-                    create_blockage -region [list $x2 [lindex $mouth 0] $ox1 [lindex $mouth 1]] -soft
-                }
+                lappend channels [list $x2 $low $ox1 $high vertical]
             }
         }
         # stacked, this one below
@@ -148,12 +163,30 @@ foreach entry $placed {
             set low [expr {max($x1, $ox1)}]
             set high [expr {min($x2, $ox2)}]
             if {$high > $low} {
-                foreach mouth [list [list $low [expr {$low + $mouth_depth}]] [list [expr {$high - $mouth_depth}] $high]] {
-                    create_blockage -region [list [lindex $mouth 0] $y2 [lindex $mouth 1] $oy1] -soft
-                }
+                lappend channels [list $low $y2 $high $oy1 horizontal]
             }
         }
     }
 }
+foreach channel $channels {
+    lassign $channel x1 y1 x2 y2 direction
+    set length [expr {$direction eq "vertical" ? $y2 - $y1 : $x2 - $x1}]
+    if {$length <= 2 * $mouth_depth} {
+        create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+        continue
+    }
+    if {$direction eq "vertical"} {
+        create_blockage -region [list $x1 $y1 $x2 [expr {$y1 + $mouth_depth}]] -soft
+        create_blockage -region [list $x1 [expr {$y2 - $mouth_depth}] $x2 $y2] -soft
+        create_blockage -soft -region [list [expr {$x1 + $macro_pin_strip}] [expr {$y1 + $mouth_depth}] \
+            [expr {$x2 - $macro_pin_strip}] [expr {$y2 - $mouth_depth}]]
+    } else {
+        create_blockage -region [list $x1 $y1 [expr {$x1 + $mouth_depth}] $y2] -soft
+        create_blockage -region [list [expr {$x2 - $mouth_depth}] $y1 $x2 $y2] -soft
+        create_blockage -soft -region [list [expr {$x1 + $mouth_depth}] [expr {$y1 + $macro_pin_strip}] \
+            [expr {$x2 - $mouth_depth}] [expr {$y2 - $macro_pin_strip}]]
+    }
+}
+puts "macros: [llength $channels] channels between macros"
 
 save_stage macros

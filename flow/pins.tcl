@@ -4,9 +4,6 @@
 source flow/common.tcl
 load_stage macros
 
-set S $die_side
-set h $notch_side
-
 proc bus_bits {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -51,10 +48,10 @@ proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle
 }
 
 # Channel 0: the notch's top inner edge, vertical layer
-place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $h [expr {$h / 2.0}]
+place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $notch_height [expr {$notch_width / 2.0}]
 
 # Channel 1: the notch's right inner edge, horizontal layer
-place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $h [expr {$h / 2.0}]
+place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $notch_width [expr {$notch_height / 2.0}]
 
 # Host streams, core clock and reset, scan control and the core chains: the
 # right edge, upper half
@@ -64,7 +61,7 @@ set core_pins [concat \
     [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }] \
     [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }] \
     [list host_in_valid host_in_ready] [bus_bits host_in_data 32]]
-place_row $core_pins $pin_layer_horizontal $pin_pitch 0.34 0.68 die_left $S [expr {($h + $S) / 2.0}]
+place_row $core_pins $pin_layer_horizontal $pin_pitch 0.34 0.68 die_left $die_width [expr {($notch_height + $die_height) / 2.0}]
 
 # Every port must now be placed
 foreach term [[ord::get_db_block] getBTerms] {

@@ -33,10 +33,14 @@ set synth_threads 8
 set synth_effort medium
 
 # Floorplan
-# Side of the bounding square and the notch, in um. The notch is the
-# lower-left quarter. See the specification, section Floorplan.
-set die_side 2970.0
-set notch_side [expr {$die_side / 2.0}]
+# The die is a box of die_width by die_height, with a notch of notch_width by
+# notch_height cut from its lower-left corner for the PHY. The sizes come
+# from the macro packing, as the Charmeuse-JSE floorplan derives them in its
+# section Outline.
+set die_width 2790.0
+set die_height 2672.0
+set notch_width 1200.0
+set notch_height 1440.0
 set site_name unithd
 set core_margin 2.72
 set row_height 2.72
@@ -55,12 +59,21 @@ set scan_flop_growth 6.3
 # Macro area with the channels that belong to it (half the gap on each side
 # between macros, the whole channel at a die edge), as the floorplan check
 # measures it on the packing of flow/macros.tcl.
-set macro_blocked_area 4.18e6
+set macro_blocked_area 4.184e6
 
 # Macros
 set macro_edge_channel 40.0
 set macro_gap 60.0
 set macro_halo 5.0
+# Spacing of the second row, and the logic band between the lower arm's two
+# macro columns
+set macro_row_spread 150.0
+set macro_arm_band 150.0
+# Open strip along each macro face inside a channel, for the registers at
+# the macro's pins
+set macro_pin_strip 10.0
+# Least width of the rows along each notch edge for a front end and its FIFO
+set front_end_strip 150.0
 
 # Pins
 set pin_layer_vertical met2

@@ -119,8 +119,8 @@ def polygon_area(points):
     return abs(area) / 2.0
 
 
-def inside_l(x, y, side, notch):
-    return 0 <= x <= side and 0 <= y <= side and not (x < notch and y < notch)
+def inside_l(x, y, width, height, notch_width, notch_height):
+    return 0 <= x <= width and 0 <= y <= height and not (x < notch_width and y < notch_height)
 
 
 def main():
@@ -138,7 +138,10 @@ def main():
                       if name.startswith("sky130_sram_") and name.endswith(".lef")]
         cells = read_lef(lef_files)
         layout = read_def(args.def_file)
-        side = float(settings["die_side"])
+        die_width = float(settings["die_width"])
+        die_height = float(settings["die_height"])
+        notch_width = float(settings["notch_width"])
+        notch_height = float(settings["notch_height"])
         edge_channel = float(settings["macro_edge_channel"])
         gap = float(settings["macro_gap"])
         halo = float(settings["macro_halo"])
@@ -152,8 +155,10 @@ def main():
     if not layout["components"]:
         print("check_floorplan: FAIL: no components in %s" % args.def_file)
         return 1
-    notch = side / 2.0
     tolerance_um = 0.5
+
+    def in_l(x, y):
+        return inside_l(x, y, die_width, die_height, notch_width, notch_height)
 
     # Outline
     die = layout["die"]
@@ -162,14 +167,18 @@ def main():
     box = (max(xs) - min(xs)) * (max(ys) - min(ys))
     l_area = polygon_area(die) if len(die) > 2 else box
     failures.check(len(die) == 6, "die outline has %d vertices, an L has 6" % (4 if len(die) == 2 else len(die)))
-    failures.check(abs(max(xs) - side) < tolerance_um and abs(max(ys) - side) < tolerance_um and min(xs) == 0 and min(ys) == 0,
-                   "die bounding box is not the %.0f um square of the settings" % side)
-    failures.check(all(inside_l(x, y, side, notch) or (x <= notch + tolerance_um and y <= notch + tolerance_um) for x, y in die),
+    failures.check(abs(max(xs) - die_width) < tolerance_um and abs(max(ys) - die_height) < tolerance_um and min(xs) == 0 and min(ys) == 0,
+                   "die bounding box is not the %.0f x %.0f um of the settings" % (die_width, die_height))
+    failures.check(all(in_l(x, y) or (x <= notch_width + tolerance_um and y <= notch_height + tolerance_um) for x, y in die),
                    "die outline does not follow the L with the lower-left notch")
+    expected_l = die_width * die_height - notch_width * notch_height
+    failures.check(abs(l_area - expected_l) < 1.0,
+                   "L area %.0f um2 is not the %.0f um2 of the settings" % (l_area, expected_l))
     notch_share = (box - l_area) / box
     failures.check(0.2 <= notch_share <= 0.3, "notch is %.1f%% of the bounding box, not about a quarter" % (100 * notch_share))
     failures.check(l_area < 7.0e6, "L area %.3f mm2 is not under 7 mm2" % (l_area / 1e6))
-    print("outline: side %.1f um, L %.3f mm2, bounding box %.3f mm2, notch %.1f%%" % (side, l_area / 1e6, box / 1e6, 100 * notch_share))
+    print("outline: %.1f x %.1f um less a %.1f x %.1f um notch, L %.3f mm2, bounding box %.3f mm2, notch %.1f%%"
+          % (die_width, die_height, notch_width, notch_height, l_area / 1e6, box / 1e6, 100 * notch_share))
 
     # Signal layers
     failures.check(signal_layers == "met1-met4", "signal layers are %s, not met1-met4" % signal_layers)
@@ -207,12 +216,12 @@ def main():
     for name, (x1, y1, x2, y2, orientation) in sorted(macros.items()):
         failures.check(orientation in ORIENTATIONS, "%s has orientation %s" % (name, orientation))
         corners = [(x1, y1), (x2, y1), (x1, y2), (x2, y2)]
-        failures.check(all(inside_l(x, y, side, notch) for x, y in corners), "%s lies outside the L" % name)
-        clearance = min(x1, y1, side - x2, side - y2)
-        if x1 < notch + tolerance_um and y1 < notch + edge_channel:
-            clearance = min(clearance, y1 - notch)
-        if y1 < notch + tolerance_um and x1 < notch + edge_channel:
-            clearance = min(clearance, x1 - notch)
+        failures.check(all(in_l(x, y) for x, y in corners), "%s lies outside the L" % name)
+        clearance = min(x1, y1, die_width - x2, die_height - y2)
+        if x1 < notch_width + tolerance_um and y1 < notch_height + edge_channel:
+            clearance = min(clearance, y1 - notch_height)
+        if y1 < notch_height + tolerance_um and x1 < notch_width + edge_channel:
+            clearance = min(clearance, x1 - notch_width)
         failures.check(clearance >= edge_channel - tolerance_um,
                        "%s is %.1f um from the die edge, at least %.0f needed" % (name, clearance, edge_channel))
         for other, (ox1, oy1, ox2, oy2, _) in macros.items():
@@ -234,8 +243,8 @@ def main():
             failures.check(found, "%s has no placement row in front of its %s face" % (name, face))
         # area that the macro takes from the core, with its channels
         grow = [gap / 2 if x1 - gap / 2 > edge_channel else x1, gap / 2 if y1 - gap / 2 > edge_channel else y1,
-                gap / 2 if side - x2 - gap / 2 > edge_channel else side - x2,
-                gap / 2 if side - y2 - gap / 2 > edge_channel else side - y2]
+                gap / 2 if die_width - x2 - gap / 2 > edge_channel else die_width - x2,
+                gap / 2 if die_height - y2 - gap / 2 > edge_channel else die_height - y2]
         blocked += (x2 - x1 + grow[0] + grow[2]) * (y2 - y1 + grow[1] + grow[3])
         print("macro: %-48s %-4s (%8.2f %8.2f) (%8.2f %8.2f)" % (name, ORIENTATIONS.get(orientation, orientation), x1, y1, x2, y2))
 
@@ -264,13 +273,13 @@ def main():
     # Pin sides
     def side_of(port):
         layer, x1, y1, x2, y2 = port
-        if abs(y1 - notch) < tolerance_um and x2 <= notch + tolerance_um:
+        if abs(y1 - notch_height) < tolerance_um and x2 <= notch_width + tolerance_um:
             return "notch_top"
-        if abs(x1 - notch) < tolerance_um and y2 <= notch + tolerance_um:
+        if abs(x1 - notch_width) < tolerance_um and y2 <= notch_height + tolerance_um:
             return "notch_right"
-        if abs(x2 - side) < tolerance_um and y1 >= notch - tolerance_um:
+        if abs(x2 - die_width) < tolerance_um and y1 >= notch_height - tolerance_um:
             return "right_upper"
-        if abs(x1) < tolerance_um and y1 >= notch:
+        if abs(x1) < tolerance_um and y1 >= notch_height:
             return "left"
         return "other"
 
