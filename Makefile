@@ -12,6 +12,7 @@ export BUILD_DIR := build/jse
 export NETLIST := $(BUILD_DIR)/synth/jse.v
 
 include tools/tools.mk
+include flow/checks.mk
 
 PDK_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 PDK_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
