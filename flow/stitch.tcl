@@ -145,11 +145,18 @@ proc stitch_chain {index chain} {
 
 # Chains
 # A core chain never ends between a first stage and the stage that it feeds.
+# With CHANNELS at 1 there are no rx1_clk flops, and chain 1 takes a share of
+# the core flops, so that all 16 chains still carry flops.
 set chains [dict create]
 dict set chains 0 [keep_stages_together [serpentine [dict get $flops rx0_clk]]]
-dict set chains 1 [keep_stages_together [serpentine [dict get $flops rx1_clk]]]
+set first_core_chain 2
+if {[llength [dict get $flops rx1_clk]] > 0} {
+    dict set chains 1 [keep_stages_together [serpentine [dict get $flops rx1_clk]]]
+} else {
+    set first_core_chain 1
+}
 set core [keep_stages_together [serpentine [dict get $flops clk]]]
-set core_chains [expr {$scan_chain_count - 2}]
+set core_chains [expr {$scan_chain_count - $first_core_chain}]
 set total [llength $core]
 set first 0
 for {set part 0} {$part < $core_chains} {incr part} {
@@ -157,8 +164,32 @@ for {set part 0} {$part < $core_chains} {incr part} {
     while {$last < $total - 1 && [regexp {(^|/)stage1_q(\[|\$|$)} [[lindex $core $last] getName]]} {
         incr last
     }
-    dict set chains [expr {$part + 2}] [lrange $core $first $last]
+    dict set chains [expr {$part + $first_core_chain}] [lrange $core $first $last]
     set first [expr {$last + 1}]
+}
+
+# Chain ends
+# Each chain ends on a flop with an asynchronous reset, so that scan_out is
+# known after reset in functional mode. The nearest such flop that is not a
+# synchronizer stage moves to the end of its chain.
+proc has_reset {inst} {
+    expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
+}
+dict for {index chain} $chains {
+    if {[has_reset [lindex $chain end]]} continue
+    set found -1
+    for {set at [expr {[llength $chain] - 1}]} {$at >= 0} {incr at -1} {
+        set inst [lindex $chain $at]
+        if {[has_reset $inst] && ![regexp {(^|/)stage[12]_q(\[|\$|$)} [$inst getName]]} {
+            set found $at
+            break
+        }
+    }
+    if {$found < 0} {
+        error "stitch: chain $index has no flop with a reset to end on"
+    }
+    set inst [lindex $chain $found]
+    dict set chains $index [linsert [lreplace $chain $found $found] end $inst]
 }
 
 dict for {index chain} $chains {
@@ -179,5 +210,16 @@ dict for {index chain} $chains {
     puts [format "stitch: chain %2d %-8s %6d flops, %8.0f um between flops" $index \
         [dict get $domain [[lindex $chain 0] getName]] [llength $chain] $length]
 }
+
+# Chain report
+file mkdir $::env(BUILD_DIR)/stitch
+set report [open $::env(BUILD_DIR)/stitch/chains.rpt w]
+dict for {index chain} $chains {
+    puts $report "chain $index [dict get $domain [[lindex $chain 0] getName]] [llength $chain]"
+    foreach inst $chain {
+        puts $report "  [$inst getName]"
+    }
+}
+close $report
 
 save_stage stitch
