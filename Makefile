@@ -101,3 +101,4 @@ clean-jse:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+include flow/backend.mk

@@ -1,11 +1,13 @@
 # Charmeuse-JSE constraints, modes func and shift (SIGNOFF_MODE)
 
+set in_signoff 1
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set jse_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
     set jse_mode $::SIGNOFF_MODE
 } else {
     set jse_mode func
+    set in_signoff 0
 }
 if {$jse_mode ni {func shift}} {
     error "jse.sdc: unknown mode $jse_mode"
@@ -26,11 +28,19 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test mode
-# scan_en stays free in func, so that the shift paths get hold checks at the
-# functional corners and the flow repairs them.
 if {$jse_mode eq "func"} {
     # scan_mode is a static strap, 0 in functional operation.
     set_case_analysis 0 [get_ports scan_mode]
+    if {$in_signoff} {
+        # scan_en is held at 0 in functional operation.
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        # The layout flow leaves scan_en free, so that the shift paths get hold
+        # checks and repair at the functional corners. Its setup paths are no
+        # functional paths: it is 0 in functional operation and 1 for the whole
+        # of shift, and there is no capture mode.
+        set_false_path -setup -from [get_ports scan_en]
+    }
 } else {
     # The tester holds scan_mode at 1 for the whole test.
     set_case_analysis 1 [get_ports scan_mode]

@@ -1,0 +1,74 @@
+# Clock tree table: insertion delay and skew of each clock at each corner,
+# on the final layout with extracted parasitics
+#
+#     sta -no_init -exit scripts/check_clock_tree.tcl
+#
+# Latency is the mean of the early and late arrival of the rising edge at a
+# clock pin, so the derates cancel. Skew is over register clock pins; the
+# SRAM clock pins are given as the offset of their mean from the registers'.
+
+source scripts/final_timing.tcl
+
+proc corner_rows {corner} {
+    load_final $corner func
+    foreach clock [all_clocks] {
+        set registers {}
+        set macros {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+            if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
+                lappend macros $latency
+            } else {
+                lappend registers $latency
+            }
+        }
+        if {[llength $registers] == 0} {
+            error "check_clock_tree: [get_name $clock] reaches no register"
+        }
+        set low [tcl::mathfunc::min {*}$registers]
+        set high [tcl::mathfunc::max {*}$registers]
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        set macro_offset "-"
+        if {[llength $macros]} {
+            set macro_mean [expr {[tcl::mathop::+ {*}$macros] / [llength $macros]}]
+            set macro_offset [format %+.3f [expr {$macro_mean - $mean}]]
+        }
+        puts [format "clock_tree_row %s %s %d %.3f %.3f %.3f %.3f %d %s" [get_name $clock] $corner \
+            [llength $registers] $low $mean $high [expr {$high - $low}] [llength $macros] $macro_offset]
+    }
+}
+
+# One session a corner
+# Each corner runs in a timer of its own, as sign-off does, and this script
+# calls itself once for each.
+proc table {} {
+    set rows {}
+    foreach corner $::signoff_corners {
+        set ::env(CLOCK_CORNER) $corner
+        if {[catch {exec sta -no_init -exit [info script] 2>@1} output]} {
+            puts $output
+            puts "check_clock_tree: FAIL, the session for $corner stopped"
+            exit 1
+        }
+        set found [regexp -all -inline -line {^clock_tree_row .*$} $output]
+        if {[llength $found] == 0} {
+            puts $output
+            puts "check_clock_tree: FAIL, no rows for $corner"
+            exit 1
+        }
+        lappend rows {*}$found
+    }
+    unset ::env(CLOCK_CORNER)
+
+    puts [format "%-8s %-13s %6s %8s %8s %8s %7s %7s %9s" clock corner sinks "min ns" "mean ns" "max ns" "skew ns" macros "macro ns"]
+    foreach row $rows {
+        lassign $row tag clock corner count low mean high skew macros offset
+        puts [format "%-8s %-13s %6d %8.3f %8.3f %8.3f %7.3f %7d %9s" $clock $corner $count $low $mean $high $skew $macros $offset]
+    }
+}
+
+if {[info exists ::env(CLOCK_CORNER)]} {
+    corner_rows $::env(CLOCK_CORNER)
+} else {
+    table
+}
