@@ -50,21 +50,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set notch_x_dbu [expr {round($notch_width * $dbu)}]
 set notch_y_dbu [expr {round($notch_height * $dbu)}]
-# The receive pins sit on the notch's edges (met2 on the top edge, met3 on
-# the right edge), so on those layers the obstruction stops 0.3 um short of
-# the pin edge. Touching obstructions were DRC markers at every pin, and the
-# gap is too narrow for a wire with its spacing.
-set pin_gap_dbu [expr {round(0.3 * $dbu)}]
 foreach layer {li1 met1 met2 met3 met4 met5} {
-    set top $notch_y_dbu
-    set right $notch_x_dbu
-    if {$layer eq $pin_layer_vertical} {
-        set top [expr {$notch_y_dbu - $pin_gap_dbu}]
-    }
-    if {$layer eq $pin_layer_horizontal} {
-        set right [expr {$notch_x_dbu - $pin_gap_dbu}]
-    }
-    odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $right $top
+    odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $notch_x_dbu $notch_y_dbu
 }
 
 # Size check

@@ -189,4 +189,30 @@ foreach channel $channels {
 }
 puts "macros: [llength $channels] channels between macros"
 
+# Channels at the die edge
+# The 40 um channel between a macro and the die edge carries the wires to
+# that face's pins, and its mouths crowded once repair added buffers beside
+# them. It gets the same soft blockage, with the strip at the macro face open.
+set edge_channels 0
+foreach entry $placed {
+    lassign $entry name x1 y1 x2 y2
+    if {$y1 < 2 * $gap} {
+        create_blockage -soft -region [list $x1 0 $x2 [expr {$y1 - $macro_pin_strip}]]
+        incr edge_channels
+    }
+    if {$die_height - $y2 < 2 * $gap} {
+        create_blockage -soft -region [list $x1 [expr {$y2 + $macro_pin_strip}] $x2 $die_height]
+        incr edge_channels
+    }
+    if {$x1 < 2 * $gap} {
+        create_blockage -soft -region [list 0 $y1 [expr {$x1 - $macro_pin_strip}] $y2]
+        incr edge_channels
+    }
+    if {$die_width - $x2 < 2 * $gap} {
+        create_blockage -soft -region [list [expr {$x2 + $macro_pin_strip}] $y1 $die_width $y2]
+        incr edge_channels
+    }
+}
+puts "macros: $edge_channels channels at the die edge"
+
 save_stage macros

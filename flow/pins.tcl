@@ -33,8 +33,8 @@ proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle
         set along [expr {$start + $index * $pitch}]
         set along [expr {round(($along - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
         switch $edge_kind {
-            die_above { set location [list $along [expr {$fixed + $length / 2.0}]] }
-            die_right { set location [list [expr {$fixed + $length / 2.0}] $along] }
+            die_above { set location [list $along [expr {$fixed + $::notch_pin_inset + $length / 2.0}]] }
+            die_right { set location [list [expr {$fixed + $::notch_pin_inset + $length / 2.0}] $along] }
             die_left  { set location [list [expr {$fixed - $length / 2.0}] $along] }
         }
         if {$edge_kind eq "die_above"} {

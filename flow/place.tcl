@@ -3,7 +3,7 @@
 source flow/common.tcl
 load_stage scan
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -80,6 +80,9 @@ set pin_layer_vertical met2
 set pin_layer_horizontal met3
 set pin_pitch 9.2
 set pin_length 2.0
+# The router takes the notch as an obstruction, so pins on the notch's edges
+# stand this far inside the die, more than met3's spacing.
+set notch_pin_inset 0.5
 set pin_width_vertical 0.28
 set pin_width_horizontal 0.3
 
