@@ -429,7 +429,7 @@ and are read-only.
      - BEATS
      - ro
      - 0
-     - 31:0 beats taken by the front end since the last channel restart
+     - 31:0 beats passed on by the front end since the last channel restart (a beat held for the HD line number is counted when it leaves)
    * - 0x1A
      - SAMPLES
      - ro
@@ -470,6 +470,14 @@ Each channel has three averages: line (target 1), frame (target 2) and Welch
   the channel.
 * CLEAR first does what STOP does, then waits for the pipeline to drain and
   writes zero to every bin of the array.  It does not touch the counts.
+
+Commands and the datapath meet as follows.  A beat that reaches the averager
+in the same cycle as STOP, CLEAR, a band event or a restart is not added.  A
+START while a receive reset is still seen in ``clk`` is aborted at once, so
+the host waits for the receive side to come back (BEATS counting again)
+before it starts an average.  A Welch segment that is already in the engine
+when its average is stopped is written to the accumulator but not counted in
+SEGMENTS_DONE.  SETTLED is taken in the cycle of a block's first sample.
 
 The line sequence number counts start-of-line beats that reach the averager,
 from 0 at the first after the last channel restart.  The frame sequence number
