@@ -102,3 +102,42 @@ clean-jse:
 
 FORCE:
 include flow/backend.mk
+
+# Verification and sign-off
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/jse.toml
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := check-cells check-floorplan check-scan check-xcheck check-equiv check-clock-slew
+
+.PHONY: model-test unit ci ci-function ci-layout signoff own-checks
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+unit:
+	sh tests/unit/run_filter.sh
+	sh tests/unit/run_spectrum.sh
+	sh tests/unit/run_averager.sh
+	sh tests/unit/run_host.sh
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+# The flow at full size through detailed routing and extraction, then the
+# constraints held to the limits on the placed database, and the layout
+# checks that catch an illegal macro, an open supply, an unrouted net, a
+# router DRC violation, an antenna or negative slack
+ci-layout: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place/jse.def --out $(SIGNOFF_OUT)/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,sdc,constrained,exceptions \
+	    --out $(SIGNOFF_OUT)/ci_layout
+
+own-checks: $(OWN_CHECKS)
+
+ci: model-test ci-function unit ci-layout own-checks
+
+# A whole sign-off from the sources: every stage to GDS, the command, and the
+# project's own checks
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
+	$(MAKE) own-checks

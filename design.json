@@ -64,7 +64,8 @@
       "+test=host_errors",
       "+test=read_clear_start",
       "+test=live_reads",
-      "+test=clear_restart"
+      "+test=clear_restart",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

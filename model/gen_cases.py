@@ -141,8 +141,32 @@ def phase_samples(count, settings, places):
     return samples
 
 
+def overrun_prefix(stream):
+    """One EAV of a line, then filler beats of blank luma and zero phase.
+
+    The bench plays the filler faster than the core takes beats.  Every
+    filler beat is the same, so whichever of them the receive FIFO drops,
+    the beats taken are the first ones of this list, once the bench resumes
+    the stream after the last beat taken.
+    """
+    length = stream["prefix"]
+    xyz = xyz_word(0, 0, 1)
+    number = stream["prefix_line"]
+    ln0 = parity_word((number & 0x7F) << 2)
+    ln1 = parity_word(((number >> 7) & 0xF) << 2)
+    crc = parity_word(0x155)
+    words = [video_word(0x3FF, 0x3FF), video_word(0, 0), video_word(0, 0), video_word(xyz, xyz),
+             video_word(ln0, ln0), video_word(ln1, ln1), video_word(crc, crc), video_word(crc, crc)]
+    words += [video_word(BLANK_LUMA, BLANK_CHROMA)] * (2 * length - len(words))
+    return [(0, words[2 * k], words[2 * k + 1], 0, 0) for k in range(length)]
+
+
 def make_beats(stream):
     """Beats (hd, video0, video1, phase0, phase1) of one channel's stream."""
+    if stream.get("prefix"):
+        prefix = overrun_prefix(stream)
+        rest = dict(stream, prefix=0, beats=stream["beats"] - len(prefix))
+        return prefix + make_beats(rest)
     hd = stream["hd"]
     words_per_beat = 1 if hd else 2
     beats_per_line = stream["words_per_line"] // words_per_beat
@@ -196,11 +220,16 @@ def write_case(root, name, case):
     sizes = {}
     for channel, stream in enumerate(case["streams"]):
         beats = make_beats(stream)
-        machine = model.Channel(stream["band"], case["line_scale"], case["frame_scale"], stream["settle"])
+        line_scale = stream.get("line_scale", case["line_scale"])
+        frame_scale = stream.get("frame_scale", case["frame_scale"])
+        machine = model.Channel(stream["band"], line_scale, frame_scale, stream["settle"])
         updates, samples = machine.run(beats)
-        powers = model.segments([sample.j for sample in samples])
+        jitter = [sample.j for sample in samples]
+        powers = model.segments(jitter)
+        if "strong_tone" in stream:
+            check_strong_tone(name, channel, jitter, stream["strong_tone"])
 
-        config = [stream["band"], case["line_scale"], case["frame_scale"], stream["hd"], stream["words_per_line"],
+        config = [stream["band"], line_scale, frame_scale, stream["hd"], stream["words_per_line"],
                   stream["lines_per_frame"], stream["settle"], len(beats)]
         # Channel 1's band and SETTLE can differ from channel 0's, so it gets its own file in the same layout
         config_name = "config.hex" if channel == 0 else "config1.hex"
@@ -212,6 +241,29 @@ def write_case(root, name, case):
         write_words(os.path.join(folder, "samples%d.hex" % channel), [len(samples)] + [sample_word(s) for s in samples], 16)
         sizes[channel] = (len(beats), len(updates), len(samples), len(powers))
     return sizes
+
+
+def check_strong_tone(name, channel, jitter, minimum):
+    """Fails unless every segment after the first has a split output with |Xr|
+    of at least minimum.  The first segment holds the overrun case's filler.
+
+    The power of a bin hides which part was large, so Xr is formed here from
+    the model's transform with the split of the specification.
+    """
+    largest = []
+    for q in range(1, model.segment_count(len(jitter))):
+        spectrum = model.natural_order(model.fft256(model.pack(model.window(jitter[256 * q:256 * q + 512]))))
+        segment_largest = 0
+        for k, (cosine, sine) in enumerate(model.split_twiddles()):
+            ar, ai = spectrum[k]
+            br, bi = spectrum[(model.FFT_POINTS - k) % model.FFT_POINTS]
+            bi = -bi
+            xr = ((ar + br) + ((cosine * (ai - bi) - sine * (ar - br)) >> 15)) >> 1
+            segment_largest = max(segment_largest, abs(xr))
+        largest.append(segment_largest)
+    print("%-9s channel %d: largest |Xr| of segments 1 on: %s" % (name, channel, largest))
+    if not largest or min(largest) < minimum:
+        raise SystemExit("case %s channel %d: a segment has no |Xr| of %d or more" % (name, channel, minimum))
 
 
 # Case definitions
@@ -248,6 +300,34 @@ def three_g_case(beats, bands, settles, **extra_channel1):
     return dict(line_scale=line_scale, frame_scale=frame_scale, streams=streams)
 
 
+OVERRUN_PREFIX = 2048
+LONG_WORDS = 4400
+LONG_LINES = 5
+
+# Channel 0 uses the largest LINE_SCALE: position 0 is bin 0 and every later
+# position bin 511, so the last beat of a line, the first of the next and the
+# one after it update bins 511, 0 and 511 in three consecutive cycles at one
+# beat a cycle.  Channel 1 has lines longer than the 4,096 positions, with a
+# scale that keeps position 4095 in bin 510, and a tone that drives j to its
+# limits on a bin centre, so that some |Xr| of a segment reaches 2^14.
+LARGEST_LINE_SCALE = (1 << 24) - 1
+LONG_LINE_SCALE = 8177
+STRONG_TONE_BIN = 48
+
+
+def overrun_case():
+    line_scale, frame_scale = scales(THREE_G_WORDS, THREE_G_LINES)
+    long_frame_scale = scales(LONG_WORDS, LONG_LINES)[1]
+    tone_hz = STRONG_TONE_BIN * model.DECIMATED_RATE_HZ / model.SEGMENT_SAMPLES
+    beats = OVERRUN_PREFIX + 16384
+    streams = [stream_settings(0, 0, THREE_G_WORDS, THREE_G_LINES, beats, 4, 160, prefix=OVERRUN_PREFIX, prefix_line=2,
+                               line_scale=LARGEST_LINE_SCALE),
+               stream_settings(1, 0, LONG_WORDS, LONG_LINES, beats, 4, 160, prefix=OVERRUN_PREFIX, prefix_line=3,
+                               first_line=4, line_scale=LONG_LINE_SCALE, frame_scale=long_frame_scale,
+                               tones=[(1700, tone_hz), (150, 655e3)], strong_tone=1 << 14)]
+    return dict(line_scale=line_scale, frame_scale=frame_scale, streams=streams)
+
+
 def all_cases():
     cases = {}
     cases["short"] = three_g_case(4096, (4, 4), (16, 16))
@@ -262,6 +342,7 @@ def all_cases():
     streams = [stream_settings(0, 1, HD_WORDS, HD_LINES, 20480, 4, 82, first_line=120, zero_line_at=200),
                stream_settings(1, 1, HD_WORDS, HD_LINES, 20480, 4, 82, first_line=3)]
     cases["hd"] = dict(line_scale=line_scale, frame_scale=frame_scale, streams=streams)
+    cases["overrun"] = overrun_case()
     return cases
 
 
