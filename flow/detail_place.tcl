@@ -4,7 +4,7 @@ source flow/common.tcl
 load_stage stitch
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # A tie cell next to some cells breaks the poly rule npc.2, so it gets a
 # site of room on each side.

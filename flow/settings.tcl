@@ -98,6 +98,12 @@ set supply_pin_depth 10.0
 
 # Placement
 set place_density 0.62
+
+# Repair
+# Slew and load estimates before extraction ran up to 30% under the
+# extracted values at ss, so repair keeps that much in hand.
+set repair_slew_margin 30
+set repair_cap_margin 20
 set place_threads 8
 
 # Scan

@@ -65,7 +65,7 @@ set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
     set layer_adjustments $::env(LAYER_ADJUSTMENTS)
 }
-set antenna_ratio_margin 30
+set antenna_ratio_margin 60
 
 # Detailed route
 set route_end_iteration 64

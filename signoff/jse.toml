@@ -16,13 +16,17 @@ sdc = ["constraints/jse.sdc"]
 name = "shift"
 sdc = ["constraints/jse.sdc"]
 
-# SRAM macros, simulated by our own zero-delay models
+# SRAM macros, simulated by our own zero-delay models. The layout uses a
+# run-time copy of each LEF with ANTENNAGATEAREA on its inputs, so that the
+# antenna check sees the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # Scan is stitched after placement
