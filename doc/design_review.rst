@@ -39,7 +39,7 @@ Results are recorded in runs/ and are not claimed here.
        only once SETTLED is 1 (specification, "Band filter and settling",
        and interface, "Averages").
      - ``band_change``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R2
      - moderate
      - The first Welch segment after ``rst_n`` holds ring words never written
@@ -50,7 +50,7 @@ Results are recorded in runs/ and are not claimed here.
        "Spectrum").
      - ``resets``, and the gate-level runs of sign-off from random and all-ones
        start states
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R3
      - moderate
      - The delay line was sized for the filter delay alone (114.5 beats).  The
@@ -62,7 +62,7 @@ Results are recorded in runs/ and are not claimed here.
        index n, and an assertion checks that w[n + 1] exists whenever a beat
        leaves (specification, "Beat-rate high-pass and delay").
      - ``bands``, ``hd``, ``fullrate``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R4
      - moderate
      - Only ``workload`` measured throughput, and it loads a front end to 0.74
@@ -72,7 +72,7 @@ Results are recorded in runs/ and are not claimed here.
        with offset phases, checks for zero drops and completed host reads,
        and prints the beats accepted per cycle.
      - ``fullrate``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R5
      - serious
      - The host reads frame bin k in a free cycle t while the update issued at
@@ -84,7 +84,7 @@ Results are recorded in runs/ and are not claimed here.
        returns is stated (specification, "SRAM wrappers", and interface, "Reads
        that meet updates").
      - ``live_reads``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R6
      - moderate
      - READ of the line array, then CLEAR and START, with ``host_out_ready``
@@ -94,7 +94,7 @@ Results are recorded in runs/ and are not claimed here.
        word is in the response buffer, so a later CLEAR, START or WRITE cannot
        change it (interface, "Execution and ordering").
      - ``read_clear_start``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R7
      - moderate
      - At one beat per core cycle every update reads port 1, so a host read
@@ -105,7 +105,7 @@ Results are recorded in runs/ and are not claimed here.
        crosses 512 line bins, which leaves 588 free read cycles a line
        (specification, "Averager pipeline").
      - ``fullrate``, ``live_reads``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R8
      - moderate
      - With ``CHANNELS`` at 1 the ``rx1_clk`` chain is empty, so only 15 of
@@ -113,7 +113,7 @@ Results are recorded in runs/ and are not claimed here.
      - At ``CHANNELS`` 1, chain 1 takes a share of the core flops (clocks
        and resets, "Scan").
      - scan shift simulation through all 16 chains at ``CHANNELS`` 2 and 1
-     - not yet written
+     - stitching at size 2 passes check-scan (16 chains); size 1 not built, listed as open
    * - R9
      - serious
      - At a bounding box side S of 2.8 mm the 14 macros with their channels
@@ -121,11 +121,12 @@ Results are recorded in runs/ and are not claimed here.
        66%, and the 1.4 mm lower arm holds only two of its channel's three
        512x32s.
      - S is derived from a drawn packing and the first synthesis, and set at
-       the first floorplan.  The packing needs S of at least 2.94 mm, and S
-       stays under the specification's 7 mm2 (floorplan, "Outline" and
-       "Packing").
+       the first floorplan.  With the logic smaller than planned, a
+       non-square L of 2,790 by 2,672 um with a 1,200 by 1,440 um notch holds
+       all 14 macros, three 512x32s to an arm, in 5.727 mm2 (floorplan,
+       "Outline" and "Packing").
      - first placement and the utilization script
-     - not yet written
+     - met: 55.2% at placement, macros legal (runs r01b and r02)
    * - R10
      - moderate
      - The area budget left out the swap to scan flops after the floorplan
@@ -134,7 +135,7 @@ Results are recorded in runs/ and are not claimed here.
        growth for taps, repair and the clock tree are kept in hand
        (floorplan, "Area budget").
      - first placement with scan flops, and the utilization script
-     - not yet written
+     - met: the utilization check counts scan flops, 55.2% (run r01b)
    * - R11
      - moderate
      - The host clears the line array while beats flow.  The clear needs port
@@ -146,7 +147,7 @@ Results are recorded in runs/ and are not claimed here.
        loaded from the first decimated sample, not zero (specification, "Band
        filter and settling").
      - ``clear_restart``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - C1
      - clarification
      - The transform banks were split by address bit 0.  In the transform of
@@ -157,7 +158,7 @@ Results are recorded in runs/ and are not claimed here.
        different banks and one butterfly is done each cycle (specification,
        "Units").
      - ``workload`` (spectra against the reference model)
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R12
      - serious
      - A frame average runs and the last-bin register holds bin 0 with sum
@@ -167,7 +168,7 @@ Results are recorded in runs/ and are not claimed here.
      - CLEAR invalidates the last-bin register and every forwarding entry when
        its sweep starts (specification, "Averager pipeline").
      - ``clear_restart``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R13
      - serious
      - A receive reset clears ``clk`` registers asynchronously (FIFO read
@@ -181,7 +182,7 @@ Results are recorded in runs/ and are not claimed here.
        FIFO write side stays in reset until the core side has cleared and
        released (specification, "Clocks and resets").
      - ``resets``, and the crossings check of sign-off
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R14
      - moderate
      - A START or READ that follows a CLEAR is not ordered against the sweep.
@@ -191,7 +192,7 @@ Results are recorded in runs/ and are not claimed here.
        every bin has been written with zero (interface, "Execution and
        ordering" and "Averages").
      - ``read_clear_start``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - R15
      - moderate
      - Band 0 (10 Hz), with w loaded at the peak of a 100 kHz tone, and a
@@ -202,7 +203,7 @@ Results are recorded in runs/ and are not claimed here.
        multiple of 256), then for 512 new samples.  A band event aborts every
        average of the channel (interface, "Averages").
      - ``band_change``
-     - run written, result in runs/
+     - passes (bench in sign-off run r02)
    * - W1
      - minor
      - After a channel restart the first decimated samples are the CIC and

@@ -451,3 +451,25 @@ The channel answers, some cycles later, with ``read_valid`` (one cycle) and
 ``read_data`` (32 bits).  Both directions are registered at the channel
 boundary and again in the host unit.  Register reads never leave the host
 unit: channel status arrives there as registered values.
+
+Size
+----
+
+The requirements estimated about 88,000 instances.  The first synthesis of
+the full-size RTL (``CHANNELS`` = 2, all 14 macros) gave 55,804 cells, of
+which 20,867 are registers, and 0.689 mm2 of cell area; sign-off counts
+55,697 synthesized cells.  The filter chain (10,456 cells a channel, 3,920
+of its registers in the delay line) and the spectrum engine (10,050 a
+channel) are most of it.  The planned size is therefore about 56,000 cells,
+and the floorplan was derived from that figure.  Nothing was added to reach
+the estimate, and no function was cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4746cd8, with the outline that the floorplan
+derives: a bounding box of 2,790 by 2,672 um (7.455 mm2) with a notch of
+1,200 by 1,440 um at the lower left, an L of 5.727 mm2, and 55,697
+synthesized cells.  The outline never grows after this.  A later RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit and in runs/.

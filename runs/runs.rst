@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run that decided something.  Slack is in ns at ss for setup
+and at ff for hold, over both modes; area is the standard-cell area and the
+area of the L.  The records beside this file give the paths, the diagnosis
+and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+   * - r01 first placement
+     - fedba37
+     - detailed placement
+     - +0.35 (ideal clocks)
+     - 0
+     - +0.19
+     - 11 edges (trial global route)
+     - not run
+     - 0.852 placed, L 6.616
+   * - r01b packing for 55%
+     - f2d403f
+     - detailed placement, global route
+     - +0.38 placed, +0.05 global route
+     - 0
+     - +0.20
+     - 0
+     - not run
+     - 0.852 placed, L 5.727
+   * - r02 first whole sign-off
+     - a77153d
+     - GDS, sign-off
+     - +0.382
+     - 0
+     - +0.081
+     - 0
+     - 0 router, KLayout pass
+     - 0.998 final, L 5.727
