@@ -13,7 +13,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl $(wildcard tools/layout_hooks.tcl)
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: cts route final gds picture views eco check-clock-slew clock-tree test-clock-checks test-route-overflow
+.PHONY: cts route final gds picture views eco check-clock-slew clock-tree test-clock-checks test-route-overflow test-antenna-nets
 
 cts: $(BUILD_DIR)/cts/jse.odb
 route: $(BUILD_DIR)/route/jse.odb
@@ -23,10 +23,10 @@ picture: $(FINAL_DIR)/jse.png
 views: $(VIEWS_DIR)/jse.lef
 eco: $(BUILD_DIR)/eco/jse.odb
 
-# Layout stages: $(call backend_stage,SCRIPT,FOLDER,PREVIOUS FOLDER)
+# Layout stages: $(call backend_stage,SCRIPT,FOLDER,PREVIOUS FOLDER,OTHER INPUTS)
 define backend_stage
 $(BUILD_DIR)/$(2)/inputs.sha256: $(KIT_DIR)/kit.done $(BUILD_DIR)/$(3)/jse.odb FORCE
-	$$(call checksums,$$@,flow/$(1).tcl $(BACKEND_COMMON) $(BUILD_DIR)/$(3)/jse.odb)
+	$$(call checksums,$$@,flow/$(1).tcl $(BACKEND_COMMON) $(BUILD_DIR)/$(3)/jse.odb $(4))
 
 $(BUILD_DIR)/$(2)/jse.odb: $(BUILD_DIR)/$(2)/inputs.sha256 $(BUILD_DIR)/$(3)/jse.odb $(KIT_DIR)/kit.done
 	@mkdir -p $(BUILD_DIR)/$(2)
@@ -36,8 +36,10 @@ endef
 
 $(eval $(call backend_stage,cts,cts,detail_place))
 $(eval $(call backend_stage,route,route,cts))
-$(eval $(call backend_stage,finish,final,route))
-$(eval $(call backend_stage,eco,eco,final))
+# The ECO stage works on the routed layout, and fill and the hand-off files
+# of the final stage come from its database.
+$(eval $(call backend_stage,eco,eco,route,scripts/antenna_nets.tcl))
+$(eval $(call backend_stage,finish,final,eco))
 
 # The netlist and parasitics come with the final database
 $(FINAL_DIR)/jse.v $(FINAL_DIR)/jse.sdc $(foreach corner,$(SIGNOFF_CORNERS),$(FINAL_DIR)/jse_$(corner).spef): $(FINAL_DIR)/jse.odb
@@ -102,3 +104,80 @@ test-route-overflow: $(BUILD_DIR)/cts/jse.odb
 	    $(PNR) -exit flow/route.tcl > $(OVERFLOW_DIR)/route.log 2>&1
 	grep "route: stopped before detailed routing" $(OVERFLOW_DIR)/route.log
 	test ! -e $(OVERFLOW_DIR)/route/jse.odb
+
+# The antenna check passes the ECO's layout and fails on a copy with the
+# diodes of one net taken out (made by tests/cases/antenna/remove_diodes.py)
+# and on a truncated copy.
+OPENROAD ?= openroad
+ANTENNA_CASES := $(BUILD_DIR)/antenna_cases
+antenna_nets = ANTENNA_DEF=$(1) ANTENNA_LIST=$(ANTENNA_CASES)/$(2).txt $(OPENROAD) -no_init -exit scripts/antenna_nets.tcl > $(ANTENNA_CASES)/$(2).log 2>&1
+test-antenna-nets: $(BUILD_DIR)/eco/jse.odb
+	rm -rf $(ANTENNA_CASES)
+	mkdir -p $(ANTENNA_CASES)
+	$(call antenna_nets,$(BUILD_DIR)/eco/jse.def,eco)
+	$(PYTHON) tests/cases/antenna/remove_diodes.py --def $(BUILD_DIR)/eco/jse.def --out $(ANTENNA_CASES)/stripped.def
+	! $(call antenna_nets,$(ANTENNA_CASES)/stripped.def,stripped)
+	grep -q '^total [1-9]' $(ANTENNA_CASES)/stripped.txt
+	head -c 2000000 $(BUILD_DIR)/eco/jse.def > $(ANTENNA_CASES)/truncated.def
+	! $(call antenna_nets,$(ANTENNA_CASES)/truncated.def,truncated)
+	grep -q 'reading the layout failed' $(ANTENNA_CASES)/truncated.log
+
+# Pin order and receive PHY black box, from the final DEF
+$(VIEWS_DIR)/jse_pins.csv: $(FINAL_DIR)/jse.odb scripts/pin_order.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_DIR)/jse.def --settings flow/settings.tcl --out $@
+
+$(VIEWS_DIR)/jse_rx_phy.lef $(VIEWS_DIR)/jse_rx_phy.v &: $(FINAL_DIR)/jse.odb scripts/phy_blackbox.py scripts/pin_order.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/phy_blackbox.py --def $(FINAL_DIR)/jse.def --settings flow/settings.tcl \
+	    --lef $(VIEWS_DIR)/jse_rx_phy.lef --verilog $(VIEWS_DIR)/jse_rx_phy.v
+
+views: $(VIEWS_DIR)/jse_pins.csv $(VIEWS_DIR)/jse_rx_phy.lef
+
+# Hand-off folder for chip integration
+# Large files are hard links into the build. The IR report comes from the
+# last whole sign-off run, which need not be of this layout, so its source
+# is written into the file list.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+IR_DIR ?= build/signoff/jse/ir
+HANDOFF_VIEWS := jse.lef jse.v jse.sdc jse_pins.csv jse_rx_phy.lef jse_rx_phy.v \
+    $(foreach corner,$(SIGNOFF_CORNERS),jse_$(corner).lib jse_$(corner).spef)
+HANDOFF_TIMING := setup.rpt hold.rpt limits.rpt antenna.rpt \
+    $(foreach corner,ss_100C_1v60 ff_n40C_1v95,checks_$(corner).rpt latency_$(corner).rpt)
+
+.PHONY: handoff test-pin-order
+handoff: final views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/cells
+	cp -l $(FINAL_DIR)/jse.gds $(HANDOFF_DIR)/
+	cd $(VIEWS_DIR) && cp -l $(HANDOFF_VIEWS) $(abspath $(HANDOFF_DIR))/
+	cd $(FINAL_DIR) && cp $(HANDOFF_TIMING) $(abspath $(HANDOFF_DIR))/reports/
+	set -o pipefail; $(CHECK_CELLS) $(FINAL_DIR)/jse.def | tee $(HANDOFF_DIR)/reports/cells.rpt
+	cp scripts/approved_cells.py $(KIT_DIR)/approved_cells.txt $(HANDOFF_DIR)/cells/
+	@for net in VPWR VGND; do \
+	    if [ -f $(IR_DIR)/$$net.log ]; then \
+	        cp $(IR_DIR)/$$net.log $(HANDOFF_DIR)/reports/ir_$$net.rpt; \
+	        echo "reports/ir_$$net.rpt from $(IR_DIR)/$$net.log" >> $(HANDOFF_DIR)/sources.txt; \
+	    else \
+	        echo "reports/ir_$$net.rpt missing: no $(IR_DIR)/$$net.log" | tee -a $(HANDOFF_DIR)/sources.txt; \
+	    fi; \
+	done
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# The pin order passes on a small L and fails on a pin off every edge, a pin
+# inset from an outer edge, a cut-off DEF and a missing one. The PHY views
+# fail on a missing DEF. A failure counts only with the script's own message,
+# so that a crash does not pass for one.
+PIN_CASES := tests/cases/pins
+# $(call expect_failure,COMMAND,MESSAGE)
+define expect_failure
+output=$$($(1) 2>&1); status=$$?; echo "$$output"; test $$status -ne 0 && grep -qF '$(2)' <<< "$$output"
+endef
+
+test-pin-order:
+	$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/good.def
+	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/off_edge.def,host_out_valid lies on no edge)
+	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/outer_inset.def,host_in_valid lies on no edge)
+	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/truncated.def,FAIL: $(PIN_CASES)/truncated.def: no END PINS)
+	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/missing.def,FAIL: $(PIN_CASES)/missing.def: no such file)
+	$(call expect_failure,$(PYTHON) scripts/phy_blackbox.py --def $(PIN_CASES)/missing.def --lef /dev/null --verilog /dev/null,FAIL: $(PIN_CASES)/missing.def: no such file)

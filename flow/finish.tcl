@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/settings_backend.tcl
 set_thread_count $backend_threads
 set ::clock_tree_built 1
-load_stage_corners route
+load_stage_corners eco
 
 set final_dir $build_dir/final
 file mkdir $final_dir

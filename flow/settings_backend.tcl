@@ -70,6 +70,24 @@ set antenna_ratio_margin 60
 # Detailed route
 set route_end_iteration 64
 
+# ECO
+# Repair on extracted wires keeps a small margin for the difference between
+# this extraction and sign-off's. Case analysis holds scan_mode at 0 in the
+# flow's constraints, and the ECO lifts it for the slew repair.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_case_ports {scan_mode 0}
+# OpenROAD checks the antennas. A violating sink pin gets diodes for the
+# diffusion area that the check asks for plus this share, up to the limit a
+# pin, and rounds repeat while rerouted nets still break a rule.
+set antenna_checker openroad
+if {[info exists ::env(OPENROAD_EXE)]} {
+    set antenna_checker $::env(OPENROAD_EXE)
+}
+set eco_diode_margin 0.25
+set eco_diode_limit 10
+set eco_antenna_rounds 3
+
 # Fill
 set filler_cells {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
