@@ -90,7 +90,7 @@ place: $(BUILD_DIR)/detail_place/jse.odb
 # Checks
 check-cells: $(NETLIST)
 	@$(CHECK_CELLS) $(NETLIST)
-	@for stage in $(ALL_STAGES); do \
+	@for stage in $(ALL_STAGES) cts route eco final; do \
 	    if [ -f $(BUILD_DIR)/$$stage/jse.def ]; then $(CHECK_CELLS) $(BUILD_DIR)/$$stage/jse.def || exit 1; fi; \
 	done
 

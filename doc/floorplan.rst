@@ -437,52 +437,30 @@ root.  With ``CHANNELS`` at 1 the ``rx1_*`` pins stay where they are.
 Power grid
 ----------
 
-Every standard-cell row gets met1 rails.  Straps run vertically on met4 and
-horizontally on met5 at the chip grid's pitch.  As first settings we take
-1.6 um straps at 27.2 um pitch a net on both layers, until the chip gives its
-pitch.  The met5 straps cross the macros and drop by via4 onto the met4 sides
-of each macro's supply ring.  Met4 straps stop at the macros.
+Every standard-cell row gets met1 rails.  Straps run vertically on met4
+(3.1 um wide) and horizontally on met5 (10 um wide), a power and a ground
+strap in every 180 um period, as flow/settings.tcl sets them.  The met5
+straps cross the macros and drop by via4 onto the met4 sides of each
+macro's supply ring; met4 straps stop at the macros.
 
 The block's supply pins are the met5 straps' ends on the die boundary, where
 the chip grid joins, and IR drop is judged with the block fed only there.  In
-the upper part a strap runs the full width (2,790 um) and is fed at x = 0 and
-x = 2,790.  In the lower arm it runs from the notch's right edge to the right
-edge, 1,590 um long, and is fed at both ends.  The specification's limit is 3% of the supply
-on each rail, 54 mV at 1.8 V.
+the upper part a strap runs the full width (2,790 um) and has a pin at each
+end.  In the lower arm the straps stop short of the notch edge (at x = 1,216
+or 1,306 um), so they are fed from the right edge only.  The specification's
+limit is 3% of the supply on each rail, 54 mV at 1.8 V.
 
-Power is 14 x 8 = 112 mW for the SRAMs and about 70 mW for the logic, 182 mW
-or 101 mA a rail.  A 256x32 draws 8 / 0.1907 = 42 mW/mm2, and the logic
-averages 70 / 1.54 = 45 mW/mm2 over the free core.  For a first estimate we
-load every strap with 45 mW/mm2 over its 27.2 um share of the area.  A strap of length
-l fed at both ends then drops I R / 8 at its middle, and I R / 2 at the far
-end if it is fed at one end only.  Met5 is 0.0285 ohm a square.
+A first estimate takes 14 x 8 = 112 mW for the SRAMs and about 70 mW of
+logic.  A met5 strap of 10 um is 0.0285 x 2,790 / 10 = 8 ohm across the upper
+part, and a period of 180 um of the core at 45 mW/mm2 draws about 12 mA from
+it, so the drop at its middle is about I R / 8 = 12 mV (0.7%) fed at both
+ends.  A lower-arm strap of 1.49 mm fed at one end drops about I R / 2 =
+0.0285 x 1,490 / 10 x 6 mA / 2 = 13 mV (0.7%).
 
-.. list-table::
-   :header-rows: 1
-
-   * - strap
-     - R (ohm)
-     - I (mA)
-     - fed at both ends
-     - fed at one end
-   * - upper part, l = 2.79 mm
-     - 0.0285 x 2790 / 1.6 = 49.7
-     - 45 x 0.0272 x 2.79 / 1.8 = 1.90
-     - 11.8 mV (0.65%)
-     - 47.1 mV (2.62%)
-   * - lower arm, l = 1.59 mm
-     - 28.3
-     - 1.08
-     - 3.8 mV (0.21%)
-     - 15.3 mV (0.85%)
-
-Met1 rails and met4 straps add well under 1 mV at this density, because each
-met1 segment is only 27 um long between met4 straps.  The estimate is 0.65% a
-rail, well inside 3%, but only with supply pins at both ends of every upper
-strap.  Fed from the right edge alone, the upper part would use most of the
-limit.  The current at a strap end is about 1 mA, against 16 mA for a
-1.6 um met5 strap and 2.49 mA for each via4 in the technology's current
-limits.  The measured drop comes from the layout and is recorded in runs/.
+The measured drop, on the workload's activity with the SRAMs at 8 mW, is
+0.89% on VPWR and 0.77% on VGND (run r02, 265 mW in all), well inside 3%.
+Because the logic draws about twice the first estimate, the margin is
+smaller than the estimate suggests, but still more than a factor of three.
 
 Timing budget
 -------------

@@ -271,11 +271,15 @@ def main():
                    "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * tolerance))
 
     # Pin sides
+    # Pins on the notch's edges stand notch_pin_inset inside the die, since
+    # the router takes the notch as an obstruction.
+    inset = float(settings.get("notch_pin_inset", 0.0))
+
     def side_of(port):
         layer, x1, y1, x2, y2 = port
-        if abs(y1 - notch_height) < tolerance_um and x2 <= notch_width + tolerance_um:
+        if abs(y1 - notch_height - inset) < tolerance_um and x2 <= notch_width + tolerance_um:
             return "notch_top"
-        if abs(x1 - notch_width) < tolerance_um and y2 <= notch_height + tolerance_um:
+        if abs(x1 - notch_width - inset) < tolerance_um and y2 <= notch_height + tolerance_um:
             return "notch_right"
         if abs(x2 - die_width) < tolerance_um and y1 >= notch_height - tolerance_um:
             return "right_upper"

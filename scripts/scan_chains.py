@@ -9,8 +9,8 @@ CHAINS = 16
 CHAIN_CLOCKS = ["rx0_clk", "rx1_clk"] + ["clk"] * (CHAINS - 2)
 
 # Non-inverting cells that may sit on a chain link or a clock net
-BUFFER_CELLS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\dm?)_\d+$")
-INVERTER_CELLS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
+BUFFER_CELLS = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\dm?)_\d+$")
+INVERTER_CELLS = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE_CELLS = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)_\d+$")
 SCAN_FLOP_CELLS = re.compile(r"sky130_fd_sc_hd__s(e)?df\w*_\d+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM"}
@@ -166,6 +166,9 @@ def trace_chain(netlist, index):
     net = resolve(netlist, "scan_out[%d]" % index)
     flops = []
     seen = set()
+    # Repair may put inverter pairs on a link; an odd count would shift the
+    # pattern inverted, so each link must hold an even number.
+    inverted = False
     while net != start:
         if net in seen:
             return flops[::-1], "loops back on net %s" % net
@@ -177,13 +180,20 @@ def trace_chain(netlist, index):
         master = netlist.cells[instance]
         if BUFFER_CELLS.match(master):
             net = resolve(netlist, netlist.pins[instance].get("A"))
+        elif INVERTER_CELLS.match(master):
+            inverted = not inverted
+            net = resolve(netlist, netlist.pins[instance].get("A"))
         elif SCAN_FLOP_CELLS.match(master) and pin == "Q":
+            if inverted:
+                return flops[::-1], "an odd number of inverters sits after %s" % instance
             flops.append(instance)
             net = resolve(netlist, netlist.pins[instance].get("SCD"))
         else:
-            return flops[::-1], "net %s is driven by %s (%s), not a scan flop or buffer" % (net, instance, master)
+            return flops[::-1], "net %s is driven by %s (%s), not a scan flop, buffer or inverter" % (net, instance, master)
         if net is None:
             return flops[::-1], "the scan input of %s is open" % flops[-1]
+    if inverted:
+        return flops[::-1], "an odd number of inverters sits after scan_in[%d]" % index
     return flops[::-1], None
 
 
