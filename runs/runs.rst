@@ -45,3 +45,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 0.998 final, L 5.727
+   * - r03 sign-off after the ECO stage
+     - 7936514
+     - GDS, SIGNOFF PASS
+     - +0.475
+     - 0
+     - +0.087
+     - 0
+     - 0 router, KLayout pass
+     - 1.014 final, L 5.727

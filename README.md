@@ -14,43 +14,54 @@ macros in an L-shaped outline.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit a77153d (run r02 in
-runs/), except where a row names another run.
+The block is signed off: the whole sign-off run r03 of commit 7936514 ended
+in SIGNOFF PASS (29 checks passing; frozen, rebuilt, levels, faults and
+record not applicable), and the project's own checks pass on the same
+layout. Figures come from that run unless a row names another.
 
 | target (the specification's) | measured | state |
 |---|---|---|
-| core clock 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup slack +0.382 ns, func and shift, extracted | met |
-| hold at every corner, 50 ps uncertainty | hold slack +0.081 ns | met |
-| receive clocks 74.25 MHz, asynchronous | met in both modes; crossings check passes | met |
-| port budgets: receive 4.7 ns, host 5.0 ns each way | sdc and clocks checks pass | met |
-| approved cell list at every checkpoint | no instance off the list (synthesis and every layout stage) | met |
-| L outline, notch about a quarter, under 7 mm2 | L 5.727 mm2 in a 2,790 x 2,672 um box, notch 23.2% | met |
-| starting utilization 55% | 55.2% at placement with scan flops in (r01b) | met |
-| signals on met1 to met4, supplies on met4 and met5 | routing check passes | met |
-| static IR drop at most 3% per rail, SRAMs at 8 mW | 0.89% VPWR, 0.77% VGND, 265 mW in all | met |
+| core clock 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup slack +0.475 ns over func and shift, extracted | met |
+| hold at every corner, 50 ps uncertainty | hold slack +0.087 ns | met |
+| receive clocks 74.25 MHz, asynchronous to the core and each other | met in both modes; crossings check passes | met |
+| port budgets: receive 4.7 ns, host 5.0 ns each way | sdc, constrained and clocks checks pass | met |
+| approved cell list at every checkpoint | no instance off the list at synthesis and every layout stage to the final DEF | met |
+| L outline, notch about a quarter, under 7 mm2 | L 5.727 mm2 in a 2,790 x 2,672 um box, notch 23.2% of the box | met |
+| starting utilization 55% | 55.2% at placement with scan flops in (r01b); 55.0% on this layout | met |
+| signals on met1 to met4, supplies on met4 and met5 | routing check passes, no router DRC violation | met |
+| static IR drop at most 3% per rail, SRAMs at 8 mW | 0.88% VPWR, 0.76% VGND at 265 mW, fed only at the met5 strap ends | met |
 | segment transform and accumulate within 3,000 cycles | 1,621 cycles (bench workload) | met |
 | one receive beat per core cycle, no beat dropped | 1.000 beats a cycle (fullrate), 0 dropped (workload) | met |
-| 16 scan chains, none crossing a domain | 16 chains shift through (499, 499, 14 x 1,419 or 1,420 flops) | met |
-| DRC and LVS | KLayout DRC clean, LVS clean | met |
-| antenna rules | 12 nets over on met4 | open |
-| slew, capacitance, fanout, port buffers | 13 pins over 1 ns at ss, two ports unbuffered (5 pins after r02's fixes) | open |
-| mutants 85% and 70% | 25 of 30 in r02; 29 of 30 and 18 of 20 with the overrun run | met since |
+| 16 scan chains, none crossing a domain, wide registers clock-gated | 16 chains shift through (499, 499, 14 x 1,419 or 1,420 flops) | met |
+| DRC, LVS, antennas, slew, load and fanout | all pass | met |
+| bench, coverage, mutants, gate-level simulation, equivalence | all pass; mutants 29 of 30 and 18 of 20 | met |
+
+Sizes are estimates where they rest on the SRAMs' typical-only views: every
+path through an SRAM is timed with its typical view and a 10% derate, and
+the SRAMs' power is the 8 mW that the specification assigns.
 
 ## State
 
-The design is not signed off. Its last whole sign-off run (r02) ended in
-SIGNOFF FAIL with 26 checks passing; the open items are listed in
-signoff/pending with their figures, and the records in runs/ say what was
-done about each. RTL freeze is declared in the specification, section
-"RTL freeze".
+Closed: the specification's targets above, at commit 7936514 (run r03).
+RTL freeze is declared in the specification, section "RTL freeze".
+
+Open, and listed in doc/design_review.rst and runs/: the size parameter at
+``CHANNELS`` = 1 is linted but not built, placed or scan-simulated; the
+band filter's load from the first decimated sample after a restart is in
+effect a zero start (W1); the model has no band events, dropped beats or
+ENABLE, so those paths are checked by property and exact counts in the
+bench; three mutants survive that no test at the pins can see (two lost
+resets on flops that the reset clears again, one equivalent status
+decode).
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's self-checks, the function group of sign-off (bench, coverage,
 mutants), the unit testbenches, the layout flow at full size through
-detailed routing and extraction, early sign-off on the placed database,
-sign-off's layout and timing groups, and the project's own checks.
+detailed routing, the ECO stage and extraction, early sign-off on the placed
+database, sign-off's layout and timing groups, and the project's own checks.
+It took 22 minutes on this machine.
 
 | command | what it does |
 |---|---|
@@ -58,6 +69,7 @@ sign-off's layout and timing groups, and the project's own checks.
 | `make final` | clock tree, routing, fill, extraction, GDS and picture |
 | `make views` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make own-checks` | cell list, floorplan, scan shift, four-state reset, equivalence, clock slew |
+| `make handoff` | GDS, views, pin order, PHY black box, timing, IR and cell-list reports |
 | `make signoff` | everything to GDS, then the whole sign-off and the own checks |
 
 Build results go to build/, which is not committed. A whole sign-off needs
@@ -75,4 +87,6 @@ those four tools.
 
 doc/specification.rst (the plan: numerics, units, clocking and freeze),
 doc/interface.rst (ports, packets, registers and ordering),
-doc/floorplan.rst, doc/clocking.rst and doc/design_review.rst.
+doc/floorplan.rst, doc/clocking.rst, doc/integration.rst and
+doc/design_review.rst. runs/ holds the table of runs, a record of each run
+that decided something, and the recorded sign-off figures.
