@@ -369,7 +369,7 @@ and are read-only.
      - LINE_SCALE
      - rw
      - 15251
-     - 23:0 position to line bin scale, 2^16 * 512 / samples per line
+     - 23:0 position to line bin scale, about 2^16 * 512 / samples per line; the reset value puts position 2,199 of a 2,200-sample line in bin 511
    * - 0x06
      - FRAME_SCALE
      - rw
