@@ -36,7 +36,7 @@ layout. Figures come from that run unless a row names another.
 | DRC, LVS, antennas, slew, load and fanout | all pass | met |
 | bench, coverage, mutants, gate-level simulation, equivalence | all pass; mutants 29 of 30 and 18 of 20 | met |
 
-Sizes are estimates where they rest on the SRAMs' typical-only views: every
+Figures are estimates where they rest on the SRAMs' typical-only views: every
 path through an SRAM is timed with its typical view and a 10% derate, and
 the SRAMs' power is the 8 mW that the specification assigns.
 
