@@ -17,7 +17,12 @@ read_lef $tech_lef $cell_lef {*}$macro_lefs
 set handle [open $file_list]
 set sources [lsearch -all -inline -not [split [read $handle] "\n"] {}]
 close $handle
-read_rtl -top $design_name {*}$sources
+# The size parameter stays at the RTL's default unless JSE_CHANNELS is set.
+set rtl_options {}
+if {[info exists ::env(JSE_CHANNELS)] && $::env(JSE_CHANNELS) ne ""} {
+    lappend rtl_options -parameter CHANNELS=$::env(JSE_CHANNELS)
+}
+read_rtl -top $design_name {*}$rtl_options {*}$sources
 
 # Structure
 # Registers pair by name with the RTL and none is joined or inverted, so that
