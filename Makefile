@@ -141,3 +141,4 @@ ci: model-test ci-function unit ci-layout own-checks
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
 	$(MAKE) own-checks
+include flow/size1.mk

@@ -112,8 +112,10 @@ Results are recorded in runs/ and are not claimed here.
        the 16 scan chains carry flops.
      - At ``CHANNELS`` 1, chain 1 takes a share of the core flops (clocks
        and resets, "Scan").
-     - scan shift simulation through all 16 chains at ``CHANNELS`` 2 and 1
-     - stitching at size 2 passes check-scan (16 chains); size 1 not built, listed as open
+     - check-scan and the floorplan check at ``CHANNELS`` 2, and at 1 through
+       ``make size1``
+     - passes at both sizes: at size 1 (run r04) all 16 chains shift, chain 1
+       holds 678 ``clk`` flops.  Routing and sign-off at size 1 not run.
    * - R9
      - serious
      - At a bounding box side S of 2.8 mm the 14 macros with their channels

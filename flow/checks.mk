@@ -32,13 +32,14 @@ $(PLACED_NETLIST): $(BUILD_DIR)/detail_place/$(CHECK_TOP).odb
 #   make check-scan SCAN_NETLIST=build/checks/scan_cut/jse.v
 SCAN_NETLIST ?= $(LAST_NETLIST)
 SCAN_REPORT ?= $(BUILD_DIR)/stitch.log
+SCAN_CHANNELS ?= 2
 
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(CHECK_DIR)/scan
 	@rm -f $(CHECK_DIR)/scan/lengths.txt $(CHECK_DIR)/scan/sim.log
 	@printf '%s\n' tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODELS) > $(CHECK_DIR)/scan/files.txt
 	@status=0; \
-	$(PYTHON) scripts/scan_chains.py --top $(CHECK_TOP) --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	$(PYTHON) scripts/scan_chains.py --top $(CHECK_TOP) --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --channels $(SCAN_CHANNELS) \
 	    --plusargs $(CHECK_DIR)/scan/lengths.txt || status=1; \
 	$(call sim_run,scan_shift_tb,$(CHECK_DIR)/scan/files.txt,$(CELL_LIBRARY_MODELS),$$(cat $(CHECK_DIR)/scan/lengths.txt 2>/dev/null),$(CHECK_DIR)/scan/sim.log) || status=1; \
 	grep -E '^(chain|SCAN)' $(CHECK_DIR)/scan/sim.log; \

@@ -21,8 +21,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     dict set macros $channel $role $inst
 }
+# With CHANNELS at 1 the generate block drops channel 1 and its seven
+# memories, so their places are skipped. A channel with only some of its
+# memories is still an error.
+set roles {line_ram frame_ram0 frame_ram1 ring_ram bank_a_ram bank_b_ram accum_ram}
 foreach channel {0 1} {
-    foreach role {line_ram frame_ram0 frame_ram1 ring_ram bank_a_ram bank_b_ram accum_ram} {
+    if {$channel == 1 && ![dict exists $macros 1]} {
+        puts "macros: channel 1 is not in the design, its [llength $roles] macro places are skipped"
+        continue
+    }
+    foreach role $roles {
         if {![dict exists $macros $channel $role]} {
             error "macros: channel $channel has no $role memory"
         }
@@ -63,6 +71,7 @@ set placed {}
 set x $edge
 set top [expr {$height - $edge}]
 foreach {channel role} {0 line_ram 0 frame_ram0 0 frame_ram1 1 accum_ram} {
+    if {![dict exists $macros $channel]} continue
     set inst [dict get $macros $channel $role]
     lassign [macro_size $inst] macro_width macro_height
     put_macro $inst $x [expr {$top - $macro_height}] MX down
@@ -87,22 +96,24 @@ set row2_bottom [lindex $placed end 2]
 # other three 256x32s in a column further in. The band of rows between the
 # columns holds the averager and spectrum logic, so that the channels between
 # stacked macros open on logic at both ends.
-set y $edge
-foreach role {frame_ram1 frame_ram0 line_ram} {
-    set inst [dict get $macros 1 $role]
-    lassign [macro_size $inst] macro_width macro_height
-    put_macro $inst [expr {$width - $edge - $macro_width}] $y R0 up
-    set y [expr {[lindex $placed end 4] + $gap}]
+if {[dict exists $macros 1]} {
+    set y $edge
+    foreach role {frame_ram1 frame_ram0 line_ram} {
+        set inst [dict get $macros 1 $role]
+        lassign [macro_size $inst] macro_width macro_height
+        put_macro $inst [expr {$width - $edge - $macro_width}] $y R0 up
+        set y [expr {[lindex $placed end 4] + $gap}]
+    }
+    set column_a_left [lindex $placed end 1]
+    set y $edge
+    foreach role {bank_b_ram bank_a_ram ring_ram} {
+        set inst [dict get $macros 1 $role]
+        lassign [macro_size $inst] macro_width macro_height
+        put_macro $inst [expr {$column_a_left - $macro_arm_band - $macro_width}] $y R0 up
+        set y [expr {[lindex $placed end 4] + $gap}]
+    }
+    set column_b_left [lindex $placed end 1]
 }
-set column_a_left [lindex $placed end 1]
-set y $edge
-foreach role {bank_b_ram bank_a_ram ring_ram} {
-    set inst [dict get $macros 1 $role]
-    lassign [macro_size $inst] macro_width macro_height
-    put_macro $inst [expr {$column_a_left - $macro_arm_band - $macro_width}] $y R0 up
-    set y [expr {[lindex $placed end 4] + $gap}]
-}
-set column_b_left [lindex $placed end 1]
 
 # Legality
 # Every macro must lie in the L, keep the edge channel and keep the gap to
@@ -131,7 +142,11 @@ foreach entry $placed {
 # Each channel's front end and FIFO need free rows along their notch edge,
 # outside the macros' channels.
 set strip_top [expr {$row2_bottom - $gap - $notch_height}]
-set strip_right [expr {$column_b_left - $gap - $notch_width}]
+if {[info exists column_b_left]} {
+    set strip_right [expr {$column_b_left - $gap - $notch_width}]
+} else {
+    set strip_right [expr {$width - $notch_width}]
+}
 puts [format "macros: front-end strips %.1f um above the notch, %.1f um beside it" $strip_top $strip_right]
 if {min($strip_top, $strip_right) < $front_end_strip} {
     error "macros: a front-end strip is narrower than $front_end_strip um"

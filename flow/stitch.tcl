@@ -175,6 +175,36 @@ for {set part 0} {$part < $core_chains} {incr part} {
 proc has_reset {inst} {
     expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
 }
+proc end_positions {chain} {
+    set positions {}
+    set at 0
+    foreach inst $chain {
+        if {[has_reset $inst] && ![regexp {(^|/)stage[12]_q(\[|\$|$)} [$inst getName]]} {
+            lappend positions $at
+        }
+        incr at
+    }
+    return $positions
+}
+
+# A core chain with no flop to end on takes one from the next core chain
+# (the one before, for the last chain), where it lies next to its own end
+# in the serpentine order. At CHANNELS = 1 some chains hold only delay-line
+# flops, which have no reset.
+for {set index $first_core_chain} {$index < $scan_chain_count} {incr index} {
+    if {[llength [end_positions [dict get $chains $index]]] > 0} continue
+    set donor [expr {$index < $scan_chain_count - 1 ? $index + 1 : $index - 1}]
+    set positions [end_positions [dict get $chains $donor]]
+    if {[llength $positions] < 2} {
+        error "stitch: chain $index has no flop with a reset to end on, and chain $donor none to spare"
+    }
+    set position [lindex $positions [expr {$donor > $index ? 0 : "end"}]]
+    set inst [lindex [dict get $chains $donor] $position]
+    dict set chains $donor [lreplace [dict get $chains $donor] $position $position]
+    dict lappend chains $index $inst
+    puts "stitch: chain $index takes [$inst getName] from chain $donor to end on"
+}
+
 dict for {index chain} $chains {
     if {[has_reset [lindex $chain end]]} continue
     set found -1

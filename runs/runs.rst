@@ -54,3 +54,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 1.014 final, L 5.727
+   * - r04 CHANNELS = 1
+     - 8ac5f2c and this record's changes
+     - detailed placement, scan shift
+     - +0.19 (ideal clocks)
+     - 0
+     - +0.24
+     - not run
+     - not run
+     - 0.434 placed, L 5.727

@@ -128,7 +128,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--kit", default="build/kit")
+    parser.add_argument("--channels", type=int, choices=(1, 2), default=2,
+                        help="the size parameter CHANNELS that the layout was built at")
     args = parser.parse_args()
+    planned_macros = 7 * args.channels
+    chain_domain = dict(CHAIN_DOMAIN) if args.channels == 2 else {0: "rx0_clk"}
+    first_core_chain = len(chain_domain)
 
     failures = Failures()
     try:
@@ -210,7 +215,7 @@ def main():
         if re.match(r"sky130_fd_sc_hd__s(e)?df", component["master"]):
             flops[name] = component["master"]
     failures.check(unplaced == 0, "%d instances are not placed" % unplaced)
-    failures.check(len(macros) == 14, "%d macros, 14 planned" % len(macros))
+    failures.check(len(macros) == planned_macros, "%d macros, %d planned" % (len(macros), planned_macros))
 
     blocked = 0.0
     for name, (x1, y1, x2, y2, orientation) in sorted(macros.items()):
@@ -267,8 +272,13 @@ def main():
     utilization = standard_area / free if free > 0 else 1.0
     print("utilization: cells %.0f um2 (taps and fill left out), free core %.3f mm2 (L less %.3f mm2 of macros and channels), %.1f%%, target %.0f%% +- %.0f"
           % (standard_area, free / 1e6, blocked / 1e6, 100 * utilization, 100 * target, 100 * tolerance))
-    failures.check(abs(utilization - target) <= tolerance,
-                   "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * tolerance))
+    # The outline is sized for two channels and stays fixed, so the
+    # utilization target holds at the planned size alone.
+    if args.channels == 2:
+        failures.check(abs(utilization - target) <= tolerance,
+                       "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * tolerance))
+    else:
+        print("utilization: target not applied at CHANNELS = %d" % args.channels)
 
     # Pin sides
     # Pins on the notch's edges stand notch_pin_inset inside the die, since
@@ -399,7 +409,7 @@ def main():
         failures.check(ports == ["scan_out[%d]" % index], "chain %d ends on %s, not scan_out[%d]" % (index, ports or "nothing", index))
         failures.check(not STAGE1.search(chain[-1]), "chain %d ends on a synchronizer's first stage %s" % (index, chain[-1]))
         domains = {clock_of(inst) for inst in chain}
-        expected = CHAIN_DOMAIN.get(index, "clk")
+        expected = chain_domain.get(index, "clk")
         failures.check(domains == {expected}, "chain %d holds flops of %s, planned %s alone"
                        % (index, ", ".join(sorted(str(domain) for domain in domains)), expected))
         for inst in chain:
@@ -410,7 +420,7 @@ def main():
     failures.check(not missing, "%d scan flops are on no chain, first %s" % (len(missing), missing[:1]))
     plain = [name for name, component in layout["components"].items() if re.match(r"sky130_fd_sc_hd__e?df", component["master"])]
     failures.check(not plain, "%d flops are not scan flops, first %s" % (len(plain), plain[:1]))
-    core = [lengths[index] for index in lengths if index >= 2]
+    core = [lengths[index] for index in lengths if index >= first_core_chain]
     if core:
         failures.check(max(core) - min(core) <= max(2, 0.02 * max(core)),
                        "core chains are not balanced: %d to %d flops" % (min(core), max(core)))

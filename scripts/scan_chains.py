@@ -214,7 +214,10 @@ def main():
     parser.add_argument("--report", required=True, help="stitch report with one line per chain")
     parser.add_argument("--top", default="jse")
     parser.add_argument("--plusargs", required=True, help="simulator arguments written here: one +lengthN=L a chain")
+    parser.add_argument("--channels", type=int, choices=(1, 2), default=2,
+                        help="the size parameter CHANNELS; at 1, chain 1 holds core flops")
     args = parser.parse_args()
+    chain_clocks = CHAIN_CLOCKS if args.channels == 2 else ["rx0_clk"] + ["clk"] * (CHAINS - 1)
 
     try:
         netlist = read_netlist(args.netlist, args.top)
@@ -230,7 +233,7 @@ def main():
     for index in range(CHAINS):
         flops, fault = trace_chain(netlist, index)
         on_chain.update(flops)
-        expected_clock = CHAIN_CLOCKS[index]
+        expected_clock = chain_clocks[index]
         if index not in report:
             print("chain %2d: not in the stitch report" % index)
             faults += 1
