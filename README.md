@@ -46,7 +46,8 @@ Closed: the specification's targets above, at commit 7936514 (run r03).
 RTL freeze is declared in the specification, section "RTL freeze".
 
 Open, and listed in doc/design_review.rst and runs/: the size parameter at
-``CHANNELS`` = 1 is linted but not built, placed or scan-simulated; the
+``CHANNELS`` = 1 is built through placement and scan stitching (`make
+size1`, run r04, all 16 chains shift) but not routed or signed off; the
 band filter's load from the first decimated sample after a restart is in
 effect a zero start (W1); the model has no band events, dropped beats or
 ENABLE, so those paths are checked by property and exact counts in the
@@ -69,6 +70,7 @@ It took 22 minutes on this machine.
 | `make final` | clock tree, routing, fill, extraction, GDS and picture |
 | `make views` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make own-checks` | cell list, floorplan, scan shift, four-state reset, equivalence, clock slew |
+| `make size1` | the size parameter at 1, through placement and the scan shift check |
 | `make handoff` | GDS, views, pin order, PHY black box, timing, IR and cell-list reports |
 | `make signoff` | everything to GDS, then the whole sign-off and the own checks |
 
