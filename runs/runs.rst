@@ -63,3 +63,12 @@ and what followed.
      - not run
      - not run
      - 0.434 placed, L 5.727
+   * - r05 make signoff, fresh clone
+     - 412c719
+     - GDS, SIGNOFF PASS, record within 2%
+     - +0.475
+     - 0
+     - +0.087
+     - 0
+     - 0 router, KLayout pass
+     - 1.014 final, L 5.727

@@ -17,7 +17,9 @@ macros in an L-shaped outline.
 The block is signed off: the whole sign-off run r03 of commit 7936514 ended
 in SIGNOFF PASS (29 checks passing; frozen, rebuilt, levels, faults and
 record not applicable), and the project's own checks pass on the same
-layout. Figures come from that run unless a row names another.
+layout. `make signoff` from a fresh clone of commit 412c719 (run r05) gave
+SIGNOFF PASS again, with every recorded figure within 2% of run r03's.
+Figures come from run r03 unless a row names another.
 
 | target (the specification's) | measured | state |
 |---|---|---|
