@@ -74,7 +74,7 @@ check-xcheck: $(XCHECK_NETLIST)
 #   python3 tests/cases/equiv/flip_gate.py build/jse/synth/jse.v build/checks/equiv_flip/jse.v
 #   make check-equiv EQUIV_NETLIST=build/checks/equiv_flip/jse.v
 EQUIV_NETLIST ?= $(LAST_NETLIST)
-EQUIV_DIR = $(realpath build)/eqcheck
+EQUIV_DIR = $(realpath build)/equivalence
 EQUIV_LIBERTY = $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
 
 check-equiv: $(EQUIV_NETLIST) $(KIT_DIR)/kit.done

@@ -413,7 +413,7 @@ def segments(jitter):
     return [segment_power(jitter[256 * q:256 * q + SEGMENT_SAMPLES]) for q in range(segment_count(len(jitter)))]
 
 
-# Averaging helpers
+# Averaging
 
 def add_signed32(total, value):
     return saturate(total + value, 32)
