@@ -270,3 +270,57 @@ leaves margin at typical.  If the constraints set a clock-path slew limit
 (``set_max_transition -clock_path``), a project script reads the slew at every
 pin of each clock tree (buffers, gates and clock pins) on the final layout, at
 each corner and mode, and ``make signoff`` fails on any pin over the limit.
+
+As built, the trees give the following insertion delays and spreads on the
+final layout of run r03 (``make clock-tree``: mean latency of each clock's
+register clock pins, their spread, and the SRAM clock pins against that
+mean).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - mean insertion (ns)
+     - spread (ns)
+     - SRAM pins against the mean (ns)
+   * - ``clk``
+     - ss
+     - 19,869
+     - 8.34
+     - 0.30
+     - +0.067
+   * - ``clk``
+     - tt
+     - 19,869
+     - 4.58
+     - 0.16
+     - +0.037
+   * - ``clk``
+     - ff
+     - 19,869
+     - 3.06
+     - 0.12
+     - +0.022
+   * - ``rx0_clk``
+     - ss
+     - 499
+     - 4.51
+     - 0.13
+     -
+   * - ``rx1_clk``
+     - ss
+     - 499
+     - 3.49
+     - 0.06
+     -
+
+The core tree is deep: it reaches about 20,000 registers and 28 SRAM pins
+over 3 mm, and each level is held to the slew limit, so its insertion delay
+at ss is most of a period.  Port budgets count from the mean arrival, so the
+insertion delay costs the ports nothing in this block, but the chip must
+allow for it where it times a path across the block's boundary.  The SDC
+sets no clock-path slew limit, so the slew check holds the sign-off rule of
+150 ps at typical; the worst of 28,064 clock pins was 135.5 ps there (221.4
+ps at ss, 100.4 ps at ff).
