@@ -265,8 +265,9 @@ enters at its notch edge and reaches only its channel's capture registers and
 FIFO, a small tree along the front-end strip.
 
 The slew at every clock pin must be at most 150 ps at the typical corner, the
-sign-off rule.  We build the tree to meet 150 ps at the slow corner, which
-leaves margin at typical.  If the constraints set a clock-path slew limit
+sign-off rule.  The tree builder is given a 150 ps slew bound on its own
+estimate; on the extracted layout that gives 135.5 ps at typical but 221 ps
+at the slow corner (below).  If the constraints set a clock-path slew limit
 (``set_max_transition -clock_path``), a project script reads the slew at every
 pin of each clock tree (buffers, gates and clock pins) on the final layout, at
 each corner and mode, and ``make signoff`` fails on any pin over the limit.
