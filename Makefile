@@ -94,8 +94,16 @@ check-cells: $(NETLIST)
 	    if [ -f $(BUILD_DIR)/$$stage/jse.def ]; then $(CHECK_CELLS) $(BUILD_DIR)/$$stage/jse.def || exit 1; fi; \
 	done
 
+# The same check must fail on a copy with the receive chains' scan ports put
+# back on the notch edges, where they stood up to run r05.
 check-floorplan: $(BUILD_DIR)/detail_place/jse.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/detail_place/jse.def --settings flow/settings.tcl
+	@mkdir -p $(BUILD_DIR)/pin_cases
+	$(PYTHON) tests/cases/pins/move_pins.py --def $(BUILD_DIR)/detail_place/jse.def --pins tests/cases/pins/scan_on_notch.txt \
+	    --out $(BUILD_DIR)/pin_cases/scan_on_notch.def
+	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/pin_cases/scan_on_notch.def --settings flow/settings.tcl,pin scan_out[1] is on notch_right)
+	$(call expect_failure,$(PYTHON) scripts/phy_blackbox.py --def $(BUILD_DIR)/pin_cases/scan_on_notch.def --settings flow/settings.tcl \
+	    --lef $(BUILD_DIR)/pin_cases/phy.lef --verilog $(BUILD_DIR)/pin_cases/phy.v,scan_in[0] on the)
 
 clean-jse:
 	rm -rf $(BUILD_DIR)

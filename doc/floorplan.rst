@@ -413,13 +413,21 @@ Pins
      - edge
      - span (um)
    * - receive 0
-     - ``rx0_*`` (68) and ``scan_in[0]``, ``scan_out[0]``
+     - ``rx0_*`` (68)
      - notch's top inner edge, y = 1,440
-     - x 283 to 917
+     - x 292 to 908
    * - receive 1
-     - ``rx1_*`` (68) and ``scan_in[1]``, ``scan_out[1]``
+     - ``rx1_*`` (68)
      - notch's right inner edge, x = 1,200
-     - y 403 to 1,037
+     - y 412 to 1,029
+   * - scan chain 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - left edge, x = 0, just above the notch
+     - y 1,470 to 1,479
+   * - scan chain 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - bottom edge, y = 0, just right of the notch
+     - x 1,230 to 1,239
    * - host and control
      - ``host_in_*`` (34), ``host_out_*`` (34), ``clk``, ``rst_n``,
        ``scan_en``, ``scan_mode``, ``scan_in[15:2]``, ``scan_out[15:2]``
@@ -433,6 +441,14 @@ edge's upper part (y 1,440 to 2,672).  Its top 30 or so pins lie beside
 channel 1's accumulator, whose 40 um edge channel carries their wires down to
 the pocket.  ``clk`` sits in the middle of the host group, beside the clock
 root.  With ``CHANNELS`` at 1 the ``rx1_*`` pins stay where they are.
+
+The receive chains' scan ports are not on the notch edges, because the PHY
+abuts those edges and the chip's test controller would have to cross it.
+Chain 0's pair is on the left edge of the upper arm and chain 1's on the
+bottom edge of the lower arm, each starting 30 um from the notch's outer
+corner.  These are the outer edges nearest the front ends whose flops the
+chains hold, so the chains' end wires stay short, and the chip reaches them
+from the channel that runs around the PHY.
 
 Power grid
 ----------

@@ -1,5 +1,6 @@
 # Pin placement: each receive channel on its own notch edge, the host and
-# core control on the right edge's upper half
+# core control on the right edge's upper half, the receive chains' scan
+# ports on the outer edges beside the notch
 
 source flow/common.tcl
 load_stage macros
@@ -15,13 +16,13 @@ proc bus_bits {name width} {
 proc receive_pins {channel} {
     set prefix rx$channel
     concat [bus_bits ${prefix}_video0 20] [bus_bits ${prefix}_phase0 12] \
-        [list ${prefix}_valid ${prefix}_hd ${prefix}_rst_n ${prefix}_clk "scan_in\[$channel\]" "scan_out\[$channel\]"] \
+        [list ${prefix}_valid ${prefix}_hd ${prefix}_rst_n ${prefix}_clk] \
         [bus_bits ${prefix}_phase1 12] [bus_bits ${prefix}_video1 20]
 }
 
 # Places the pins in the given order along one edge, centred on middle.
 # The edge is given by its fixed coordinate and by which side the die lies.
-proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle} {
+proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle {inset 0.0}} {
     set count [llength $pins]
     set start [expr {$middle - ($count - 1) * $pitch / 2.0}]
     set length $::pin_length
@@ -33,8 +34,8 @@ proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle
         set along [expr {$start + $index * $pitch}]
         set along [expr {round(($along - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
         switch $edge_kind {
-            die_above { set location [list $along [expr {$fixed + $::notch_pin_inset + $length / 2.0}]] }
-            die_right { set location [list [expr {$fixed + $::notch_pin_inset + $length / 2.0}] $along] }
+            die_above { set location [list $along [expr {$fixed + $inset + $length / 2.0}]] }
+            die_right { set location [list [expr {$fixed + $inset + $length / 2.0}] $along] }
             die_left  { set location [list [expr {$fixed - $length / 2.0}] $along] }
         }
         if {$edge_kind eq "die_above"} {
@@ -48,10 +49,19 @@ proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle
 }
 
 # Channel 0: the notch's top inner edge, vertical layer
-place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $notch_height [expr {$notch_width / 2.0}]
+place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $notch_height [expr {$notch_width / 2.0}] $notch_pin_inset
 
 # Channel 1: the notch's right inner edge, horizontal layer
-place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $notch_width [expr {$notch_height / 2.0}]
+place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $notch_width [expr {$notch_height / 2.0}] $notch_pin_inset
+
+# Receive chains' scan ports
+# The PHY covers the notch edges, so the chip's test controller could reach
+# pins there only across it. Chain 0 ends on the left edge just above the
+# notch and chain 1 on the bottom edge just right of it, close to the front
+# ends whose flops they hold.
+set scan_pair_middle [expr {$scan_pin_offset + $pin_pitch / 2.0}]
+place_row {scan_in[0] scan_out[0]} $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right 0.0 [expr {$notch_height + $scan_pair_middle}]
+place_row {scan_in[1] scan_out[1]} $pin_layer_vertical $pin_pitch 0.23 0.46 die_above 0.0 [expr {$notch_width + $scan_pair_middle}]
 
 # Host streams, core clock and reset, scan control and the core chains: the
 # right edge, upper half

@@ -85,6 +85,10 @@ set pin_length 2.0
 set notch_pin_inset 0.5
 set pin_width_vertical 0.28
 set pin_width_horizontal 0.3
+# Chains 0 and 1 end on the outer edges beside the notch: the first of their
+# pins stands this far from the notch's outer corner, clear of the PHY's
+# outline and of the receive pins' wiring.
+set scan_pin_offset 30.0
 
 # Power grid
 # Straps repeat at the chip grid's pitch, power and ground in each period.

@@ -284,6 +284,7 @@ def main():
     # Pins on the notch's edges stand notch_pin_inset inside the die, since
     # the router takes the notch as an obstruction.
     inset = float(settings.get("notch_pin_inset", 0.0))
+    beside_notch = 100.0
 
     def side_of(port):
         layer, x1, y1, x2, y2 = port
@@ -293,15 +294,26 @@ def main():
             return "notch_right"
         if abs(x2 - die_width) < tolerance_um and y1 >= notch_height - tolerance_um:
             return "right_upper"
+        if abs(x1) < tolerance_um and notch_height <= y1 and y2 <= notch_height + beside_notch:
+            return "left_beside_notch"
+        if abs(y1) < tolerance_um and notch_width <= x1 and x2 <= notch_width + beside_notch:
+            return "bottom_beside_notch"
         if abs(x1) < tolerance_um and y1 >= notch_height:
             return "left"
         return "other"
 
+    # The receive chains' scan ports stand on the outer edges beside the
+    # notch, where the chip's test controller reaches them without crossing
+    # the PHY.
     def expected_side(name):
         chain = re.match(r"scan_(in|out)\[(\d+)\]$", name)
-        if name.startswith("rx0_") or (chain and chain.group(2) == "0"):
+        if chain and chain.group(2) == "0":
+            return "left_beside_notch"
+        if chain and chain.group(2) == "1":
+            return "bottom_beside_notch"
+        if name.startswith("rx0_"):
             return "notch_top"
-        if name.startswith("rx1_") or (chain and chain.group(2) == "1"):
+        if name.startswith("rx1_"):
             return "notch_right"
         return "right_upper"
 

@@ -10,13 +10,15 @@ from pin_order import DefError, pin_order, read_setting
 
 MODULE = "jse_rx_phy"
 RECEIVE_PIN = re.compile(r"^rx\d+_")
-# Chains 0 and 1 end beside the receive pins but belong to the chip's test
-# controller, so the PHY has no pin for them.
-TEST_PIN = re.compile(r"^scan_(in|out)\[\d+\]$")
 OBSTRUCTED_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 # Room kept free of obstruction around each PHY pin on its own layer, more
 # than the widest spacing rule of met2 and met3.
 PIN_CLEARANCE_UM = 0.5
+# The block's own wires come within 0.23 um of the notch edges, and a router
+# reads two obstructions that meet as a short. The PHY's obstruction stops
+# this far short of the edges that it shares with the block, the widest
+# spacing rule of the stack (met5).
+SHARED_EDGE_CLEARANCE_UM = 1.6
 OPPOSITE = {"INPUT": "OUTPUT", "OUTPUT": "INPUT", "INOUT": "INOUT"}
 
 
@@ -47,17 +49,20 @@ def facing_pin(row, edge, notch):
     return layer, x0 - notch[0], y0 - notch[1], x1 - notch[0], y1 - notch[1]
 
 
-def obstructions(width, height, pins, units):
-    """Rectangles over the whole PHY on every layer, leaving a clearance around each pin on its layer."""
+def obstructions(width, height, shared, pins, units):
+    """Rectangles over the PHY on every layer, short of the shared edges, with a clearance around each pin."""
     clearance = round(PIN_CLEARANCE_UM * units)
+    edge_clearance = round(SHARED_EDGE_CLEARANCE_UM * units)
+    whole = (edge_clearance if "left" in shared else 0, edge_clearance if "bottom" in shared else 0,
+             width - (edge_clearance if "right" in shared else 0), height - (edge_clearance if "top" in shared else 0))
     layers = {}
     for layer in OBSTRUCTED_LAYERS:
         on_layer = [pin for pin in pins if pin["shape"][0] == layer]
         if not on_layer:
-            layers[layer] = [(0, 0, width, height)]
+            layers[layer] = [whole]
             continue
         # The whole rectangle less a keep-out around each pin
-        pieces = [(0, 0, width, height)]
+        pieces = [whole]
         for pin in on_layer:
             _, x0, y0, x1, y1 = pin["shape"]
             keep_out = (x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance)
@@ -179,7 +184,6 @@ def main():
         notch = notch_of(order["box"], order["edges"])
 
         pins = []
-        test_pins = []
         for edge in order["edges"]:
             for row in order["rows"][edge["name"]]:
                 receive = RECEIVE_PIN.match(row["pin"]) is not None
@@ -187,11 +191,8 @@ def main():
                     if receive:
                         raise DefError("%s is on the %s edge, not on the notch" % (row["pin"], edge["name"]))
                     continue
-                if TEST_PIN.match(row["pin"]):
-                    test_pins.append("%s (%s)" % (row["pin"], edge["name"]))
-                    continue
                 if not receive:
-                    raise DefError("%s on the %s edge is neither a receive nor a scan pin" % (row["pin"], edge["name"]))
+                    raise DefError("%s on the %s edge is not a receive pin" % (row["pin"], edge["name"]))
                 pins.append({
                     "name": row["pin"], "direction": OPPOSITE.get(row["direction"], "INOUT"), "use": row["use"],
                     "shape": facing_pin(row, edge, notch), "edge": edge["name"],
@@ -200,7 +201,14 @@ def main():
             raise DefError("no receive pins on the notch edges")
 
         width, height = notch[2] - notch[0], notch[3] - notch[1]
-        layers = obstructions(width, height, pins, units)
+        shared = set()
+        for edge in order["edges"]:
+            if not edge["outer"]:
+                if edge["normal"][1]:
+                    shared.add("top" if edge["line"] == notch[3] else "bottom")
+                else:
+                    shared.add("right" if edge["line"] == notch[2] else "left")
+        layers = obstructions(width, height, shared, pins, units)
         for pin in pins:
             layer, *shape = pin["shape"]
             if not (0 <= shape[0] < shape[2] <= width and 0 <= shape[1] < shape[3] <= height):
@@ -218,8 +226,6 @@ def main():
     write_verilog(args.verilog, args.def_file, pins)
     for edge in sorted({pin["edge"] for pin in pins}):
         print("phy_blackbox: %-12s %d PHY pins" % (edge, sum(pin["edge"] == edge for pin in pins)))
-    if test_pins:
-        print("phy_blackbox: left to the chip's test controller: %s" % ", ".join(test_pins))
     print("phy_blackbox: PASS: %s, %s by %s um at (%s, %s) of the block, %d pins" % (
         MODULE, number(width, units), number(height, units), number(notch[0], units), number(notch[1], units),
         len(pins)))
