@@ -142,7 +142,7 @@ ci-layout: final
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit ci-layout own-checks
+ci: model-test ci-function unit bench-size1 ci-layout own-checks
 
 # A whole sign-off from the sources: every stage to GDS, the command, and the
 # project's own checks
@@ -150,3 +150,4 @@ signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
 	$(MAKE) own-checks
 include flow/size1.mk
+include tb/size1.mk
