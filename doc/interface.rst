@@ -279,6 +279,12 @@ Response header:
      - channel 1 when ``CHANNELS`` is 1
      - nothing; count payload words are consumed for WRITE, CLEAR, START and STOP
 
+When a header has more than one fault, the status is the first that applies
+in the order OPCODE, ABSENT, TARGET, RANGE.  For example, a CLEAR of target 0
+on channel 1 at ``CHANNELS`` 1 answers ABSENT, and the same header with
+opcode 6 answers OPCODE.  VALUE is judged word by word, and only for a WRITE that
+passed the other four.
+
 A response that is not OK carries no data words.  A WRITE whose words are all
 valid answers OK; otherwise it answers VALUE after all its words are consumed.
 A malformed packet is therefore always consumed to its stated length, and the
