@@ -85,7 +85,10 @@ if {[info exists ::env(OPENROAD_EXE)]} {
     set antenna_checker $::env(OPENROAD_EXE)
 }
 set eco_diode_margin 0.25
-set eco_diode_limit 10
+# An SRAM clock pin at the end of a long met4 wire asked for 16 um2 of
+# diffusion, about 47 diodes with the margin. Ten a round left it 19% over
+# after three rounds, so the limit covers the whole need in one.
+set eco_diode_limit 60
 set eco_antenna_rounds 3
 
 # Fill
