@@ -38,8 +38,15 @@ Results are recorded in runs/ and are not claimed here.
        rises after SETTLE_b decimated samples, and an armed average begins
        only once SETTLED is 1 (specification, "Band filter and settling",
        and interface, "Averages").
-     - ``band_change``
-     - passes (bench in sign-off run r02)
+     - ``band_change``: the reference model takes band events and ENABLE,
+       and the run stops both streams for every host write, so each event
+       falls between known beats.  The line and Welch averages started at
+       once after a change from band 4 to 0 and from 0 to 4 are compared bin
+       by bin with the model, with their first line and block against its
+       settle point.  The model's self-checks hold its band events to the
+       specification's rules and fail on samples that ignore them
+     - passes (bench, coverage and mutants of sign-off, run alone after the
+       model took band events); not yet in a whole sign-off
    * - R2
      - moderate
      - The first Welch segment after ``rst_n`` holds ring words never written
@@ -204,8 +211,13 @@ Results are recorded in runs/ and are not claimed here.
      - A Welch average also waits for SETTLED, then for a block boundary (n a
        multiple of 256), then for 512 new samples.  A band event aborts every
        average of the channel (interface, "Averages").
-     - ``band_change``
-     - passes (bench in sign-off run r02)
+     - ``band_change``: the band event lands 26 samples before the block
+       boundary at sample 256 and SETTLED comes after it, so the first Welch
+       block must be 2, not 1.  Its 256 bins after the change to band 0, and
+       those of the average started when ENABLE returns, are compared with
+       the model
+     - passes (bench, coverage and mutants of sign-off, run alone after the
+       model took band events); not yet in a whole sign-off
    * - W1
      - minor
      - After a channel restart the first decimated samples are the CIC and

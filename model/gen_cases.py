@@ -125,8 +125,10 @@ def phase_samples(count, settings, places):
         if 0 <= position < 6:
             value += settings["step"]
         value += settings["frame"] * (((line * 37) % 16) - 8) / 8
-        for amplitude, frequency in settings["tones"]:
-            value += amplitude * math.sin(2 * math.pi * frequency * t / HALF_BEAT_RATE_HZ)
+        for tone in settings["tones"]:
+            amplitude, frequency = tone[:2]
+            start = tone[2] if len(tone) > 2 else 0.0
+            value += amplitude * math.sin(2 * math.pi * frequency * t / HALF_BEAT_RATE_HZ + start)
         wander_amplitude, wander_frequency = settings["wander"]
         value += wander_amplitude * math.sin(2 * math.pi * wander_frequency * t / HALF_BEAT_RATE_HZ + 0.4)
         value += settings["drift"] * t / count
@@ -141,32 +143,39 @@ def phase_samples(count, settings, places):
     return samples
 
 
-def overrun_prefix(stream):
-    """One EAV of a line, then filler beats of blank luma and zero phase.
+def filler_line(stream):
+    """One line that opens with an EAV and continues with identical filler beats.
 
-    The bench plays the filler faster than the core takes beats.  Every
+    The overrun run plays part of it faster than the core takes beats.  Every
     filler beat is the same, so whichever of them the receive FIFO drops,
-    the beats taken are the first ones of this list, once the bench resumes
-    the stream after the last beat taken.
+    the beats taken are the first ones of this line, once the bench resumes
+    the stream after the last beat taken.  The fillers carry a constant
+    phase, so h is not zero while the band filter follows the step.
     """
-    length = stream["prefix"]
+    length = stream["filler"]
     xyz = xyz_word(0, 0, 1)
-    number = stream["prefix_line"]
+    number = stream["filler_line"]
     ln0 = parity_word((number & 0x7F) << 2)
     ln1 = parity_word(((number >> 7) & 0xF) << 2)
     crc = parity_word(0x155)
     words = [video_word(0x3FF, 0x3FF), video_word(0, 0), video_word(0, 0), video_word(xyz, xyz),
              video_word(ln0, ln0), video_word(ln1, ln1), video_word(crc, crc), video_word(crc, crc)]
     words += [video_word(BLANK_LUMA, BLANK_CHROMA)] * (2 * length - len(words))
-    return [(0, words[2 * k], words[2 * k + 1], 0, 0) for k in range(length)]
+    phase0, phase1 = stream["filler_phase"]
+    return [(0, words[2 * k], words[2 * k + 1], phase0, phase1) for k in range(length)]
 
 
 def make_beats(stream):
     """Beats (hd, video0, video1, phase0, phase1) of one channel's stream."""
-    if stream.get("prefix"):
-        prefix = overrun_prefix(stream)
-        rest = dict(stream, prefix=0, beats=stream["beats"] - len(prefix))
-        return prefix + make_beats(rest)
+    if stream.get("filler"):
+        leading_lines = stream["leading_lines"]
+        beats_per_line = stream["words_per_line"] // (1 if stream["hd"] else 2)
+        leading = make_beats(dict(stream, filler=0, beats=leading_lines * beats_per_line))
+        line = (stream["first_line"] + leading_lines - 1) % stream["lines_per_frame"] + 1
+        fillers = filler_line(dict(stream, filler_line=line))
+        rest = dict(stream, filler=0, first_line=line % stream["lines_per_frame"] + 1, seed=stream["seed"] + 1,
+                    beats=stream["beats"] - len(leading) - len(fillers))
+        return leading + fillers + make_beats(rest)
     hd = stream["hd"]
     words_per_beat = 1 if hd else 2
     beats_per_line = stream["words_per_line"] // words_per_beat
@@ -214,6 +223,30 @@ def sample_word(sample):
     return model.to_unsigned(sample.j, 16) << 48 | model.to_unsigned(sample.w, 24) << 24 | sample.settled
 
 
+# Event records: position, kind, value, SETTLE
+BAND_WRITE = 1
+CONTROL_WRITE = 2
+BEATS_LOST = 3
+
+
+def event_records(stream):
+    """Host writes and the FIFO loss of a stream, four words each.
+
+    A loss is recorded at the first beat received after it, with the number
+    of beats that an empty FIFO takes first (its depth) as the value, so the
+    bench starts its burst that many beats earlier.
+    """
+    records = []
+    for event in stream.get("events", []):
+        if event.band is not None:
+            records.append((event.position, BAND_WRITE, event.band, event.settle))
+        if event.enable is not None:
+            records.append((event.position, CONTROL_WRITE, event.enable, 0))
+    if "lost_at" in stream:
+        records.append((stream["lost_at"], BEATS_LOST, FIFO_DEPTH, 0))
+    return sorted(records)
+
+
 def write_case(root, name, case):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
@@ -223,11 +256,23 @@ def write_case(root, name, case):
         line_scale = stream.get("line_scale", case["line_scale"])
         frame_scale = stream.get("frame_scale", case["frame_scale"])
         machine = model.Channel(stream["band"], line_scale, frame_scale, stream["settle"])
-        updates, samples = machine.run(beats)
+
+        # The bench plays the beats received.  One filler stands for every beat lost.
+        presented = list(beats)
+        dropped = ()
+        if "lost_at" in stream:
+            presented.insert(stream["lost_at"], beats[stream["lost_at"]])
+            dropped = (stream["lost_at"],)
+        updates, samples = machine.run(presented, stream.get("events", ()), dropped)
+        if machine.received != beats:
+            raise SystemExit("case %s channel %d: the beats received are not the stimulus" % (name, channel))
         jitter = [sample.j for sample in samples]
         powers = model.segments(jitter)
         if "strong_tone" in stream:
-            check_strong_tone(name, channel, jitter, stream["strong_tone"])
+            check_strong_tone(name, channel, jitter, stream["strong_tone"], stream.get("first_clean_block", 1))
+        records = event_records(stream)
+        if records:
+            write_words(os.path.join(folder, "events%d.hex" % channel), [len(records)] + [word for record in records for word in record], 8)
 
         config = [stream["band"], line_scale, frame_scale, stream["hd"], stream["words_per_line"],
                   stream["lines_per_frame"], stream["settle"], len(beats)]
@@ -243,15 +288,16 @@ def write_case(root, name, case):
     return sizes
 
 
-def check_strong_tone(name, channel, jitter, minimum):
-    """Fails unless every segment after the first has a split output with |Xr|
-    of at least minimum.  The first segment holds the overrun case's filler.
+def check_strong_tone(name, channel, jitter, minimum, first_block):
+    """Fails unless every segment from first_block on has a split output with
+    |Xr| of at least minimum.  The segments before it hold the overrun case's
+    fillers.
 
     The power of a bin hides which part was large, so Xr is formed here from
     the model's transform with the split of the specification.
     """
     largest = []
-    for q in range(1, model.segment_count(len(jitter))):
+    for q in range(first_block, model.segment_count(len(jitter))):
         spectrum = model.natural_order(model.fft256(model.pack(model.window(jitter[256 * q:256 * q + 512]))))
         segment_largest = 0
         for k, (cosine, sine) in enumerate(model.split_twiddles()):
@@ -261,7 +307,7 @@ def check_strong_tone(name, channel, jitter, minimum):
             xr = ((ar + br) + ((cosine * (ai - bi) - sine * (ar - br)) >> 15)) >> 1
             segment_largest = max(segment_largest, abs(xr))
         largest.append(segment_largest)
-    print("%-9s channel %d: largest |Xr| of segments 1 on: %s" % (name, channel, largest))
+    print("%-9s channel %d: largest |Xr| of segments %d on: %s" % (name, channel, first_block, largest))
     if not largest or min(largest) < minimum:
         raise SystemExit("case %s channel %d: a segment has no |Xr| of %d or more" % (name, channel, minimum))
 
@@ -300,7 +346,6 @@ def three_g_case(beats, bands, settles, **extra_channel1):
     return dict(line_scale=line_scale, frame_scale=frame_scale, streams=streams)
 
 
-OVERRUN_PREFIX = 2048
 LONG_WORDS = 4400
 LONG_LINES = 5
 
@@ -314,18 +359,57 @@ LARGEST_LINE_SCALE = (1 << 24) - 1
 LONG_LINE_SCALE = 8177
 STRONG_TONE_BIN = 48
 
+# Starting phase of the strong tone, in radians, which puts the real part of
+# its bin near the peak in the segments after the fillers
+TONE_START = 1.96
+
+# The overrun run's burst starts at the same beat on both channels, 64 and
+# 40 beats into a line of 2,048 fillers.  An empty FIFO takes its eight
+# words before the core can see the first, so the first loss comes after
+# the eighth beat of the burst.
+FIFO_DEPTH = 8
+OVERRUN_FILLERS = 2048
+OVERRUN_BURST = 2240
+OVERRUN_TAIL = 16384
+
 
 def overrun_case():
     line_scale, frame_scale = scales(THREE_G_WORDS, THREE_G_LINES)
     long_frame_scale = scales(LONG_WORDS, LONG_LINES)[1]
     tone_hz = STRONG_TONE_BIN * model.DECIMATED_RATE_HZ / model.SEGMENT_SAMPLES
-    beats = OVERRUN_PREFIX + 16384
-    streams = [stream_settings(0, 0, THREE_G_WORDS, THREE_G_LINES, beats, 4, 160, prefix=OVERRUN_PREFIX, prefix_line=2,
+    leading_lines = (OVERRUN_BURST // (THREE_G_WORDS // 2), OVERRUN_BURST // (LONG_WORDS // 2))
+    leading = (leading_lines[0] * THREE_G_WORDS // 2, leading_lines[1] * LONG_WORDS // 2)
+    streams = [stream_settings(0, 0, THREE_G_WORDS, THREE_G_LINES, leading[0] + OVERRUN_FILLERS + OVERRUN_TAIL, 4, 16,
+                               filler=OVERRUN_FILLERS, leading_lines=leading_lines[0], filler_phase=(410, -150),
                                line_scale=LARGEST_LINE_SCALE),
-               stream_settings(1, 0, LONG_WORDS, LONG_LINES, beats, 4, 160, prefix=OVERRUN_PREFIX, prefix_line=3,
-                               first_line=4, line_scale=LONG_LINE_SCALE, frame_scale=long_frame_scale,
-                               tones=[(1700, tone_hz), (150, 655e3)], strong_tone=1 << 14)]
+               stream_settings(1, 0, LONG_WORDS, LONG_LINES, leading[1] + OVERRUN_FILLERS + OVERRUN_TAIL, 4, 16,
+                               filler=OVERRUN_FILLERS, leading_lines=leading_lines[1], filler_phase=(-380, 90),
+                               first_line=5, line_scale=LONG_LINE_SCALE, frame_scale=long_frame_scale,
+                               tones=[(1700, tone_hz, TONE_START), (150, 655e3)], strong_tone=1 << 14,
+                               first_clean_block=(leading[1] + OVERRUN_FILLERS) // 16 // 256 + 1)]
+    for stream in streams:
+        stream["lost_at"] = OVERRUN_BURST + FIFO_DEPTH
     return dict(line_scale=line_scale, frame_scale=frame_scale, streams=streams)
+
+
+# Band change and ENABLE.  Each channel pauses its stream for every host
+# write, so the band event falls between two known beats.  The first event
+# lands at sample 230 with SETTLE 40, so SETTLED comes only after the block
+# boundary at 256 and the first Welch block is 2.  ENABLE then goes to 0 for
+# 330 beats, and back to 1.
+BAND_CHANGE_AT = 3690
+NEW_SETTLE = 40
+DISABLE_AT = 16500
+ENABLE_AT = 16830
+BAND_CHANGE_BEATS = 29300
+
+
+def band_change_case():
+    case = three_g_case(BAND_CHANGE_BEATS, (4, 0), (16, 16))
+    for stream, new_band in zip(case["streams"], (0, 4)):
+        stream["events"] = [model.band_event(BAND_CHANGE_AT, new_band, NEW_SETTLE),
+                            model.enable_event(DISABLE_AT, 0), model.enable_event(ENABLE_AT, 1)]
+    return case
 
 
 def all_cases():
@@ -343,6 +427,7 @@ def all_cases():
                stream_settings(1, 1, HD_WORDS, HD_LINES, 20480, 4, 82, first_line=3)]
     cases["hd"] = dict(line_scale=line_scale, frame_scale=frame_scale, streams=streams)
     cases["overrun"] = overrun_case()
+    cases["band_change"] = band_change_case()
     return cases
 
 
@@ -354,6 +439,22 @@ def write_bad_twiddles(root):
     write_words(os.path.join(folder, "fft_sin.hex"), words, 4)
 
 
+def write_bad_band_event(root):
+    """Channel 0 samples of case band_change with the band filter blind to its
+    events, which the model's band event check must reject."""
+    case = band_change_case()
+    stream = case["streams"][0]
+    machine = model.Channel(stream["band"], case["line_scale"], case["frame_scale"], stream["settle"])
+    machine.run(make_beats(stream), stream["events"])
+    samples = model.band_filter(machine.v, stream["band"], stream["settle"])
+    folder = os.path.join(root, "model_bad_band_event")
+    os.makedirs(folder, exist_ok=True)
+    write_words(os.path.join(folder, "samples0.hex"), [len(samples)] + [sample_word(s) for s in samples], 16)
+
+
+BAD_CASES = {"model_bad_twiddles": write_bad_twiddles, "model_bad_band_event": write_bad_band_event}
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the Charmeuse-JSE test cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
@@ -361,14 +462,15 @@ def main():
     arguments = parser.parse_args()
     cases = all_cases()
     names = arguments.names or list(cases)
-    unknown = [name for name in names if name not in cases and name != "model_bad_twiddles"]
+    unknown = [name for name in names if name not in cases and name not in BAD_CASES]
     if unknown:
         parser.error("unknown case: %s" % ", ".join(unknown))
     if not arguments.names:
-        write_bad_twiddles(arguments.out)
+        for write_bad in BAD_CASES.values():
+            write_bad(arguments.out)
     for name in names:
-        if name == "model_bad_twiddles":
-            write_bad_twiddles(arguments.out)
+        if name in BAD_CASES:
+            BAD_CASES[name](arguments.out)
             continue
         sizes = write_case(arguments.out, name, cases[name])
         for channel, (beats, updates, samples, blocks) in sizes.items():

@@ -2,10 +2,12 @@
 """Bit-exact reference model of one Charmeuse-JSE receive channel.
 
 It computes the Charmeuse-JSE specification, section "Numerics", and the
-Charmeuse-JSE interface, sections "Receive stream" and "Raster lock and tags",
-with plain integers.  A channel runs from a restart with a fixed band, with no
-band events and no dropped beats.  The spectrum engine's ROMs are defined here
-only, and "jse_model.py rom NAME" prints one for $readmemh.
+Charmeuse-JSE interface, sections "Receive stream", "Raster lock and tags" and
+"Registers" (ENABLE and band events), with plain integers.  A channel runs
+from a restart.  Band events, ENABLE and beats dropped at the receive FIFO
+are given to Channel.run() as positions in the received stream.  The
+spectrum engine's ROMs are defined here only, and "jse_model.py rom NAME"
+prints one for $readmemh.
 """
 
 import argparse
@@ -134,14 +136,20 @@ def beat_words(beat):
     return [video0] if hd else [video0, video1]
 
 
-def raster_tags(beats, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET):
-    """Raster tag of every beat, from a channel restart.
+def raster_tags(beats, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET, drops=()):
+    """Raster tag of every received beat, from a channel restart.
 
     A code is recognised only where it is aligned to beats: in 3G as the beat
     pair 3FF 000, 000 XYZ, in HD as any four beats.  In HD, LN1 arrives one
     beat after the position 0 beat, but that beat's lock and tag already use
     the line number from both words, so we look one beat ahead.
+
+    drops holds the index of every beat that follows one or more beats lost
+    at the receive FIFO.  Lock is lost there and comes back only with the
+    next EAV, and an EAV whose line number words are split by a loss does
+    not lock.
     """
+    drops = sorted(set(drops))
     words = []
     first_word = []
     trs_ends = set()
@@ -160,10 +168,12 @@ def raster_tags(beats, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESE
                 trs_ends.add(index)
 
     # EAVs with their line numbers, by XYZ word index
+    drop_words = [first_word[beat] for beat in drops if beat < len(first_word)]
     eav_line = {}
     for index in sorted(trs_ends):
         if luma(words[index]) & 0x40:
-            if index + 2 < len(words):
+            split = any(index < word <= index + 2 for word in drop_words)
+            if index + 2 < len(words) and not split:
                 eav_line[index] = line_number(luma(words[index + 1]), luma(words[index + 2]))
             else:
                 eav_line[index] = None
@@ -179,7 +189,8 @@ def raster_tags(beats, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESE
             continue
         eav_index = eav_order[cursor]
         current_line = eav_line[eav_index]
-        if current_line is None or current_line == 0:
+        lost = any(eav_index < word <= start for word in drop_words)
+        if current_line is None or current_line == 0 or lost:
             tags.append(UNTAGGED)
             continue
         position = min(POSITION_LIMIT, start - eav_index - 1)
@@ -240,21 +251,32 @@ def settle_default(band):
 Sample = namedtuple("Sample", "j w settled")
 
 
-def band_filter(v, band, settle=None):
+def band_filter(v, band, settle=None, events=()):
     """Per decimated sample: j[n], w[n] and SETTLED after that sample.
 
-    The settle counter counts every decimated sample from the restart,
-    including the one that loads the state, so SETTLED after sample n is
-    (n + 1 >= SETTLE).
+    The settle counter counts every decimated sample from the restart or the
+    last band event, including the one that loads the state, so with no
+    event SETTLED after sample n is (n + 1 >= SETTLE).  events lists
+    (n, band, settle) for band events that come after sample n - 1 and
+    before sample n, in order of n.
     """
     coefficient = band_coefficient(band)
     if settle is None:
         settle = settle_default(band)
+    pending = sorted(events, key=lambda event: event[0])
     state = 0
     count = 0
     out = []
     for n, value in enumerate(v):
-        if n == 0:
+        load = n == 0
+        while pending and pending[0][0] <= n:
+            _, band, settle = pending.pop(0)
+            coefficient = band_coefficient(band)
+            if settle is None:
+                settle = settle_default(band)
+            count = 0
+            load = True
+        if load:
             state = wrap(value << 24, BAND_STATE_WIDTH)
             error = 0
         else:
@@ -286,32 +308,100 @@ def high_pass(x, wander):
 
 Update = namedtuple("Update", "tagged line_start frame_start line_bin frame_bin h")
 
+# A host WRITE while the receive stream stands still.  position is the number
+# of beats received so far.  band is the value written to BAND, or None for
+# no BAND write, with settle the SETTLE register of that band (None for its
+# reset value).  enable is the value written to CONTROL's ENABLE, or None.
+Event = namedtuple("Event", "position band settle enable")
+
+
+def band_event(position, band, settle=None):
+    return Event(position, band, settle, None)
+
+
+def enable_event(position, enable):
+    return Event(position, None, None, enable)
+
 
 class Channel:
     """One channel from a restart: beats in, averager updates and samples out.
 
     A beat is (hd, video0, video1, phase0, phase1) with 12-bit phases as signed
     integers.  run() returns one Sample per decimated sample and one Update per
-    beat whose h is defined.  The last 52 to 67 beats of a stream get none,
-    because their w[n + 1] needs beats that never arrive.
+    beat passed on whose h is defined.  The last 52 to 67 beats of a stream
+    get none, because their w[n + 1] needs beats that never arrive.
+
+    run() also takes the host's writes (Event) and the beats that the
+    receive FIFO drops, as indexes into beats.  A dropped beat is never
+    received.  ENABLE applies to a beat as it is received, and a beat
+    received while ENABLE is 0 is decoded but neither numbered nor passed on.
+    The front end holds the last beat received until the next one arrives,
+    so an event at position P comes after received beats 0 to P - 2 have
+    been passed on, and before beat P - 1 is.
     """
 
-    def __init__(self, band=4, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET, settle=None):
+    def __init__(self, band=4, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET, settle=None, enable=1):
         self.band = band
         self.line_scale = line_scale
         self.frame_scale = frame_scale
         self.settle = settle_default(band) if settle is None else settle
+        self.enable = enable
 
-    def run(self, beats):
+    def run(self, beats, events=(), dropped=()):
         beats = [tuple(beat) for beat in beats]
         for beat in beats:
             if not -2048 <= beat[3] <= 2047 or not -2048 <= beat[4] <= 2047:
                 raise ValueError("phase sample out of 12-bit range: %r" % (beat,))
-        self.tags = raster_tags(beats, self.line_scale, self.frame_scale)
-        self.x = pair_sums(beats)
+
+        # Received stream, and the beats that follow a loss
+        dropped = set(dropped)
+        self.received = []
+        drops = []
+        lost = False
+        for index, beat in enumerate(beats):
+            if index in dropped:
+                lost = True
+                continue
+            if lost:
+                drops.append(len(self.received))
+                lost = False
+            self.received.append(beat)
+        self.drops = drops
+
+        # ENABLE of every received beat, and the band events
+        events = sorted(events, key=lambda event: event.position)
+        enable = self.enable
+        band = self.band
+        cursor = 0
+        self.kept = []
+        band_events = []
+        for position in range(len(self.received) + 1):
+            while cursor < len(events) and events[cursor].position == position:
+                event = events[cursor]
+                cursor += 1
+                changed = event.enable is not None and event.enable != enable
+                if event.enable is not None:
+                    enable = event.enable
+                if event.band is not None:
+                    band = event.band
+                if event.band is not None or changed:
+                    settle = event.settle
+                    if event.band is None:
+                        settle = band_events[-1][2] if band_events else self.settle
+                    passed = sum(1 for index in self.kept if index <= position - 2)
+                    band_events.append((passed // 16, band, settle))
+            if position < len(self.received) and enable:
+                self.kept.append(position)
+        if cursor < len(events):
+            raise ValueError("event beyond the stream: %r" % (events[cursor],))
+        self.band_events = band_events
+
+        tags = raster_tags(self.received, self.line_scale, self.frame_scale, drops)
+        self.tags = [tags[index] for index in self.kept]
+        self.x = pair_sums([self.received[index] for index in self.kept])
         self.c = cic(self.x)
         self.v = halfband(self.c)
-        self.samples = band_filter(self.v, self.band, self.settle)
+        self.samples = band_filter(self.v, self.band, self.settle, band_events)
         self.h = high_pass(self.x, [sample.w for sample in self.samples])
         self.updates = []
         for k, value in enumerate(self.h):

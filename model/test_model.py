@@ -4,7 +4,10 @@
 Run with "python3 -m pytest model" or "python3 model/test_model.py".  Given
 --fft-sin FILE, the script instead runs only the transform check with that
 sine ROM and exits 1 if the check fails (tests/cases/model_bad_twiddles holds a
-ROM with the sign of S inverted, which must fail).
+ROM with the sign of S inverted, which must fail).  Given --band-events DIR,
+it runs only the band event check on channel 0 of the case in DIR
+(tests/cases/model_bad_band_event holds samples computed as if the band
+filter ignored its events, which must fail).
 """
 
 import argparse
@@ -241,15 +244,134 @@ def test_line_average_window():
     assert model.line_average(updates, 1, 2)[1] is False
 
 
+# Band events, ENABLE and lost beats
+
+def test_band_event_reloads_the_state():
+    v = [1000 * n for n in range(40)]
+    samples = model.band_filter(v, 4, 5, [(12, 1, 7)])
+    plain = model.band_filter(v, 4, 5)
+    assert samples[:12] == plain[:12]
+    assert samples[12].w == v[12] and samples[12].j == 0
+    assert samples[13].w == v[12] + (((v[13] - v[12]) * model.band_coefficient(1)) >> 24)
+    assert [sample.settled for sample in samples[10:21]] == [1, 1, 0, 0, 0, 0, 0, 0, 1, 1, 1]
+
+
+def test_band_event_of_a_paused_stream():
+    beats = [(0, 0, 0, (37 * k) % 900 - 450, 120) for k in range(4000)]
+    machine = model.Channel(band=4, settle=16)
+    machine.run(beats, [model.band_event(1001, 0, 30)])
+    assert machine.band_events == [(62, 0, 30)]
+    machine.run(beats, [model.band_event(1009, 2, 30)])
+    assert machine.band_events == [(63, 2, 30)]
+
+
+def test_writes_of_the_value_held():
+    beats = [(0, 0, 0, 100, -40)] * 2000
+    machine = model.Channel(band=2, settle=20)
+    machine.run(beats, [model.enable_event(500, 1)])
+    assert machine.band_events == []
+    machine.run(beats, [model.band_event(500, 2, 20)])
+    assert machine.band_events == [(31, 2, 20)]
+
+
+def test_disabled_beats_are_decoded_but_not_numbered():
+    words = gen_cases.raster_words(136, 20, 1, 40, gen_cases.Xorshift(5))
+    beats = [(0, words[2 * k], words[2 * k + 1], (k * 13) % 700 - 350, (k * 29) % 500 - 250) for k in range(len(words) // 2)]
+    events = [model.enable_event(700, 0), model.enable_event(1000, 1)]
+    machine = model.Channel(band=3, line_scale=1 << 18, frame_scale=1 << 16, settle=8)
+    updates, samples = machine.run(beats, events)
+    assert machine.kept == list(range(700)) + list(range(1000, len(beats)))
+    assert machine.band_events == [(43, 3, 8), (43, 3, 8)]
+
+    # The same beats with the gap cut out, and one band event in its place
+    kept = beats[:700] + beats[1000:]
+    reference = model.Channel(band=3, line_scale=1 << 18, frame_scale=1 << 16, settle=8)
+    reference_updates, reference_samples = reference.run(kept, [model.band_event(700, 3, 8)])
+    assert samples == reference_samples
+    assert [update.h for update in updates] == [update.h for update in reference_updates]
+
+    # Tags come from every beat received, so positions after the gap stay right
+    full = model.raster_tags(beats, 1 << 18, 1 << 16)
+    assert machine.tags == [full[k] for k in machine.kept]
+    assert machine.tags[700].position == full[1000].position != reference.tags[700].position
+
+
+def test_lost_beats_drop_lock_until_the_next_eav():
+    words = gen_cases.raster_words(136, 20, 3, 6, gen_cases.Xorshift(6))
+    beats = [(0, words[2 * k], words[2 * k + 1], 0, 0) for k in range(len(words) // 2)]
+    machine = model.Channel(band=4, line_scale=1 << 18, frame_scale=1 << 16, settle=8)
+    machine.run(beats, (), dropped=[100, 101, 102])
+    assert machine.drops == [100] and len(machine.received) == len(beats) - 3
+    tags = machine.tags
+    assert tags[99].tagged == 1 and all(tag.tagged == 0 for tag in tags[100:135])
+    assert tags[135].line_start == 1 and tags[135].line == 5
+
+    # A loss between an EAV and its line number words keeps the line unlocked
+    machine.run(beats, (), dropped=[70])
+    assert machine.tags[69].tagged == 1 and all(tag.tagged == 0 for tag in machine.tags[70:137])
+    assert machine.tags[137].line_start == 1 and machine.tags[137].line == 5
+
+
+def check_band_events(samples, v, events):
+    """The specification's rules at every band event (n, band, settle):
+    sample n loads S from v[n] with e = 0, the next sample moves w by e K of
+    the new band, and SETTLED is 0 until SETTLE samples from n are counted."""
+    for n, band, settle in events:
+        assert samples[n].j == 0 and samples[n].w == v[n], "sample %d does not load the band filter" % n
+        step = ((v[n + 1] - v[n]) * model.band_coefficient(band)) >> 24
+        assert samples[n + 1].w == v[n] + step, "sample %d does not use K of band %d" % (n + 1, band)
+        flags = [sample.settled for sample in samples[n:n + settle + 1]]
+        assert flags == [0] * (settle - 1) + [1, 1], "SETTLED after the event at sample %d: %s" % (n, flags)
+
+
+def case_band_events(folder, channel=0):
+    """Samples, v and band events of one channel of a case written to folder."""
+    case = gen_cases.all_cases()["band_change"]
+    stream = case["streams"][channel]
+    machine = model.Channel(stream["band"], case["line_scale"], case["frame_scale"], stream["settle"])
+    machine.run(gen_cases.make_beats(stream), stream["events"])
+    words = read_hex(os.path.join(folder, "samples%d.hex" % channel))
+    samples = [model.Sample(model.wrap(word >> 48, 16), model.wrap((word >> 24) & 0xFFFFFF, 24), word & 1)
+               for word in words[1:words[0] + 1]]
+    return samples, machine.v, machine.band_events
+
+
+def test_band_change_case_keeps_the_band_event_rules():
+    for channel in (0, 1):
+        check_band_events(*case_band_events(os.path.join(CASES, "band_change"), channel))
+
+
+def test_band_event_check_fails_on_samples_without_events():
+    try:
+        check_band_events(*case_band_events(os.path.join(CASES, "model_bad_band_event")))
+    except AssertionError:
+        return
+    raise AssertionError("the band event check passed on samples that ignore the band events")
+
+
 # Committed cases
 
-def test_short_case_is_current():
+def check_case_is_current(name):
     with tempfile.TemporaryDirectory() as folder:
-        gen_cases.write_case(folder, "short", gen_cases.all_cases()["short"])
-        for name in sorted(os.listdir(os.path.join(folder, "short"))):
-            fresh = open(os.path.join(folder, "short", name)).read()
-            committed = open(os.path.join(CASES, "short", name)).read()
-            assert fresh == committed, "tests/cases/short/%s differs from the generator" % name
+        gen_cases.write_case(folder, name, gen_cases.all_cases()[name])
+        written = sorted(os.listdir(os.path.join(folder, name)))
+        assert written == sorted(os.listdir(os.path.join(CASES, name))), "tests/cases/%s has other files" % name
+        for file_name in written:
+            fresh = open(os.path.join(folder, name, file_name)).read()
+            committed = open(os.path.join(CASES, name, file_name)).read()
+            assert fresh == committed, "tests/cases/%s/%s differs from the generator" % (name, file_name)
+
+
+def test_short_case_is_current():
+    check_case_is_current("short")
+
+
+def test_band_change_case_is_current():
+    check_case_is_current("band_change")
+
+
+def test_overrun_case_is_current():
+    check_case_is_current("overrun")
 
 
 def run_all():
@@ -270,7 +392,16 @@ def run_all():
 def main():
     parser = argparse.ArgumentParser(description="reference model self-checks")
     parser.add_argument("--fft-sin", help="run only the transform check with this sine ROM")
+    parser.add_argument("--band-events", help="run only the band event check on the case in this folder")
     arguments = parser.parse_args()
+    if arguments.band_events:
+        try:
+            check_band_events(*case_band_events(arguments.band_events))
+        except AssertionError as error:
+            print("band event check failed: %s" % error)
+            return 1
+        print("band event check passed")
+        return 0
     if arguments.fft_sin:
         sines = read_hex(arguments.fft_sin)
         twiddles = [(cosine, model.wrap(sine, 16)) for (cosine, _), sine in zip(model.fft_twiddles(), sines)]
