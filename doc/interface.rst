@@ -160,7 +160,15 @@ so the beat at position 0 after it is untagged and counts as neither a start
 of line nor a start of frame.
 
 While ENABLE is 0, received beats are still decoded, so lock and position stay
-right, but they are neither numbered nor passed on.
+right, but they are neither numbered nor passed on.  ENABLE is judged when
+the front end takes a beat from the receive FIFO, so beats that wait in the
+FIFO when ENABLE changes follow the new value.
+
+When the receive FIFO drops beats, the first beat taken after the loss is
+the first untagged one, and lock returns after the next EAV with a line
+number in 1 to 2047.  The decoder keeps its last three luma words across a
+loss, so a timing reference code whose words straddle the loss is still
+decoded.
 
 Host command stream
 -------------------
