@@ -151,3 +151,4 @@ signoff: final
 	$(MAKE) own-checks
 include flow/size1.mk
 include tb/size1.mk
+include flow/abutment.mk

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Copy the hand-off views with one pin of the PHY black box moved along its edge or taken out."""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+COPIED = ["jse.lef", "jse_pins.csv", "jse_rx_phy.v"]
+
+
+def move(match, distance):
+    """Shifts a pin's rectangle along the edge that it stands on, which is its narrow side."""
+    x0, y0, x1, y1 = (float(value) for value in match.group(2, 3, 4, 5))
+    if x1 - x0 < y1 - y0:
+        x0, x1 = x0 + distance, x1 + distance
+    else:
+        y0, y1 = y0 + distance, y1 + distance
+    return "%sRECT %g %g %g %g ;" % (match.group(1), x0, y0, x1, y1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder with the hand-off views")
+    parser.add_argument("--out", required=True, help="folder to write the copy to")
+    parser.add_argument("--pin", required=True, help="PHY pin to change")
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--move", type=float, metavar="UM", help="distance to move the pin along its edge")
+    action.add_argument("--drop", action="store_true", help="take the pin out")
+    args = parser.parse_args()
+
+    try:
+        os.makedirs(args.out, exist_ok=True)
+        for name in COPIED:
+            shutil.copy(os.path.join(args.views, name), args.out)
+        with open(os.path.join(args.views, "jse_rx_phy.lef")) as handle:
+            text = handle.read()
+    except OSError as error:
+        print("phy_fault: FAIL: %s" % error)
+        return 1
+
+    block = re.compile(r"^  PIN %s\n.*?^  END %s\n" % (re.escape(args.pin), re.escape(args.pin)), re.M | re.S)
+    found = block.search(text)
+    if found is None:
+        print("phy_fault: FAIL: jse_rx_phy.lef has no pin %s" % args.pin)
+        return 1
+    if args.drop:
+        changed = ""
+    else:
+        rectangle = re.compile(r"(\s)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+        changed, count = rectangle.subn(lambda match: move(match, args.move), found.group(0))
+        if count != 1:
+            print("phy_fault: FAIL: pin %s has %d rectangles, not one" % (args.pin, count))
+            return 1
+    with open(os.path.join(args.out, "jse_rx_phy.lef"), "w") as handle:
+        handle.write(text[:found.start()] + changed + text[found.end():])
+    print("phy_fault: %s %s in %s" % (args.pin, "taken out" if args.drop else "moved by %g um" % args.move, args.out))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
