@@ -48,7 +48,9 @@
       "tb/jse_tb_lane.sv",
       "tb/jse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

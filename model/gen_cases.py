@@ -202,9 +202,9 @@ def make_beats(stream):
 
 # Case files
 
-def write_words(path, words, digits):
+def write_words(path, words, digits, header=HEADER):
     with open(path, "w") as stream:
-        stream.write(HEADER)
+        stream.write(header)
         for word in words:
             stream.write("%0*x\n" % (digits, word))
 
@@ -221,6 +221,20 @@ def update_word(update):
 
 def sample_word(sample):
     return model.to_unsigned(sample.j, 16) << 48 | model.to_unsigned(sample.w, 24) << 24 | sample.settled
+
+
+def write_channel(folder, channel, config, beats, updates, samples, powers, header=HEADER):
+    """Configuration, stimulus and expected results of one channel of a case."""
+    # Channel 1's band and SETTLE can differ from channel 0's, so it gets its own file in the same layout
+    config_name = "config.hex" if channel == 0 else "config1.hex"
+    write_words(os.path.join(folder, config_name), config, 8, header)
+    write_words(os.path.join(folder, "stimulus%d.hex" % channel), [len(beats)] + [beat_word(b) for b in beats], 17, header)
+    write_words(os.path.join(folder, "updates%d.hex" % channel), [len(updates)] + [update_word(u) for u in updates], 16,
+                header)
+    flat = [value for block in powers for value in block]
+    write_words(os.path.join(folder, "segments%d.hex" % channel), [len(powers)] + flat, 8, header)
+    write_words(os.path.join(folder, "samples%d.hex" % channel), [len(samples)] + [sample_word(s) for s in samples], 16,
+                header)
 
 
 # Event records: position, kind, value, SETTLE
@@ -276,14 +290,7 @@ def write_case(root, name, case):
 
         config = [stream["band"], line_scale, frame_scale, stream["hd"], stream["words_per_line"],
                   stream["lines_per_frame"], stream["settle"], len(beats)]
-        # Channel 1's band and SETTLE can differ from channel 0's, so it gets its own file in the same layout
-        config_name = "config.hex" if channel == 0 else "config1.hex"
-        write_words(os.path.join(folder, config_name), config, 8)
-        write_words(os.path.join(folder, "stimulus%d.hex" % channel), [len(beats)] + [beat_word(b) for b in beats], 17)
-        write_words(os.path.join(folder, "updates%d.hex" % channel), [len(updates)] + [update_word(u) for u in updates], 16)
-        flat = [value for block in powers for value in block]
-        write_words(os.path.join(folder, "segments%d.hex" % channel), [len(powers)] + flat, 8)
-        write_words(os.path.join(folder, "samples%d.hex" % channel), [len(samples)] + [sample_word(s) for s in samples], 16)
+        write_channel(folder, channel, config, beats, updates, samples, powers)
         sizes[channel] = (len(beats), len(updates), len(samples), len(powers))
     return sizes
 

@@ -22,7 +22,7 @@ bench-size1:
 	diff -r $(SIZE1_CASES) $(BENCH_SIZE1_DIR)/cases > $(BENCH_SIZE1_DIR)/cases.diff || \
 	    { echo "bench-size1: $(SIZE1_CASES) differs from the model, see $(BENCH_SIZE1_DIR)/cases.diff"; exit 1; }
 	MAKEFLAGS= $(VERILATOR) --binary --timing --threads 1 -j $(BENCH_SIZE1_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
-	    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module jse_size1_tb -Mdir $(BENCH_SIZE1_DIR)/obj \
+	    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -Itb --top-module jse_size1_tb -Mdir $(BENCH_SIZE1_DIR)/obj \
 	    tb/jse_tb_lane.sv tb/jse_size1_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.v)) \
 	    -v $(SIZE1_CELL_MODELS)/primitives.v -v $(SIZE1_CELL_MODELS)/sky130_fd_sc_hd.v \
 	    > $(BENCH_SIZE1_DIR)/build.log 2>&1 || { tail -30 $(BENCH_SIZE1_DIR)/build.log; exit 1; }
