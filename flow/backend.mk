@@ -20,7 +20,6 @@ route: $(BUILD_DIR)/route/jse.odb
 final: $(FINAL_DIR)/jse.odb $(FINAL_DIR)/jse.gds $(FINAL_DIR)/jse.png
 gds: $(FINAL_DIR)/jse.gds
 picture: $(FINAL_DIR)/jse.png
-views: $(VIEWS_DIR)/jse.lef
 eco: $(BUILD_DIR)/eco/jse.odb
 
 # Layout stages: $(call backend_stage,SCRIPT,FOLDER,PREVIOUS FOLDER,OTHER INPUTS)
@@ -63,16 +62,105 @@ $(FINAL_DIR)/jse.png: $(FINAL_DIR)/jse.gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --layers $(LAYER_PROPERTIES) --width 800 --out $@
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/jse.odb FORCE
-	$(call checksums,$@,flow/views.tcl $(BACKEND_COMMON) $(FINAL_DIR)/jse.odb)
+# The parasitics are extracted again from the final DEF with the rules and
+# the open extractor that sign-off uses, because the layout tool's own
+# extraction times single endpoints up to 0.37 ns away from sign-off. The
+# SDC of each mode is the project's, resolved on those parasitics, and
+# each corner's timing model is written in a session of its own.
+HANDOFF_MODES := func shift
+HANDOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/jse_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/jse_$(mode).sdc)
+HANDOFF_MODELS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/jse_$(corner).lib)
+# $(call timer_libs,CORNER): the Liberty files that a timer session of one corner reads
+timer_libs = $(foreach lib,$(KIT_DIR)/sky130_fd_sc_hd__$(1).lib $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib),--lib $(lib))
 
-$(VIEWS_DIR)/jse.lef: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.odb
-	@mkdir -p $(@D)
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/jse.odb FORCE
+	$(call checksums,$@,$(BACKEND_COMMON) $(FINAL_DIR)/jse.odb $(FINAL_DIR)/jse.def $(FINAL_DIR)/jse.v)
+
+# Every view is removed before it is written, since the last hand-off
+# folder holds hard links to them.
+$(VIEWS_DIR)/jse.v: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.v
+	rm -f $@
+	cp $(FINAL_DIR)/jse.v $@
+
+$(HANDOFF_SPEFS): $(VIEWS_DIR)/jse_%.spef: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.odb scripts/handoff_spef.tcl
+	rm -f $@
+	FINAL_DIR=$(FINAL_DIR) HANDOFF_CORNER=$* HANDOFF_SPEF=$@ $(OPENROAD) -no_init -exit scripts/handoff_spef.tcl \
+	    > $(VIEWS_DIR)/spef_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/spef_$*.log; exit 1; }
+
+$(HANDOFF_SDCS): $(VIEWS_DIR)/jse_%.sdc: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/jse.v $(HANDOFF_SPEFS) scripts/handoff_sdc.tcl
+	rm -f $@
+	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$* HANDOFF_SDC=$@ $(TIMER) -no_init -exit scripts/handoff_sdc.tcl \
+	    > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.odb flow/views.tcl $(VIEWS_DIR)/jse_func.sdc \
+    $(HANDOFF_SPEFS)
+	rm -f $(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS)
 	for corner in $(SIGNOFF_CORNERS); do \
 	    VIEW_CORNER=$$corner $(call pnr_run,views); \
 	    mv $(BUILD_DIR)/views.log $(VIEWS_DIR)/views_$$corner.log; \
 	done
+
+# Hand-off checks
+# Each mode's SDC is timed in a fresh session at the slow and fast corners
+# and must come within 5 ps of sign-off, worst slack and every endpoint.
+# The sign-off run (HANDOFF_SIGNOFF) must be of this layout, which the
+# script checks; "signoff run $(SIGNOFF_CONFIG) --only slack --out DIR"
+# makes one. Each timing model must match the block's own port timing
+# within 10 ps on the unsafe side and 40 ps on the safe side. The layout
+# tool, which writes the models, times up to 33 ps more hold than the
+# timer on the host inputs with the longest port wires.
+HANDOFF_SIGNOFF ?= build/signoff/jse
+HANDOFF_CHECKS := $(BUILD_DIR)/handoff_checks
+HANDOFF_SDC_CHECK = $(PYTHON) scripts/handoff_sdc_check.py --timer $(TIMER) --views $(VIEWS_DIR) \
+    --signoff $(HANDOFF_SIGNOFF) --layout $(FINAL_DIR)/jse.def
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --timer $(TIMER) --views $(VIEWS_DIR) --sdc $(VIEWS_DIR)/jse_func.sdc
+
+$(VIEWS_DIR)/handoff_sdc.rpt: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/jse.v scripts/handoff_sdc_check.py scripts/handoff_timing.tcl
+	rm -f $@ $@.new
+	set -o pipefail; for mode in $(HANDOFF_MODES); do \
+	    for corner in $(firstword $(SIGNOFF_CORNERS)) $(lastword $(SIGNOFF_CORNERS)); do \
+	        $(HANDOFF_SDC_CHECK) --sdc $(VIEWS_DIR)/jse_$$mode.sdc --mode $$mode --corner $$corner \
+	            $(call timer_libs,$$corner) --work $(HANDOFF_CHECKS)/sdc_$${mode}_$$corner | tee -a $@.new || exit 1; \
+	    done; \
+	done
+	mv $@.new $@
+
+$(VIEWS_DIR)/liberty.rpt: $(HANDOFF_MODELS) $(VIEWS_DIR)/jse_func.sdc $(HANDOFF_SPEFS) scripts/check_liberty.py scripts/check_liberty.tcl
+	rm -f $@ $@.new
+	set -o pipefail; for corner in $(SIGNOFF_CORNERS); do \
+	    $(CHECK_LIBERTY) --corner $$corner --model $(VIEWS_DIR)/jse_$$corner.lib $(call timer_libs,$$corner) \
+	        --work $(HANDOFF_CHECKS)/liberty_$$corner | tee -a $@.new || exit 1; \
+	done
+	mv $@.new $@
+
+.PHONY: check-handoff-sdc check-liberty test-handoff-checks
+check-handoff-sdc: $(VIEWS_DIR)/handoff_sdc.rpt
+check-liberty: $(VIEWS_DIR)/liberty.rpt
+
+# The checks must fail on bad inputs: the functional SDC with one line of
+# tests/cases/handoff/dropped_lines.txt taken out, each in turn, and the
+# slow model with one arc moved by tests/cases/handoff/edit_model.py. Both
+# checks have passed on the good views first, and a failure counts only
+# with the difference that the bad input makes.
+HANDOFF_CASES := $(HANDOFF_CHECKS)/cases
+test-handoff-checks: $(VIEWS_DIR)/handoff_sdc.rpt $(VIEWS_DIR)/liberty.rpt
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	grep -v '^#' tests/cases/handoff/dropped_lines.txt | while IFS= read -r line; do \
+	    grep -vxF -- "$$line" $(VIEWS_DIR)/jse_func.sdc > $(HANDOFF_CASES)/dropped.sdc; \
+	    test $$(wc -l < $(HANDOFF_CASES)/dropped.sdc) -eq $$(( $$(wc -l < $(VIEWS_DIR)/jse_func.sdc) - 1 )) || exit 1; \
+	    output=$$($(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_CASES)/dropped.sdc --mode func --corner $(firstword $(SIGNOFF_CORNERS)) \
+	        $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/dropped 2>&1); status=$$?; \
+	    echo "without: $$line"; echo "$$output"; \
+	    test $$status -ne 0 && grep -qF 'worst setup slack differs' <<< "$$output" || exit 1; \
+	done
+	$(PYTHON) tests/cases/handoff/edit_model.py --lib $(VIEWS_DIR)/jse_$(firstword $(SIGNOFF_CORNERS)).lib \
+	    --pin host_in_valid --timing-type setup_rising --add -0.05 --out $(HANDOFF_CASES)/edited.lib
+	$(call expect_failure,$(CHECK_LIBERTY) --corner $(firstword $(SIGNOFF_CORNERS)) --model $(HANDOFF_CASES)/edited.lib \
+	    $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/edited,over: host_in_valid setup rise)
+
+views: $(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/jse.v
 
 # Clock checks on the final layout
 check-clock-slew: $(FINAL_DIR)/jse.v
@@ -135,32 +223,40 @@ $(VIEWS_DIR)/jse_rx_phy.lef $(VIEWS_DIR)/jse_rx_phy.v &: $(FINAL_DIR)/jse.odb sc
 views: $(VIEWS_DIR)/jse_pins.csv $(VIEWS_DIR)/jse_rx_phy.lef
 
 # Hand-off folder for chip integration
-# Large files are hard links into the build. The IR report comes from the
-# last whole sign-off run, which need not be of this layout, so its source
-# is written into the file list.
+# Large files are hard links into the build. The IR reports come from the
+# last whole sign-off run (IR_DIR), which need not be of this layout, so
+# their source is written into the file list. The hand-off stops before
+# anything is built when they are missing, rather than ship without them.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 IR_DIR ?= build/signoff/jse/ir
-HANDOFF_VIEWS := jse.lef jse.v jse.sdc jse_pins.csv jse_rx_phy.lef jse_rx_phy.v \
+HANDOFF_VIEWS := jse.lef jse.v $(foreach mode,$(HANDOFF_MODES),jse_$(mode).sdc) jse_pins.csv jse_rx_phy.lef jse_rx_phy.v \
     $(foreach corner,$(SIGNOFF_CORNERS),jse_$(corner).lib jse_$(corner).spef)
 HANDOFF_TIMING := setup.rpt hold.rpt limits.rpt antenna.rpt \
     $(foreach corner,ss_100C_1v60 ff_n40C_1v95,checks_$(corner).rpt latency_$(corner).rpt)
+HANDOFF_VIEW_REPORTS := handoff_sdc.rpt liberty.rpt
+
+.PHONY: handoff-sources
+handoff-sources:
+	@for net in VPWR VGND; do \
+	    if [ ! -s $(IR_DIR)/$$net.log ]; then \
+	        echo "handoff: FAIL: no IR report $(IR_DIR)/$$net.log; run make signoff, or set IR_DIR to the ir folder of a whole sign-off run"; \
+	        exit 1; \
+	    fi; \
+	done
 
 .PHONY: handoff test-pin-order
-handoff: final views
+handoff: handoff-sources final views $(foreach report,$(HANDOFF_VIEW_REPORTS),$(VIEWS_DIR)/$(report))
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/cells
 	cp -l $(FINAL_DIR)/jse.gds $(HANDOFF_DIR)/
 	cd $(VIEWS_DIR) && cp -l $(HANDOFF_VIEWS) $(abspath $(HANDOFF_DIR))/
 	cd $(FINAL_DIR) && cp $(HANDOFF_TIMING) $(abspath $(HANDOFF_DIR))/reports/
+	cd $(VIEWS_DIR) && cp $(HANDOFF_VIEW_REPORTS) $(abspath $(HANDOFF_DIR))/reports/
 	set -o pipefail; $(CHECK_CELLS) $(FINAL_DIR)/jse.def | tee $(HANDOFF_DIR)/reports/cells.rpt
 	cp scripts/approved_cells.py $(KIT_DIR)/approved_cells.txt $(HANDOFF_DIR)/cells/
-	@for net in VPWR VGND; do \
-	    if [ -f $(IR_DIR)/$$net.log ]; then \
-	        cp $(IR_DIR)/$$net.log $(HANDOFF_DIR)/reports/ir_$$net.rpt; \
-	        echo "reports/ir_$$net.rpt from $(IR_DIR)/$$net.log" >> $(HANDOFF_DIR)/sources.txt; \
-	    else \
-	        echo "reports/ir_$$net.rpt missing: no $(IR_DIR)/$$net.log" | tee -a $(HANDOFF_DIR)/sources.txt; \
-	    fi; \
+	for net in VPWR VGND; do \
+	    cp $(IR_DIR)/$$net.log $(HANDOFF_DIR)/reports/ir_$$net.rpt || exit 1; \
+	    echo "reports/ir_$$net.rpt from $(IR_DIR)/$$net.log" >> $(HANDOFF_DIR)/sources.txt; \
 	done
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
