@@ -76,8 +76,99 @@ if {$corner eq [lindex $signoff_corners 0]} {
     if {$count == 0} {
         error "views: no obstruction over the bounding box in the abstract"
     }
-    set handle [open $views_dir/$design_name.lef w]
-    puts -nonewline $handle $text
-    close $handle
     puts "views: $count obstructions cut to the L"
+
+    # Slots to the notch pins
+    # The notch pins stand notch_pin_inset inside the edge, so the
+    # obstruction over that strip would keep the chip's wire from reaching
+    # them. Each gets a slot on its own layer from the edge to the pin,
+    # slot_clearance wider than the pin on each side, since a slot
+    # only as wide as met2's spacing still broke its wide-metal rule.
+    set slot_clearance 0.5
+    set margin [expr {round($slot_clearance * $dbu)}]
+    set inset [expr {round($notch_pin_inset * $dbu)}]
+    set slots [dict create]
+    foreach term [$block getBTerms] {
+        foreach bpin [$term getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                foreach from $points to [concat [lrange $points 1 end] [lrange $points 0 0]] {
+                    lassign $from ex1 ey1
+                    lassign $to ex2 ey2
+                    set slot {}
+                    if {$ey1 == $ey2 && $x0 >= min($ex1, $ex2) && $x1 <= max($ex1, $ex2)} {
+                        if {$y0 - $ey1 == $inset} {
+                            set slot [list [expr {$x0 - $margin}] $ey1 [expr {$x1 + $margin}] $y0]
+                        } elseif {$ey1 - $y1 == $inset} {
+                            set slot [list [expr {$x0 - $margin}] $y1 [expr {$x1 + $margin}] $ey1]
+                        }
+                    } elseif {$ex1 == $ex2 && $y0 >= min($ey1, $ey2) && $y1 <= max($ey1, $ey2)} {
+                        if {$x0 - $ex1 == $inset} {
+                            set slot [list $ex1 [expr {$y0 - $margin}] $x0 [expr {$y1 + $margin}]]
+                        } elseif {$ex1 - $x1 == $inset} {
+                            set slot [list $x1 [expr {$y0 - $margin}] $ex1 [expr {$y1 + $margin}]]
+                        }
+                    }
+                    if {[llength $slot]} {
+                        dict lappend slots $layer $slot
+                    }
+                }
+            }
+        }
+    }
+
+    proc subtract {piece hole} {
+        lassign $piece x0 y0 x1 y1
+        lassign $hole h0 h1 h2 h3
+        set h0 [expr {max($h0, $x0)}]
+        set h1 [expr {max($h1, $y0)}]
+        set h2 [expr {min($h2, $x1)}]
+        set h3 [expr {min($h3, $y1)}]
+        if {$h0 >= $h2 || $h1 >= $h3} {
+            return [list $piece]
+        }
+        set parts {}
+        foreach part [list [list $x0 $y0 $x1 $h1] [list $x0 $h3 $x1 $y1] [list $x0 $h1 $h0 $h3] [list $h2 $h1 $x1 $h3]] {
+            lassign $part a b c d
+            if {$a < $c && $b < $d} {
+                lappend parts $part
+            }
+        }
+        return $parts
+    }
+
+    set lines {}
+    set layer ""
+    set in_obstruction 0
+    set cut 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set layer ""
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+            set layer $name
+        } elseif {$in_obstruction && [dict exists $slots $layer] && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent a b c d]} {
+            set pieces [list [lmap value [list $a $b $c $d] { expr {round($value * $dbu)} }]]
+            foreach hole [dict get $slots $layer] {
+                set pieces [concat {*}[lmap piece $pieces { subtract $piece $hole }]]
+            }
+            incr cut [expr {[llength $pieces] - 1}]
+            foreach piece $pieces {
+                lappend lines "${indent}RECT [join [lmap value $piece { format %.3f [expr {$value / double($dbu)}] }]] ;"
+            }
+            continue
+        }
+        lappend lines $line
+    }
+    set slot_count [tcl::mathop::+ 0 {*}[lmap layer [dict keys $slots] { llength [dict get $slots $layer] }]]
+    if {$slot_count == 0} {
+        error "views: no pin stands inside a notch edge, so no slot was cut"
+    }
+    set handle [open $views_dir/$design_name.lef w]
+    puts -nonewline $handle [join $lines "\n"]
+    close $handle
+    puts "views: $slot_count slots to the notch pins, [dict keys $slots], $cut more obstruction rectangles"
 }
