@@ -5,6 +5,10 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 
+# The simulator's compiler that takes Verilator's options, for the benches
+# that the project runs itself
+SIM_VERILATE ?= $(SIM) verilate
+
 # $(call synth_run,FILE_LIST,OUT_DIR)
 define synth_run
 $(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
