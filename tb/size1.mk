@@ -1,7 +1,6 @@
 # Testbench at the lower bound of the size parameter (CHANNELS = 1)
 
 PYTHON ?= python3
-VERILATOR ?= verilator
 BENCH_SIZE1_DIR ?= build/bench_size1
 BENCH_SIZE1_JOBS ?= 4
 SIZE1_CASES := tests/cases/size1
@@ -21,7 +20,7 @@ bench-size1:
 	$(PYTHON) model/gen_size1_case.py --out $(BENCH_SIZE1_DIR)/cases > $(BENCH_SIZE1_DIR)/cases.log
 	diff -r $(SIZE1_CASES) $(BENCH_SIZE1_DIR)/cases > $(BENCH_SIZE1_DIR)/cases.diff || \
 	    { echo "bench-size1: $(SIZE1_CASES) differs from the model, see $(BENCH_SIZE1_DIR)/cases.diff"; exit 1; }
-	MAKEFLAGS= $(VERILATOR) --binary --timing --threads 1 -j $(BENCH_SIZE1_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
+	MAKEFLAGS= $(SIM_VERILATE) --binary --timing --threads 1 -j $(BENCH_SIZE1_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -Itb --top-module jse_size1_tb -Mdir $(BENCH_SIZE1_DIR)/obj \
 	    tb/jse_tb_lane.sv tb/jse_size1_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.v)) \
 	    -v $(SIZE1_CELL_MODELS)/primitives.v -v $(SIZE1_CELL_MODELS)/sky130_fd_sc_hd.v \
