@@ -151,6 +151,23 @@ foreach entry $macro_clock_pins {
     $buffer setLocation {*}[$leaf_driver getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %-60s on %-36s %6.1f um, buffer [$buffer getName]" $label [$parent getName] $best_distance]
+
+    # A wire this long into the SRAM's small clock gate broke the antenna
+    # rule, and the 48 diodes that mended it slowed the pin's slew past the
+    # clock limit. A repeater beside the pin takes the long wire on its own
+    # larger gate instead.
+    if {$best_distance > $macro_clock_repeat} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_repeater_$macro_buffers"]
+        set pin_net [odb::dbNet_create $block "macro_clock_pin_net_$macro_buffers"]
+        $pin_net setSigType CLOCK
+        $iterm disconnect
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $pin_net
+        $iterm connect $pin_net
+        $repeater setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $repeater setPlacementStatus PLACED
+        puts "cts: $label gets repeater [$repeater getName] beside it"
+    }
 }
 if {$macro_buffers} {
     detailed_placement

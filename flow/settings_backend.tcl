@@ -44,6 +44,9 @@ set clock_ndr_spacing {met3:met4 *2}
 # for up to a millimetre of wire.
 set macro_clock_reach 100.0
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16
+# Beyond this reach the buffer's wire ends on a second buffer beside the
+# SRAM, not on the SRAM's clock pin.
+set macro_clock_repeat 200.0
 # scan_en reaches every scan flop and clock gate, about 21,000 pins, and
 # must do so through a buffer tree with no net above this fanout.
 set scan_enable_max_fanout 64
@@ -85,10 +88,7 @@ if {[info exists ::env(OPENROAD_EXE)]} {
     set antenna_checker $::env(OPENROAD_EXE)
 }
 set eco_diode_margin 0.25
-# An SRAM clock pin at the end of a long met4 wire asked for 16 um2 of
-# diffusion, about 47 diodes with the margin. Ten a round left it 19% over
-# after three rounds, so the limit covers the whole need in one.
-set eco_diode_limit 60
+set eco_diode_limit 10
 set eco_antenna_rounds 3
 
 # Fill
