@@ -266,16 +266,17 @@ FIFO, a small tree along the front-end strip.
 
 The slew at every clock pin must be at most 150 ps at the typical corner, the
 sign-off rule.  The tree builder is given a 150 ps slew bound on its own
-estimate; on the extracted layout that gives 135.5 ps at typical but 221 ps
+estimate; on the extracted layout that gives 141.8 ps at typical but 232.7 ps
 at the slow corner (below).  If the constraints set a clock-path slew limit
 (``set_max_transition -clock_path``), a project script reads the slew at every
 pin of each clock tree (buffers, gates and clock pins) on the final layout, at
 each corner and mode, and ``make signoff`` fails on any pin over the limit.
 
 As built, the trees give the following insertion delays and spreads on the
-final layout of run r03 (``make clock-tree``: mean latency of each clock's
+final layout of run r07 (``make clock-tree``: mean latency of each clock's
 register clock pins, their spread, and the SRAM clock pins against that
-mean).
+mean).  The integration notes give the same table with the minimum and
+maximum at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -289,33 +290,40 @@ mean).
    * - ``clk``
      - ss
      - 19,869
-     - 8.34
-     - 0.30
-     - +0.067
+     - 7.50
+     - 0.21
+     - +0.051
    * - ``clk``
      - tt
      - 19,869
-     - 4.58
-     - 0.16
-     - +0.037
+     - 4.11
+     - 0.14
+     - +0.030
    * - ``clk``
      - ff
      - 19,869
-     - 3.06
-     - 0.12
-     - +0.022
+     - 2.74
+     - 0.11
+     - +0.019
    * - ``rx0_clk``
      - ss
      - 499
-     - 4.51
-     - 0.13
+     - 3.77
+     - 0.08
      -
    * - ``rx1_clk``
      - ss
      - 499
-     - 3.49
-     - 0.06
+     - 3.92
+     - 0.09
      -
+
+An SRAM clock pin within 100 um of a leaf buffer joins that leaf.  A farther
+one gets a buffer of its own beside the leaf's, and beyond 200 um the wire
+from that buffer ends on a second buffer beside the SRAM rather than on the
+SRAM's clock pin.  The SRAM's clock gate is small, so a long wire into it
+broke the antenna rule, and the diodes that mended it slowed the pin past
+the slew rule (run r06).  Three pins have the second buffer.
 
 The core tree is deep: it reaches about 20,000 registers and 28 SRAM pins
 over 3 mm, and each level is held to the slew limit, so its insertion delay
@@ -323,5 +331,5 @@ at ss is most of a period.  Port budgets count from the mean arrival, so the
 insertion delay costs the ports nothing in this block, but the chip must
 allow for it where it times a path across the block's boundary.  The SDC
 sets no clock-path slew limit, so the slew check holds the sign-off rule of
-150 ps at typical; the worst of 28,064 clock pins was 135.5 ps there (221.4
-ps at ss, 100.4 ps at ff).
+150 ps at typical; the worst of 28,822 clock pins was 141.8 ps there (232.7
+ps at ss, 105.2 ps at ff), at the input of the core tree's root buffer.

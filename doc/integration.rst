@@ -5,14 +5,18 @@ Charmeuse-JSE (top module ``jse``) is a hard block for the chip's floorplan.
 It is an L: a box of 2,790 by 2,672 um with a notch of 1,200 by 1,440 um cut
 from its lower-left corner.  The notch is left for the SDI receive PHY, whose
 CDR and equalizer deliver both receive channels to us.  The PHY drops into the
-notch and abuts our two inner edges, where our receive pins face it.
-The host streams, the core clock and reset, and the chip grid's supply pins
-are on the outer edges.  These notes give what the chip needs to place,
-connect, clock, power and test the block.  The ports and their behaviour are
-in the Charmeuse-JSE interface document.
+notch and abuts our two inner edges, where our receive pins face it.  The
+host streams, the core clock and reset, the scan ports and the chip grid's
+supply pins are on the outer edges.  These notes give what the chip needs to
+place, connect, clock, power and test the block.  The ports and their
+behaviour are in the Charmeuse-JSE interface document.
 
-Outline
--------
+Unless a figure names another run, it comes from the layout signed off in
+run r06 (see the README for its commit).  Figures on paths through an SRAM
+are estimates, because the SRAMs have typical timing views only.
+
+Placement and keep-outs
+-----------------------
 
 Coordinates are in um from the lower-left corner of the bounding box, with
 the block in R0.
@@ -28,68 +32,87 @@ the block in R0.
      - (0, 0) to (1,200, 1,440), 1.728 mm2
    * - block area (the L)
      - 5.727 mm2
-   * - routing layers used by the block
+   * - layers used by the block
      - met1 to met4 for signals, met4 and met5 for supplies
    * - macros inside
      - 14 SRAMs, placed as the Charmeuse-JSE floorplan shows
 
-The notch edges are the inner edges of the L: the notch top (y = 1,440, x 0
-to 1,200) and the notch right (x = 1,200, y 0 to 1,440).  The abstract in the
-hand-off LEF has its obstructions cut back to the L, so the notch is free for
-the PHY.
+The block may be placed in R0 or mirrored, as long as the PHY follows it
+into the notch.  The L is a keep-out for the chip on every layer up to met5:
+our straps run on met5 across the whole L, and met1 to met4 are full of our
+own wiring.  The chip joins the block only at its pins.  The notch belongs
+to the PHY.  Apart from the PHY, the chip needs room around the block for
+its own wires to the outer-edge pins, in particular a channel along the left
+edge above the notch and along the bottom edge right of it, where the receive
+chains' scan ports are.
+
+The abstract in ``jse.lef`` has its obstructions cut back to the L, so the
+notch is free.  On met2 and met3 it leaves a slot from each notch edge to
+each inset receive pin, so that a wire can reach the pin across the 0.5 um
+between the edge and the pin.
 
 Pins
 ----
 
-Every signal pin is on one of three edges, about 9.2 um apart, each centred
-on a routing track.
+Every signal pin is 2 um deep and about 9.2 um from the next, centred on a
+routing track.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - edge
-     - layer and size (um)
+   * - edge
+     - pins, in order
+     - layer, width (um)
      - span (um)
-   * - receive 0 (``rx0_*``), scan chain 0
-     - notch top
-     - met2, 0.28 wide, 2.0 deep
-     - x 282.7 to 917.5
-   * - receive 1 (``rx1_*``), scan chain 1
-     - notch right
-     - met3, 0.30 wide, 2.0 deep
-     - y 402.9 to 1,037.3
-   * - host streams, ``clk``, ``rst_n``, scan control, chains 2 to 15
-     - right
-     - met3, 0.30 wide, 2.0 deep
+   * - notch top, y = 1,440
+     - ``rx0_video0[0..19]``, ``rx0_phase0[0..11]``, ``rx0_valid``,
+       ``rx0_hd``, ``rx0_rst_n``, ``rx0_clk``, ``rx0_phase1[0..11]``,
+       ``rx0_video1[0..19]``
+     - met2, 0.28
+     - x 291.9 to 908.3
+   * - notch right, x = 1,200
+     - the same order for ``rx1_*``
+     - met3, 0.30
+     - y 411.7 to 1,028.5
+   * - left, x = 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - met3, 0.30
+     - y 1,469.8 and 1,479.3
+   * - bottom, y = 0
+     - ``scan_in[1]``, ``scan_out[1]``
+     - met2, 0.28
+     - x 1,229.8 and 1,239.0
+   * - right, x = 2,790
+     - ``host_out_data[0..31]``, ``host_out_valid``, ``host_out_ready``,
+       ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[2..15]``,
+       ``scan_out[2..15]``, ``host_in_valid``, ``host_in_ready``,
+       ``host_in_data[0..31]``
+     - met3, 0.30
      - y 1,600.4 to 2,511.6
-   * - supplies ``VPWR``, ``VGND``
-     - right and left
+   * - left and right
+     - ``VPWR``, ``VGND``
      - met5, 10 by 10
-     - see "Power grid"
+     - see "Power"
 
-The pins on the two notch edges stand 0.5 um inside the edge, because the
-layout tools treat the notch as an obstruction and a pin drawn on its border
-is not reachable.  Pins on the outer edges touch the boundary.
+Orders run with increasing x on horizontal edges and increasing y on
+vertical ones.  The pins on the two notch edges stand 0.5 um inside the
+edge, because the layout tools treat the notch as an obstruction and a pin
+drawn on its border is not reachable.  Pins on the outer edges touch the
+boundary.  The top edge has no pins.
 
-The pin order file, ``jse_pins.csv``, lists every pin shape by edge, in order
-of increasing x on horizontal edges and increasing y on vertical ones, with
-its direction, layer and centre.  A comment line naming its source comes
-first:
+The pin order file, ``jse_pins.csv``, lists every pin shape by edge with its
+direction, layer and centre, after a comment line naming its source:
 
 ::
 
     edge,position,pin,direction,use,layer,x,y
-    notch top,1,rx0_video0[0],INPUT,SIGNAL,met2,282.670,1441.500
-    notch top,2,rx0_video0[1],INPUT,SIGNAL,met2,291.870,1441.500
+    notch top,1,rx0_video0[0],INPUT,SIGNAL,met2,291.870,1441.500
+    notch top,2,rx0_video0[1],INPUT,SIGNAL,met2,301.070,1441.500
 
 Edges are listed counterclockwise from the bottom: bottom, right, top, left,
-notch top, notch right.  A supply net has one row for each of its pins.  Each
-receive group runs ``video0[0..19]``, ``phase0[0..11]``, ``valid``, ``hd``,
-``rst_n``, ``clk``, ``scan_in[C]``, ``scan_out[C]``, ``phase1[0..11]``,
-``video1[0..19]``.  The file is written from the final DEF by
-``scripts/pin_order.py``, which fails if any pin is unplaced or lies on no
-edge of the outline.
+notch top, notch right.  A supply net has one row for each of its pins.  The
+file is written from the final DEF by scripts/pin_order.py, which fails if
+any pin is unplaced or lies on no edge of the outline.
 
 Receive PHY black box
 ---------------------
@@ -101,12 +124,9 @@ orientation, so with ``jse`` at (X, Y) in R0, ``jse_rx_phy`` is also at (X,
 Y) in R0.
 
 The black box has one output pin facing each of our receive inputs, 136 in
-all: ``rxC_clk``, ``rxC_rst_n``, ``rxC_valid``, ``rxC_hd``,
-``rxC_video0[19:0]``, ``rxC_video1[19:0]``, ``rxC_phase0[11:0]`` and
-``rxC_phase1[11:0]`` for C = 0 and 1, under the same names as ours.  A PHY pin
-has the width, layer and track of ours and reaches 2 um into the PHY from
-the notch edge.  One straight wire on that layer and track joins the two
-across the 0.5 um gap.  For example:
+all, under the same names as ours.  A PHY pin has the width, layer and track
+of ours and reaches 2 um into the PHY from the notch edge, so one straight
+wire on that layer and track joins the two across the 0.5 um gap:
 
 .. list-table::
    :header-rows: 1
@@ -117,38 +137,36 @@ across the 0.5 um gap.  For example:
      - y (um)
    * - ``jse_rx_phy`` pin ``rx0_video0[0]``
      - met2
-     - 282.53 to 282.81
+     - 291.73 to 292.01
      - 1,438.0 to 1,440.0
    * - ``jse`` pin ``rx0_video0[0]``
      - met2
-     - 282.53 to 282.81
+     - 291.73 to 292.01
      - 1,440.5 to 1,442.5
    * - chip wire
      - met2
-     - 282.53 to 282.81
+     - 291.73 to 292.01
      - 1,439.0 to 1,441.5
 
-The rest of the PHY is obstructed on li1 and met1 to met5.  On met2 and met3
-the obstruction keeps 0.5 um clear of each PHY pin, which is more than the
-spacing rule of either layer.  The Verilog black box declares ``module
-jse_rx_phy`` with these ports as outputs, in pin order, and no body.  Both
-views are written by ``scripts/phy_blackbox.py`` from the same final DEF as
-the pin order, so they follow any change in our pin placement.
+The rest of the PHY is obstructed on li1 and met1 to met5, except for 0.5 um
+around each PHY pin on its layer and a strip of 1.6 um along the two edges
+that it shares with the block.  Our own wires come to within 0.23 um of the
+notch edges, and a router reads two obstructions that meet as a short, so
+the PHY's real abstract must keep the same clearance, or its metal must
+stand off our edges by the spacing rules.  The Verilog black box declares
+``module jse_rx_phy`` with these ports as outputs, in pin order, and no
+body.  Both views are written by scripts/phy_blackbox.py from the same final
+DEF as the pin order, which fails if any pin other than a receive pin stands
+on a notch edge.  The PHY's supplies are not modelled.
 
-The PHY's supplies are not modelled.  Its real abstract replaces the black box
-and must keep the same pin positions.
+The abutment trial (``make abutment-trial``, run r07) places the hand-off
+abstract and the black box in a small top of their own, joins every receive
+pin to its PHY pin and every outer-edge signal pin to a top pin, feeds both
+supplies from a met5 ring, and routes on met1 to met4.  It ends with no
+router DRC violation and every pin and supply pin shape joined.
 
-Scan chains 0 and 1 end between the receive pins (``scan_in[0]`` at x
-613.87 and ``scan_out[0]`` at x 623.07 on the notch top, ``scan_in[1]`` at y
-734.06 and ``scan_out[1]`` at y 742.90 on the notch right).  They belong to
-the chip's test controller, not to the PHY, so the black box has no pin for
-them and obstructs the spots facing them.  With the PHY abutting, the test
-controller can reach these four pins only through the PHY.  The PHY must
-therefore carry four feed-throughs, or the chip must leave a routing channel
-between the PHY and our notch edges.  This is still open (see below).
-
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -174,30 +192,122 @@ Clocks and resets
      - 40 ns
      - asynchronous to ``clk`` and ``rx0_clk``
 
-Every clock has its own tree inside the block.  The ``clk`` tree spans the
-whole L and is deep, so its insertion delay is large.  On the final layout
-built for this hand-off (the flow of commit 7936514, extracted parasitics),
-the delay from each clock pin to the registers was:
+Every clock has its own tree inside the block.  Each clock pin drives one
+``sky130_fd_sc_hd__clkbuf_8`` at the root of its tree, so the load at the
+pin is that buffer's input and a short wire, about 5 fF (4 fF of pin and 1
+to 4 fF of wire at the typical corner).  The ``clk`` tree spans the whole L
+and is deep, so its insertion delay is large.  For balancing at the chip,
+the insertion delay from each clock pin to the register clock pins is:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - slow corner (ns)
-     - fast corner (ns)
+     - corner
+     - registers
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - spread (ns)
    * - ``clk``
-     - 7.83 to 8.97
-     - 2.85 to 3.28
+     - ss
+     - 19,869
+     - 7.425
+     - 7.501
+     - 7.631
+     - 0.206
+   * - ``clk``
+     - tt
+     - 19,869
+     - 4.043
+     - 4.107
+     - 4.186
+     - 0.143
+   * - ``clk``
+     - ff
+     - 19,869
+     - 2.683
+     - 2.742
+     - 2.797
+     - 0.114
    * - ``rx0_clk``
-     - 4.20 to 4.78
-     - 1.51 to 1.75
+     - ss
+     - 499
+     - 3.741
+     - 3.773
+     - 3.815
+     - 0.075
+   * - ``rx0_clk``
+     - tt
+     - 499
+     - 2.039
+     - 2.058
+     - 2.086
+     - 0.047
+   * - ``rx0_clk``
+     - ff
+     - 499
+     - 1.353
+     - 1.370
+     - 1.392
+     - 0.039
    * - ``rx1_clk``
-     - 3.28 to 3.69
-     - 1.20 to 1.36
+     - ss
+     - 499
+     - 3.890
+     - 3.921
+     - 3.974
+     - 0.085
+   * - ``rx1_clk``
+     - tt
+     - 499
+     - 2.142
+     - 2.154
+     - 2.183
+     - 0.041
+   * - ``rx1_clk``
+     - ff
+     - 499
+     - 1.433
+     - 1.442
+     - 1.465
+     - 0.032
 
-The timing models are written with propagated clocks, so their arcs include
-these delays.  The same build met setup with +0.340 ns and hold with
-+0.098 ns of slack on its own extracted parasitics.
+The 28 SRAM clock pins hang on the ``clk`` register tree, and their mean
+arrival is 51 ps (ss), 30 ps (tt) and 19 ps (ff) after the registers' mean.
+The table comes from ``make clock-tree`` on the final
+layout with extracted parasitics, in ``func``.
+
+Timing views
+------------
+
+The hand-off holds one SDC for each mode, ``jse_func.sdc`` and
+``jse_shift.sdc``.  Each is the project's constraints as sign-off reads them,
+written out by the timer, so they need no other file.  Port budgets count
+from a named register clock pin (``-reference_pin``), chosen near the mean
+clock arrival at every corner.  Values are in ns and pF.  Loaded in a fresh
+timer session with ``jse.v``, one corner's SPEF and the cell and SRAM
+Liberty, they time within 5 ps of sign-off at the slow and fast corners, on
+worst slack and on every endpoint (``reports/handoff_sdc.rpt``).  Sign-off
+also times recovery, removal and clock-gating checks
+(``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled``
+set to 1), so set these to see the same worst slack.  The SPEF files are
+extracted from the final layout with the rules and extractor that sign-off
+uses.
+
+The timing models ``jse_<corner>.lib`` are written with propagated clocks on
+those parasitics, one corner at a time, from ``jse_func.sdc`` without its
+driving cells, so their arcs include the insertion delays above.  Their
+setup and hold checks already contain the block's 5% derates, but their
+clock-to-output arcs are nominal, so the chip's timing must derate the
+``jse`` cell by 5% early and late, like any other cell.  Checked that way
+against the block's own port timing, each model agrees within 10 ps.  The
+only larger differences are hold checks on ``host_out_ready`` and
+``host_in_valid``, where the model is up to 33 ps pessimistic
+(``reports/liberty.rpt``).
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
@@ -213,14 +323,19 @@ these delays.  The same build met setup with +0.340 ns and hold with
      - 54 ns
    * - ``rx0_rst_n``, ``rx1_rst_n``
      - asynchronously in its receive domain
-     - through a reset synchronizer and a handshake with the core side
+     - through a reset synchronizer, and in ``clk`` through a synchronizer
+       and a handshake before the FIFO's write side is released
      - 54 ns
 
 The minimum low time is four cycles of the slowest clock that the reset must
-clear (4 x 13.468 ns).  A receive clock must run while its reset is low and
-for 8 cycles after it rises.  The resets need no timing relation to any
-clock, because each is released through its own synchronizers.  Inside the
-block, the path from each reset pin to those synchronizers is held to 10 ns.
+clear (4 x 13.468 ns).  Every clock that a reset clears must run while it is
+low: ``clk`` for ``rst_n`` and a receive reset alike, and the receive clock
+for its own reset and for ``rst_n``.  A receive clock must also run for 8
+cycles after its reset rises.  The resets need no order among themselves
+and no timing relation to any clock, because each is released through its
+own synchronizers.  A receive reset alone restarts its channel and leaves
+the arrays, counts and configuration as they are.  Inside the block, the
+path from each reset pin to its synchronizers is held to 10 ns.
 
 Port timing
 -----------
@@ -235,31 +350,43 @@ the clock pin.
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
      - outside the block, max
      - outside the block, min
    * - ``rxC_valid``, ``rxC_hd``, ``rxC_video0``, ``rxC_video1``,
        ``rxC_phase0``, ``rxC_phase1``
+     - func
      - ``rxC_clk``
      - 4.7 ns (input delay)
      - 0 ns
    * - ``host_in_valid``, ``host_in_data``, ``host_out_ready``
+     - func
      - ``clk``
      - 5.0 ns (input delay)
      - 0 ns
    * - ``host_in_ready``, ``host_out_valid``, ``host_out_data``
+     - func
      - ``clk``
      - 5.0 ns (output delay)
      - 0 ns
    * - ``scan_in[C]``, ``scan_out[C]``
+     - func
      - the chain's clock
      - half the period
      - 0 ns
    * - ``scan_en``, ``scan_mode``
+     - func
      - ``clk``
      - half the period
      - 0 ns
+   * - every signal port
+     - shift
+     - its clock at 40 ns
+     - 20 ns (half the tester cycle)
+     - 0 ns
    * - ``rst_n``, ``rxC_rst_n``
+     - both
      - none
      - 10 ns to the synchronizers, no hold check
      -
@@ -267,10 +394,12 @@ the clock pin.
 The budgets assume a ``sky130_fd_sc_hd__buf_2`` driving each input and 20 fF
 on every port, with at most 1.0 ns of transition.  Receive inputs and host
 inputs go straight to registers at the pins, and host outputs come straight
-from registers, so the block's own share of each path is short.
+from registers, so the block's own share of each path is short.  The
+hand-off SDC of each mode (``jse_func.sdc``, ``jse_shift.sdc``) states these
+budgets without any file of ours.
 
-Power grid
-----------
+Power
+-----
 
 Cells get met1 rails.  Straps run vertically on met4 (3.1 um wide) and
 horizontally on met5 (10 um wide), at a pitch of 180 um for each net, so
@@ -291,19 +420,21 @@ The supply pins are the met5 straps' ends on the die boundary, each a 10 by
      - every strap, y 47.7 to 2,657.7
      - 30 (15 ``VPWR``, 15 ``VGND``)
    * - left, x = 0
-     - the upper part's straps, y 1,487.7 to 2,657.7
+     - the upper arm's straps, y 1,487.7 to 2,657.7
      - 14 (7 ``VPWR``, 7 ``VGND``)
 
-The straps of the lower arm stop just short of the notch right edge (at x
-1,216 or 1,306) and have no pin there, because the PHY lies beyond it.  They
-are fed from the right edge alone.
+The straps of the lower arm stop just short of the notch's right edge and
+have no pin there, because the PHY lies beyond it.  They are fed from the
+right edge alone, so the chip grid must reach every right-edge pin.
 
-The static IR drop was measured with the block fed only at these pins, with
-each SRAM at 8 mW: 0.89% on ``VPWR`` and 0.77% on ``VGND`` at 265 mW in all
-(run r02's sign-off, on an earlier layout with the same grid).  The
-specification's limit of 3% per rail is held this way, from our pins.  The
-chip grid's own drop up to those pins adds to ours, so the chip's budget for
-each rail must leave room for both levels.
+In the testbench's workload, with each SRAM taken at 8 mW as the
+specification does, the block draws 265 mW at 1.80 V and the typical corner,
+about 147 mA on each rail.  With the block fed only at these pins, the
+static IR drop is 0.88% on ``VPWR`` and 0.76% on ``VGND`` (run r06).  The
+specification's limit of 3% per rail is the block's own share: the chip
+grid's drop up to our pins adds to it, so the chip's budget for each rail
+must leave room for both levels.  The 8 mW per SRAM is an estimate, not a
+figure from the SRAM's views.
 
 Scan
 ----
@@ -318,91 +449,88 @@ Scan
    * - 0
      - ``rx0_clk``
      - 499
-     - notch top, beside receive 0
+     - left edge, just above the notch
    * - 1
      - ``rx1_clk``
      - 499
-     - notch right, beside receive 1
+     - bottom edge, just right of the notch
    * - 2 to 15
      - ``clk``
      - 1,419 or 1,420 each
      - right edge
 
-The chain lengths are those of the hand-off build, the same as in run r02.
 No chain crosses a clock domain, so the chains need no lockup latches at the
 chip either, as long as each is shifted by its own clock.  ``scan_mode`` is
 a static strap (1 for the whole test, 0 in functional operation).  It
 bypasses the reset synchronizers, so the tester drives the three resets
 directly.  ``scan_en`` is 1 during shift.  It opens every clock gate and
-holds every SRAM's chip selects inactive.  Shift runs at 25 MHz on all three
-clocks, and no capture mode has been timed.
+holds every SRAM's chip selects inactive.  Shift is timed at 25 MHz on all
+three clocks, with half the tester cycle on each side of every port, and a
+full load takes 1,420 cycles.  No capture mode has been timed.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the final layout and the views if needed, and
-collects everything below in ``build/jse/handoff/``, with a SHA256SUMS list
-and a ``sources.txt`` that says where the IR reports came from.
+collects everything below in ``build/jse/handoff/``, with a SHA256SUMS list.
+It stops, naming the missing file, when the IR logs of a whole sign-off run
+are absent (``build/signoff/jse/ir``, or another run given by ``IR_DIR``).
+It also stops unless the SDC and model checks pass, which need a sign-off
+run of the same layout (``HANDOFF_SIGNOFF``).
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-     - made by
    * - ``jse.gds``
      - the routed block, cells and SRAMs merged
-     - ``make final``
    * - ``jse.lef``
-     - abstract, obstructions cut to the L
-     - ``make views``
+     - abstract, obstructions cut to the L, slots to the notch pins
    * - ``jse_ss_100C_1v60.lib``, ``jse_tt_025C_1v80.lib``,
        ``jse_ff_n40C_1v95.lib``
-     - timing model at each corner, from extracted parasitics
-     - ``make views``
-   * - ``jse.v``, ``jse.sdc``, ``jse_<corner>.spef``
-     - final netlist, constraints as used on the tree, parasitics
-     - ``make views``
+     - timing model at each corner, one corner a session, from extracted
+       parasitics
+   * - ``jse.v``, ``jse_<corner>.spef``
+     - final netlist and its parasitics at each corner
+   * - ``jse_func.sdc``, ``jse_shift.sdc``
+     - constraints of each mode, resolved so that each loads on its own
    * - ``jse_pins.csv``
      - pin order
-     - ``make views``
    * - ``jse_rx_phy.lef``, ``jse_rx_phy.v``
      - receive PHY black box
-     - ``make views``
-   * - ``reports/setup.rpt``, ``hold.rpt``, ``checks_<corner>.rpt``,
-       ``latency_<corner>.rpt``, ``limits.rpt``, ``antenna.rpt``
-     - timing on extracted parasitics at the slow and fast corners, clock
-       latency, slew and load limits, antennas
-     - ``make final``
-   * - ``reports/cells.rpt``
-     - approved cell list check on the final DEF
-     - ``make handoff``
-   * - ``reports/ir_VPWR.rpt``, ``ir_VGND.rpt``
-     - static IR drop, when a sign-off run has left one
-     - ``make signoff``
+   * - ``reports/``
+     - timing at the slow and fast corners, clock latency, slew and load
+       limits, antennas, the approved cell list check, static IR drop, the
+       SDC and model checks
    * - ``cells/approved_cells.py``, ``approved_cells.txt``
      - the script that builds the approved cell list, and the list
-     - ``make kit``
 
-The IR reports are taken from ``build/signoff/jse/ir`` (``IR_DIR=`` names
-another run's folder).  That run need not be of the same layout, so check
-``sources.txt`` before quoting them.  ``make test-pin-order`` runs the pin
-order on the small cases in ``tests/cases/pins`` and expects it to fail on a
-pin off every edge, a pin inset from an outer edge, a truncated DEF and a
-missing one, and the black-box script to fail on a missing DEF.
+What the chip must check
+------------------------
 
-Open items
-----------
+The views let the chip place, route and time the block, but three things
+can be judged only at the chip:
 
-The block is not signed off.  The README gives the state, and the sign-off
-items still open are listed with their figures in signoff/pending.  For
-integration, these are also open:
+* Flat timing across the boundary.  The models carry our side of every
+  port path at each corner, but the chip's clock tree, the PHY's timing and
+  the wires between us decide the receive and host paths.  Time the chip
+  flat, with our netlist and SPEF, before sign-off.
+* IR drop with the chip grid.  Our 0.88% is measured from our own pins.  The
+  chip's drop to those pins adds to it.
+* The SRAMs' views.  They are typical only, so every path through an SRAM,
+  and every model arc that passes one, is an estimate at ss and ff, and so is
+  the SRAM share of the power.
 
-* Scan chains 0 and 1 have no route to the test controller while the PHY
-  abuts the notch (see "Receive PHY black box").
-* The PHY black box has no supply pins and a guessed full obstruction.  It
-  only holds the pin positions until the PHY's abstract arrives.
-* The SRAMs have only typical timing views.  Every figure on a path through
-  a macro, and so the models' arcs that pass one, is an estimate.
-* The lower arm's straps are fed from one end.  The measured drop is well
-  inside the limit, but the chip grid must reach every right-edge pin.
+Known limits
+------------
+
+* After a channel restart, the band filter's first load from v[0] is in
+  effect a zero start (W1 in the design review).  Results stay right because
+  the settle count covers it.
+* ``CHANNELS`` = 1 is simulated (``make bench-size1``) and built through
+  placement and scan (run r04), but not routed or signed off.
+* Every figure that rests on the SRAM views (timing through an SRAM, the
+  SRAM power, and so the IR drop) is an estimate.
+* The PHY black box has no supply pins and a full obstruction.  It only holds
+  the pin positions until the PHY's abstract arrives.
