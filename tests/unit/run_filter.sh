@@ -1,6 +1,6 @@
 #!/bin/sh
-# Builds the receive path unit testbench and runs every model case at the
-# 74.25 MHz beat rate and at one beat per core cycle, plus two receive resets
+# Builds the receive path unit testbench and runs every model case without
+# host events at the 74.25 MHz beat rate and at one beat per core cycle, plus two receive resets
 # in mid-traffic. With --bad it runs the short case against the altered
 # expectations in tests/cases/filter_bad and with hidden w values, and both
 # runs must fail.
@@ -41,8 +41,16 @@ if [ "$1" = "--bad" ]; then
     run fail +case=tests/cases/short +hide_wander
 else
     found=0
+    # Cases with host events or lost beats (events0.hex) need the host unit's
+    # band events and a receive burst against the full FIFO, which only the
+    # top-level testbench drives (band_change, overrun), so they are left out
+    # here and named in the output.
     for folder in tests/cases/*/; do
         [ -f "$folder/stimulus0.hex" ] || continue
+        if [ -f "$folder/events0.hex" ]; then
+            echo "left out: ${folder%/} carries host events or lost beats, run by the top-level testbench"
+            continue
+        fi
         found=1
         run pass +case="${folder%/}" +rx_period_ns=13.468
         run pass +case="${folder%/}" +rx_period_ns=10
