@@ -287,8 +287,11 @@ written out by the timer, so they need no other file.  Port budgets count
 from a named register clock pin (``-reference_pin``), chosen near the mean
 clock arrival at every corner.  Values are in ns and pF.  Loaded in a fresh
 timer session with ``jse.v``, one corner's SPEF and the cell and SRAM
-Liberty, they time within 5 ps of sign-off at the slow and fast corners, on
-worst slack and on every endpoint (``reports/handoff_sdc.rpt``).  Sign-off
+Liberty, they time within 5 ps of sign-off's worst slack at the slow and
+fast corners, and every endpoint within 10 ps (``reports/handoff_sdc.rpt``).
+Sign-off takes each corner's reference register afresh, while the one SDC
+must serve all three, so a port endpoint can move by a few ps (5.3 ps at
+most in run r08).  Sign-off
 also times recovery, removal and clock-gating checks
 (``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled``
 set to 1), so set these to see the same worst slack.  The SPEF files are

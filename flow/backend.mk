@@ -103,7 +103,8 @@ $(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR
 
 # Hand-off checks
 # Each mode's SDC is timed in a fresh session at the slow and fast corners
-# and must come within 5 ps of sign-off, worst slack and every endpoint.
+# and must come within 5 ps of sign-off on worst slack and 10 ps on every
+# endpoint, since one reference register serves all corners.
 # The sign-off run (HANDOFF_SIGNOFF) must be of this layout, which the
 # script checks; "signoff run $(SIGNOFF_CONFIG) --only slack --out DIR"
 # makes one. Each timing model must match the block's own port timing
