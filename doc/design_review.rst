@@ -45,8 +45,7 @@ Results are recorded in runs/ and are not claimed here.
        by bin with the model, with their first line and block against its
        settle point.  The model's self-checks hold its band events to the
        specification's rules and fail on samples that ignore them
-     - passes (bench, coverage and mutants of sign-off, run alone after the
-       model took band events); not yet in a whole sign-off
+     - passes (bench in sign-off run r07)
    * - R2
      - moderate
      - The first Welch segment after ``rst_n`` holds ring words never written
@@ -216,8 +215,7 @@ Results are recorded in runs/ and are not claimed here.
        block must be 2, not 1.  Its 256 bins after the change to band 0, and
        those of the average started when ENABLE returns, are compared with
        the model
-     - passes (bench, coverage and mutants of sign-off, run alone after the
-       model took band events); not yet in a whole sign-off
+     - passes (bench in sign-off run r07)
    * - W1
      - minor
      - After a channel restart the first decimated samples are the CIC and

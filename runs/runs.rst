@@ -72,3 +72,30 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 1.014 final, L 5.727
+   * - r06 scan pins moved, whole sign-off, fresh clone
+     - 65b1575
+     - GDS, SIGNOFF PASS, own clock slew check failed
+     - +0.463
+     - 0
+     - +0.085
+     - 0
+     - 0 router, KLayout pass
+     - 1.002 final, L 5.727
+   * - r07 closing sign-off, fresh clone
+     - a915a50
+     - GDS, SIGNOFF PASS, own checks pass, figures recorded
+     - +0.482
+     - 0
+     - +0.087
+     - 0
+     - 0 router, KLayout pass
+     - 1.005 final, L 5.727
+   * - r08 hand-off views and abutment trial
+     - 06c2bf3, layout of r07
+     - views, SDC and model checks, abutment trial routed
+     - +0.4825 (fresh session, func ss)
+     - 0
+     - +0.0870
+     - 0
+     - 0 router in the trial
+     - 1.005 final, L 5.727

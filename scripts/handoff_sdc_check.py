@@ -112,8 +112,8 @@ def main():
     # budgets' reference register nearest that corner's mean arrival. One
     # hand-off SDC serves every corner, so its reference is the register
     # nearest the mean at all three at once, and the port endpoints move by
-    # that register's distance from each corner's mean (5.3 ps at ff on the
-    # receive capture registers of run r07).
+    # that register's distance from each corner's mean (5.3 ps at ff on
+    # channel 0's port paths in run r08).
     parser.add_argument("--endpoint-tolerance-ps", type=float, default=10.0, help="on every endpoint")
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
