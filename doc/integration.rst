@@ -12,7 +12,7 @@ place, connect, clock, power and test the block.  The ports and their
 behaviour are in the Charmeuse-JSE interface document.
 
 Unless a figure names another run, it comes from the layout signed off in
-run r06 (see the README for its commit).  Figures on paths through an SRAM
+run r07 (see the README for its commit).  Figures on paths through an SRAM
 are estimates, because the SRAMs have typical timing views only.
 
 Placement and keep-outs
@@ -159,7 +159,7 @@ body.  Both views are written by scripts/phy_blackbox.py from the same final
 DEF as the pin order, which fails if any pin other than a receive pin stands
 on a notch edge.  The PHY's supplies are not modelled.
 
-The abutment trial (``make abutment-trial``, run r07) places the hand-off
+The abutment trial (``make abutment-trial``, run r08) places the hand-off
 abstract and the black box in a small top of their own, joins every receive
 pin to its PHY pin and every outer-edge signal pin to a top pin, feeds both
 supplies from a met5 ring, and routes on met1 to met4.  It ends with no
@@ -431,9 +431,9 @@ have no pin there, because the PHY lies beyond it.  They are fed from the
 right edge alone, so the chip grid must reach every right-edge pin.
 
 In the testbench's workload, with each SRAM taken at 8 mW as the
-specification does, the block draws 265 mW at 1.80 V and the typical corner,
-about 147 mA on each rail.  With the block fed only at these pins, the
-static IR drop is 0.88% on ``VPWR`` and 0.76% on ``VGND`` (run r06).  The
+specification does, the block draws 267 mW at 1.80 V and the typical corner,
+about 148 mA on each rail.  With the block fed only at these pins, the
+static IR drop is 0.89% on ``VPWR`` and 0.76% on ``VGND`` (run r07).  The
 specification's limit of 3% per rail is the block's own share: the chip
 grid's drop up to our pins adds to it, so the chip's budget for each rail
 must leave room for both levels.  The 8 mW per SRAM is an estimate, not a
@@ -519,7 +519,7 @@ can be judged only at the chip:
   port path at each corner, but the chip's clock tree, the PHY's timing and
   the wires between us decide the receive and host paths.  Time the chip
   flat, with our netlist and SPEF, before sign-off.
-* IR drop with the chip grid.  Our 0.88% is measured from our own pins.  The
+* IR drop with the chip grid.  Our 0.89% is measured from our own pins.  The
   chip's drop to those pins adds to it.
 * The SRAMs' views.  They are typical only, so every path through an SRAM,
   and every model arc that passes one, is an estimate at ss and ff, and so is

@@ -14,27 +14,30 @@ macros in an L-shaped outline.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run r03 of commit 7936514 ended
-in SIGNOFF PASS (29 checks passing; frozen, rebuilt, levels, faults and
-record not applicable), and the project's own checks pass on the same
-layout. `make signoff` from a fresh clone of commit 412c719 (run r05) gave
-SIGNOFF PASS again, with every recorded figure within 2% of run r03's.
-Figures come from run r03 unless a row names another.
+The block is signed off. The closing run r07, a whole sign-off of commit
+a915a50 from a fresh clone with the specification's locked limits beside
+it, ended in SIGNOFF PASS (29 checks passing; frozen, rebuilt, levels,
+faults and record not applicable), and the project's own checks passed on
+the same layout. Figures come from run r07 unless a row names another; its
+record in runs/ gives the worst paths, the IR report's worst points and the
+cell-list check at every checkpoint.
 
 | target (the specification's) | measured | state |
 |---|---|---|
-| core clock 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup slack +0.475 ns over func and shift, extracted | met |
+| core clock 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup slack +0.482 ns over func and shift, extracted | met |
 | hold at every corner, 50 ps uncertainty | hold slack +0.087 ns | met |
 | receive clocks 74.25 MHz, asynchronous to the core and each other | met in both modes; crossings check passes | met |
 | port budgets: receive 4.7 ns, host 5.0 ns each way | sdc, constrained and clocks checks pass | met |
 | approved cell list at every checkpoint | no instance off the list at synthesis and every layout stage to the final DEF | met |
-| L outline, notch about a quarter, under 7 mm2 | L 5.727 mm2 in a 2,790 x 2,672 um box, notch 23.2% of the box | met |
-| starting utilization 55% | 55.2% at placement with scan flops in (r01b); 55.0% on this layout | met |
+| L outline, notch about a quarter, under 7 mm2, fixed at RTL freeze | L 5.727 mm2 in the 2,790 x 2,672 um box of the freeze (die area 7,454,880 um2), notch 23.2% of the box | met |
+| starting utilization 55% | 55.1% at placement with scan flops in | met |
+| receive pins on the notch's inner edges, host streams opposite the notch | receive pins on the notch edges, host pins on the right edge, the receive chains' scan ports on the outer edges beside the notch | met |
 | signals on met1 to met4, supplies on met4 and met5 | routing check passes, no router DRC violation | met |
-| static IR drop at most 3% per rail, SRAMs at 8 mW | 0.88% VPWR, 0.76% VGND at 265 mW, fed only at the met5 strap ends | met |
+| static IR drop at most 3% per rail, SRAMs at 8 mW | 0.89% VPWR, 0.76% VGND at 267 mW, fed only at the met5 strap ends | met |
 | segment transform and accumulate within 3,000 cycles | 1,621 cycles (bench workload) | met |
 | one receive beat per core cycle, no beat dropped | 1.000 beats a cycle (fullrate), 0 dropped (workload) | met |
 | 16 scan chains, none crossing a domain, wide registers clock-gated | 16 chains shift through (499, 499, 14 x 1,419 or 1,420 flops) | met |
+| cells at most 112,000 | 55,675 synthesized | met |
 | DRC, LVS, antennas, slew, load and fanout | all pass | met |
 | bench, coverage, mutants, gate-level simulation, equivalence | all pass; mutants 29 of 30 and 18 of 20 | met |
 
@@ -44,53 +47,108 @@ the SRAMs' power is the 8 mW that the specification assigns.
 
 ## State
 
-Closed: the specification's targets above, at commit 7936514 (run r03).
-RTL freeze is declared in the specification, section "RTL freeze".
+Closed: every target above, at commit a915a50 (run r07). RTL freeze is
+declared in the specification, section "RTL freeze", and the RTL has not
+changed since. The hand-off views are built and checked by `make handoff`
+(run r08).
 
-Open, and listed in doc/design_review.rst and runs/: the size parameter at
-``CHANNELS`` = 1 is built through placement and scan stitching (`make
-size1`, run r04, all 16 chains shift) but not routed or signed off; the
-band filter's load from the first decimated sample after a restart is in
-effect a zero start (W1); the model has no band events, dropped beats or
-ENABLE, so those paths are checked by property and exact counts in the
-bench; three mutants survive that no test at the pins can see (two lost
-resets on flops that the reset clears again, one equivalent status
-decode).
+Open, and listed in doc/design_review.rst and runs/:
+
+- `CHANNELS` = 1 is simulated (`make bench-size1`: ABSENT on every
+  channel-1 request, the status order, and a short channel-0 workload
+  against the model) and built through placement and scan stitching (`make
+  size1`, run r04), but not routed or signed off.
+- W1: the band filter's load from the first decimated sample after a restart
+  is in effect a zero start. Results stay right because the settle count
+  covers it.
+- The reference model takes band events, ENABLE and beats lost at the
+  receive FIFO, and `band_change` and `overrun` compare with it bin for bin,
+  but each places its events at known beats. A band event or ENABLE change
+  while beats flow, which beats the FIFO drops after the first loss, and a
+  timing reference code split by a loss are checked by property and count,
+  or not at all. Whether a Welch average starts on the block boundary at
+  which SETTLED rises is not settled by the specification; the bench allows
+  one block there.
+- Three mutants survive that no run can see: two lost resets on flops that
+  the reset clears again within its first clock edge, and one equivalent
+  status decode (run r06 names them and gives the reasons).
+- Sign-off's RTL-to-netlist check settles 513 of its 63,445 compare points
+  (halfband partial sums of channel 1) by 20,000 random cycles rather than
+  by proof. The project's own equivalence check proves the final netlist
+  equal to the RTL.
+- The SRAM timing and power are estimates (typical views only, 8 mW each).
+- The PHY black box stands in for the PHY's abstract: no supply pins, a
+  full obstruction.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its design files
+(RTL, constraints, flow and sign-off configuration) are those of run r07,
+which signed the block off, and the build is exact: the final DEF of the
+flow on another checkout had the same checksum. From a fresh clone of the
+release commit, `make signoff` and `signoff run signoff/jse.toml --release`
+are run, and `make handoff` and `make abutment-trial` build and check every
+hand-off view; run r09 records them.
+
+Closed for the release:
+
+- every target in the table above, signed off (run r07), with the
+  specification's locked limits compared;
+- the receive chains' scan ports on outer edges beside the notch, held there
+  by the floorplan check;
+- the reference model with band events, ENABLE and lost beats, and the
+  bench comparing against it; the size-1 bench;
+- the hand-off views (run r08): an SDC for each mode that loads on its own
+  and times sign-off's worst slack within 5 ps at ss and ff, timing models
+  within 10 ps of the block's port timing on the optimistic side at each
+  corner, parasitics extracted as sign-off extracts them, an abstract with
+  slots to the notch pins, and the PHY black box, routed together in the
+  abutment trial with no router DRC violation and every pin joined;
+- doc/integration.rst, with everything the chip needs to place, clock,
+  power, test and time the block.
+
+Open, with reasons: the items listed under State. None of them is a
+sign-off item, and signoff/pending is empty.
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's self-checks, the function group of sign-off (bench, coverage,
-mutants), the unit testbenches, the layout flow at full size through
-detailed routing, the ECO stage and extraction, early sign-off on the placed
-database, sign-off's layout and timing groups, and the project's own checks.
-It took 22 minutes on this machine.
+mutants), the unit testbenches, the size-1 testbench, the layout flow at
+full size through detailed routing, the ECO stage and extraction, early
+sign-off on the placed database, sign-off's layout and timing groups, and
+the project's own checks. It took 15 minutes from a fresh clone of commit
+fb7ffd4 with an empty HOME.
 
 | command | what it does |
 |---|---|
 | `make place` | approved cell kit, synthesis, floorplan through detailed placement |
-| `make final` | clock tree, routing, fill, extraction, GDS and picture |
-| `make views` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make own-checks` | cell list, floorplan, scan shift, four-state reset, equivalence, clock slew |
+| `make final` | clock tree, routing, ECO, fill, extraction, GDS and picture |
+| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, an SDC for each mode, pin order, PHY black box |
+| `make own-checks` | cell list, floorplan and pin sides, scan shift, four-state reset, equivalence, clock slew |
+| `make bench-size1` | the testbench at `CHANNELS` = 1 |
 | `make size1` | the size parameter at 1, through placement and the scan shift check |
-| `make handoff` | GDS, views, pin order, PHY black box, timing, IR and cell-list reports |
+| `make handoff` | GDS, views, timing, IR and cell-list reports, the hand-off SDC and model checks |
+| `make abutment-trial` | the hand-off abstract and PHY black box routed in a small top |
 | `make signoff` | everything to GDS, then the whole sign-off and the own checks |
 
 Build results go to build/, which is not committed. A whole sign-off needs
-about 30 GB of memory and 35 minutes.
+about 30 GB of memory and 30 minutes. `make handoff` needs the whole
+sign-off run of the same layout in build/signoff/jse.
 
 ## Tools
 
 The project needs the `signoff` command (its sign-off), the synthesis,
 layout, simulation and equivalence tools named in tools/README.rst,
-Verilator, OpenROAD, KLayout, Python 3 and the sky130A PDK with
+Verilator, OpenROAD, OpenSTA, KLayout, Python 3 and the sky130A PDK with
 sky130_fd_sc_hd and sky130_sram_macros. tools/ holds everything that names
-those four tools.
+those four tools, and says which tool runs each step.
 
 ## Documents
 
 doc/specification.rst (the plan: numerics, units, clocking and freeze),
 doc/interface.rst (ports, packets, registers and ordering),
-doc/floorplan.rst, doc/clocking.rst, doc/integration.rst and
-doc/design_review.rst. runs/ holds the table of runs, a record of each run
-that decided something, and the recorded sign-off figures.
+doc/floorplan.rst, doc/clocking.rst, doc/integration.rst (for chip
+integration) and doc/design_review.rst. runs/ holds the table of runs, a
+record of each run that decided something, and the recorded sign-off
+figures.
