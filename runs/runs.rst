@@ -99,3 +99,12 @@ and what followed.
      - 0
      - 0 router in the trial
      - 1.005 final, L 5.727
+   * - r09 release 1.0, fresh clone
+     - 41a3c42
+     - make signoff and --release both SIGNOFF PASS, hand-off built
+     - +0.482
+     - 0
+     - +0.087
+     - 0
+     - 0 router, KLayout pass
+     - 1.005 final, L 5.727

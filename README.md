@@ -14,13 +14,15 @@ macros in an L-shaped outline.
 
 ## Targets and results
 
-The block is signed off. The closing run r07, a whole sign-off of commit
-a915a50 from a fresh clone with the specification's locked limits beside
-it, ended in SIGNOFF PASS (29 checks passing; frozen, rebuilt, levels,
-faults and record not applicable), and the project's own checks passed on
-the same layout. Figures come from run r07 unless a row names another; its
-record in runs/ gives the worst paths, the IR report's worst points and the
-cell-list check at every checkpoint.
+The block is signed off. The release run r09, from a fresh clone of commit
+41a3c42 with the specification's locked limits beside it, ended in SIGNOFF
+PASS both in `make signoff` and in `signoff run --release` (30 checks
+passing; frozen, rebuilt, levels and faults not applicable), and the
+project's own checks passed on the same layout. The figures below come from
+run r09 unless a row names another. They equal those of the closing run r07
+(commit a915a50, the same design files), whose record in runs/ gives the
+worst paths, the IR report's worst points and the cell-list check at every
+checkpoint.
 
 | target (the specification's) | measured | state |
 |---|---|---|
@@ -47,10 +49,10 @@ the SRAMs' power is the 8 mW that the specification assigns.
 
 ## State
 
-Closed: every target above, at commit a915a50 (run r07). RTL freeze is
-declared in the specification, section "RTL freeze", and the RTL has not
-changed since. The hand-off views are built and checked by `make handoff`
-(run r08).
+Closed: every target above, at commit a915a50 (run r07) and in release 1.0
+(commit 41a3c42, run r09). RTL freeze is declared in the specification,
+section "RTL freeze", and the RTL has not changed since. The hand-off views
+are built and checked by `make handoff` (runs r08 and r09).
 
 Open, and listed in doc/design_review.rst and runs/:
 
@@ -71,24 +73,25 @@ Open, and listed in doc/design_review.rst and runs/:
   one block there.
 - Three mutants survive that no run can see: two lost resets on flops that
   the reset clears again within its first clock edge, and one equivalent
-  status decode (run r06 names them and gives the reasons).
-- Sign-off's RTL-to-netlist check settles 513 of its 63,445 compare points
+  status decode (run r07's record names them and gives the reasons).
+- Sign-off's RTL-to-netlist check settles 514 of its 63,445 compare points
   (halfband partial sums of channel 1) by 20,000 random cycles rather than
-  by proof. The project's own equivalence check proves the final netlist
-  equal to the RTL.
+  by proof (runs r07 and r09; 513 in r06). The project's own equivalence
+  check proves the final netlist equal to the RTL.
 - The SRAM timing and power are estimates (typical views only, 8 mW each).
 - The PHY black box stands in for the PHY's abstract: no supply pins, a
   full obstruction.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its design files
-(RTL, constraints, flow and sign-off configuration) are those of run r07,
-which signed the block off, and the build is exact: the final DEF of the
-flow on another checkout had the same checksum. From a fresh clone of the
-release commit, `make signoff` and `signoff run signoff/jse.toml --release`
-are run, and `make handoff` and `make abutment-trial` build and check every
-hand-off view; run r09 records them.
+Release 1.0 is commit 41a3c42. Its design files (RTL, constraints, flow
+and sign-off configuration) are those of run r07, which signed the block
+off. From a fresh clone of the release commit (run r09), `make signoff`
+and `signoff run signoff/jse.toml --release` both ended in SIGNOFF PASS
+with 30 checks passing and the own checks passing, every recorded figure
+repeated run r07's exactly (the final DEF had the same checksum), and
+`make handoff` and `make abutment-trial` built and checked every hand-off
+view. Later commits add only the records of that run.
 
 Closed for the release:
 
