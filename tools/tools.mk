@@ -24,3 +24,9 @@ tool-versions:
 	@$(PNR) --version
 	@$(SIM) --version
 	@$(EQUIV) --version
+
+# $(call pnr_script,SCRIPT,LOG): runs a layout script of the project's own
+# outside the stage folders
+define pnr_script
+$(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
