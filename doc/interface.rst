@@ -392,8 +392,8 @@ and are read-only.
    * - 0x08 to 0x0C
      - SETTLE_0 to SETTLE_4
      - rw
-     - see Numerics
-     - 23:0 settling length of band 0 to 4, in decimated samples, 1 to 2^24 - 1
+     - see the specification, "Band filter and settling"
+     - 23:0 settling length of band 0 to 4, in decimated samples, 1 to 2^24 - 1, counted from the band filter's load (after a channel restart from decimated sample 6, in release 1.0 from sample 0)
    * - 0x10
      - STATUS
      - ro
@@ -457,7 +457,17 @@ timing reference code), 14 ABORTED (an average was stopped by a band change,
 a receive reset or STOP since the last START), 16 CLEARING.
 
 A WRITE to BAND, even of the value it holds, or to CONTROL that changes
-ENABLE, is a band event (see the specification, section "Settling").
+ENABLE, is a band event.  SETTLED is 0 from a channel restart or band event
+until SETTLE_b decimated samples of the current band b have been counted.
+After a band event the count starts at the first decimated sample after the
+event.  After a channel restart it starts at decimated sample 6, the first
+that the filter chain forms from received beats alone, so SETTLED rises at the
+earliest after sample 5 + SETTLE_b, and a band event before sample 6 does not
+move that start.  In release 1.0 the count after a restart started at sample
+0, so with the same SETTLE_b its SETTLED rose six samples (96 beats) earlier,
+while the band filter was still in its start-up transient.  The specification, section "Band
+filter and settling", gives the rule and the shortest SETTLE_b that a host
+can program for a known input.
 
 Averages
 --------

@@ -147,7 +147,7 @@ For every decimated sample:
 
 ::
 
-    if first sample after a channel restart or band event:
+    if sample n loads S:
         S = v[n] << 24;  e[n] = 0
     else:
         e[n] = v[n] - (S >>> 24)             (24 bits, signed)
@@ -157,18 +157,118 @@ For every decimated sample:
 The band loop has 16 core cycles per decimated sample at one beat per cycle,
 and its 24 by 24 multiply is sequenced over several of them by the RTL.  The
 decimated jitter sample sent to the spectrum engine is j[n] = sat16(e[n] >>>
-5), which keeps 4 fractional bits.
+5), which keeps 4 fractional bits.  A sample that loads S therefore has
+w[n] = v[n] and j[n] = 0.
 
 A settle counter restarts at 0 at every channel restart and band event and
-counts decimated samples, including the sample that loads S.  SETTLED is 1
-after the sample that brings the count to SETTLE_b of the current band b, and
-stays 1 until the next restart or event (the counter saturates).
+counts decimated samples from the sample that loads S, that sample included.
+SETTLED is 1 after the sample that brings the count to SETTLE_b of the current
+band b, and stays 1 until the next restart or event (the counter saturates).
 
-After a channel restart, v[0] to v[5] are the start-up transient of the CIC
-and halfband (for a constant input, v[0] is about 0.5% of its final value), so
-the load of S from v[0] is in effect a start from zero.  SETTLE covers this,
-so results stay correct, but the load helps only after a band event, when the
-chain is already in steady state.
+After a band event, the first decimated sample loads S and is the first that
+the counter counts.  This is the same in both releases.  They differ only in
+what follows a channel restart.
+
+Release 1.0
+^^^^^^^^^^^
+
+Release 1.0 treats a channel restart like a band event.  v[0] loads S, the
+counter counts from v[0], and SETTLED is 1 at the earliest after sample
+SETTLE_b - 1.
+
+This was a fault of release 1.0.  After a channel restart, v[0] to v[5] are
+the start-up transient of the CIC and halfband (for a constant input, v[0] is
+about 0.5% of its final value), so the load of S from v[0] is in effect a
+start from zero.  SETTLE covers this, so results stay correct, but in release
+1.0 the load helps only after a band event, when the chain is already in
+steady state.  Release 1.1 fixes it.
+
+Release 1.1
+^^^^^^^^^^^
+
+The CIC and halfband registers are zero at a restart, so the first samples mix
+received beats with zeros.  A CIC sample c[m] is a 22-beat FIR of x (order 3,
+decimation 8 and differential delay 1 give 3 * 7 + 1 taps) that ends at beat
+8 m + 7.  It uses beats 8 m - 14 to 8 m + 7 and is formed from received beats
+alone from m = 2.  v[n] uses c[2 n - 9] to c[2 n + 1], so v[6], produced at
+beat 111, is the first decimated sample formed from received beats alone.  For
+a constant input it already equals the final value exactly.
+
+After a channel restart, release 1.1 loads S from every sample v[0] to v[6],
+each with e[n] = 0, so w[n] = v[n] and j[n] = 0 up to n = 6.  v[6] is the
+last load.  The settle counter stays at 0 for v[0] to v[5] and counts v[6] as
+its first sample, so SETTLED is 1 at the earliest after sample 5 + SETTLE_b.
+
+Band events follow the rule above, with one exception.  A band event that
+comes after a restart but before v[6] sets the count to 0, where it already
+is, and cannot bring the load earlier, so S is still loaded from v[0] to v[6]
+and the count starts at v[6].  A second restart before v[6] starts the wait
+again from its own v[0].  ENABLE changes are band events, as in release 1.0.
+Beats discarded while ENABLE is 0 are not numbered, so v[6] is the seventh
+decimated sample after the restart however long ENABLE was 0.
+
+SETTLE_b keeps its range of 1 to 2^24 - 1.  The count starts at the load, so a
+small value can no longer let SETTLED rise during the start-up transient.
+With SETTLE_b = 1, for example, SETTLED is 1 after v[6], where release 1.0
+set it after v[0].
+
+Settling length
+^^^^^^^^^^^^^^^
+
+After the last load, we compare w with the wander that the filter would hold
+had it run on the same input for ever.  The error between them shrinks by a
+factor of (1 - K/2^24) each sample, which is at most e^(-K/2^24), so the time
+constant is 2^24/K samples (73,908 at band 0 and 7.39 at band 4).  We count w
+as settled once the error is below one LSB of h.  h keeps 4 fractional bits of
+the phase and v keeps 9, so one LSB of h is 32 units of v.
+
+The SETTLE reset values are eleven time constants, which is what a start from
+zero against a full-scale input needs.  A full-scale pair sum (4,096) is 2^21
+units of v, and eleven time constants take that down to 2^21 e^-11, about 35
+units or 1.1 LSB of h (a full LSB would need ln(2^16) = 11.09 time constants).
+Release 1.1 keeps these values, because a reset value must hold for any input
+without knowledge of its jitter, and jitter of full scale still leaves an
+error of full scale after the load.  An input that steps across the whole
+range just at the restart can leave twice that in the slow bands (about 70
+units of v after the reset count), and so can the load after a band event in
+either release.
+
+A host that knows its input can program a shorter SETTLE_b.  After a restart,
+release 1.1's load takes a constant phase offset whole.  The error left is the
+high-passed jitter in v[6], which for a sine jitter of peak A (in units of v,
+the pair sum's peak times 512) is at most A.  The load sample is the first
+counted, so w has settled when SETTLED rises if
+
+::
+
+    SETTLE_b >= 1 + ln(A / 32) * 2^24 / K
+
+In release 1.0 the load after a restart was in effect a start from zero, so
+the same rule needed the offset plus the jitter peak in place of A.
+
+As an example, take a pair sum with a constant offset of 1,000 (512,000 units
+of v) and a sine jitter of peak 20 (A = 10,240), at 1 kHz in band 0 and at
+200 kHz in band 4.  The rule gives the following lengths, in decimated samples
+and in time at 4,640,625 samples a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - release 1.0, ln(522,240 / 32) = 9.70
+     - release 1.1, ln(10,240 / 32) = 5.77
+     - reset value
+   * - 0
+     - 716,924 (154.5 ms)
+     - 426,329 (91.9 ms)
+     - 812,993 (175.2 ms)
+   * - 4
+     - 73 (15.7 us)
+     - 44 (9.5 us)
+     - 82 (17.7 us)
+
+At band 0 the load saves the host about 60 ms after a restart.  At band 4 the
+time is short either way.
 
 Beat-rate high-pass and delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
