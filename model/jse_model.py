@@ -35,6 +35,12 @@ BAND_CORNER_HZ = (10, 100, 1000, 10000, 100000)
 SETTLE_LIMIT = (1 << 24) - 1
 H_WIDTH = 20
 
+# Releases.  From release 1.1, samples v[0] to v[5] after a channel restart,
+# which still hold the CIC and halfband start-up transient, load S as well,
+# and the settle counter begins at v[6].
+RELEASES = ("1.0", "1.1")
+STARTUP_SAMPLES = 6
+
 # Spectrum
 SEGMENT_SAMPLES = 512
 FFT_POINTS = 256
@@ -251,7 +257,7 @@ def settle_default(band):
 Sample = namedtuple("Sample", "j w settled")
 
 
-def band_filter(v, band, settle=None, events=()):
+def band_filter(v, band, settle=None, events=(), release="1.0"):
     """Per decimated sample: j[n], w[n] and SETTLED after that sample.
 
     The settle counter counts every decimated sample from the restart or the
@@ -259,7 +265,15 @@ def band_filter(v, band, settle=None, events=()):
     event SETTLED after sample n is (n + 1 >= SETTLE).  events lists
     (n, band, settle) for band events that come after sample n - 1 and
     before sample n, in order of n.
+
+    In release 1.1 samples 0 to STARTUP_SAMPLES all load the state, and
+    the counter skips samples 0 to STARTUP_SAMPLES - 1, so with no event
+    SETTLED after sample n is (n - 5 >= SETTLE).  A band event before
+    sample STARTUP_SAMPLES restarts the count but does not move the load.
     """
+    if release not in RELEASES:
+        raise ValueError("unknown release %r" % (release,))
+    steady = STARTUP_SAMPLES if release == "1.1" else 0
     coefficient = band_coefficient(band)
     if settle is None:
         settle = settle_default(band)
@@ -268,7 +282,7 @@ def band_filter(v, band, settle=None, events=()):
     count = 0
     out = []
     for n, value in enumerate(v):
-        load = n == 0
+        load = n <= steady
         while pending and pending[0][0] <= n:
             _, band, settle = pending.pop(0)
             coefficient = band_coefficient(band)
@@ -283,7 +297,8 @@ def band_filter(v, band, settle=None, events=()):
             error = wrap(value - (state >> 24), BAND_ERROR_WIDTH)
             state = wrap(state + error * coefficient, BAND_STATE_WIDTH)
         wander = state >> 24
-        count = min(count + 1, SETTLE_LIMIT)
+        if n >= steady:
+            count = min(count + 1, SETTLE_LIMIT)
         out.append(Sample(sat16(error >> 5), wander, 1 if count >= settle else 0))
     return out
 
@@ -338,14 +353,20 @@ class Channel:
     The front end holds the last beat received until the next one arrives,
     so an event at position P comes after received beats 0 to P - 2 have
     been passed on, and before beat P - 1 is.
+
+    release selects the band filter of release 1.0 (the default) or 1.1.
     """
 
-    def __init__(self, band=4, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET, settle=None, enable=1):
+    def __init__(self, band=4, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET, settle=None, enable=1,
+                 release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("unknown release %r" % (release,))
         self.band = band
         self.line_scale = line_scale
         self.frame_scale = frame_scale
         self.settle = settle_default(band) if settle is None else settle
         self.enable = enable
+        self.release = release
 
     def run(self, beats, events=(), dropped=()):
         beats = [tuple(beat) for beat in beats]
@@ -401,7 +422,7 @@ class Channel:
         self.x = pair_sums([self.received[index] for index in self.kept])
         self.c = cic(self.x)
         self.v = halfband(self.c)
-        self.samples = band_filter(self.v, self.band, self.settle, band_events)
+        self.samples = band_filter(self.v, self.band, self.settle, band_events, self.release)
         self.h = high_pass(self.x, [sample.w for sample in self.samples])
         self.updates = []
         for k, value in enumerate(self.h):

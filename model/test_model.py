@@ -374,6 +374,174 @@ def test_overrun_case_is_current():
     check_case_is_current("overrun")
 
 
+# Release 1.1: the band filter after a restart
+
+CASES_1_1 = os.path.join(CASES, "release_1_1")
+RESTART_CASES = ("restart_band0", "restart_band4", "restart_band_event")
+
+
+def test_release_1_0_is_the_default():
+    v = [7000 * n - 90000 for n in range(30)]
+    assert model.band_filter(v, 3, 9) == model.band_filter(v, 3, 9, release="1.0")
+    assert model.band_filter(v, 3, 9) != model.band_filter(v, 3, 9, release="1.1")
+    assert model.Channel().release == "1.0"
+    for call in (lambda: model.band_filter(v, 3, 9, release="1.2"), lambda: model.Channel(release="1")):
+        try:
+            call()
+        except ValueError:
+            continue
+        raise AssertionError("an unknown release was taken")
+
+
+def test_release_1_1_loads_the_state_up_to_v6():
+    v = [(-1) ** n * 3000 * n + 70000 for n in range(40)]
+    samples = model.band_filter(v, 0, 10, release="1.1")
+    assert [sample.w for sample in samples[:7]] == v[:7]
+    assert [sample.j for sample in samples[:7]] == [0] * 7
+    error = v[7] - v[6]
+    assert samples[7].j == error >> 5
+    assert samples[7].w == v[6] + ((error * model.band_coefficient(0)) >> 24)
+
+
+def test_release_1_1_settles_after_sample_5_plus_settle():
+    v = [1000] * 120
+    for settle in (1, 10, 82):
+        flags = [sample.settled for sample in model.band_filter(v, 4, settle, release="1.1")]
+        assert flags == [0] * (5 + settle) + [1] * (115 - settle), settle
+
+
+def test_release_1_1_band_event_before_v6_keeps_the_load():
+    v = [(-1) ** n * 2500 * n + 40000 for n in range(60)]
+    reference = model.band_filter(v, 0, 12, release="1.1")
+    for n in (0, 3, 6):
+        samples = model.band_filter(v, 4, 30, [(n, 0, 12)], release="1.1")
+        assert samples == reference, "band event at sample %d" % n
+    assert reference[6].w == v[6] and reference[17].settled == 1 and reference[16].settled == 0
+
+    # From v[7] on, an event loads S as in release 1.0
+    samples = model.band_filter(v, 4, 30, [(7, 0, 12)], release="1.1")
+    assert samples[7].w == v[7] and samples[7].j == 0
+    assert [sample.settled for sample in samples[6:20]] == [0] * 12 + [1, 1]
+
+
+def test_release_1_1_every_restart_waits_again():
+    machine = model.Channel(band=1, settle=4, release="1.1")
+    for phase in (300, -700):
+        beats = [(0, 0, 0, phase + (k * 37) % 200, 25) for k in range(1600)]
+        _, samples = machine.run(beats)
+        assert [sample.w for sample in samples[:7]] == machine.v[:7]
+        assert machine.v[0] != machine.v[6]
+        assert [sample.settled for sample in samples[:11]] == [0] * 9 + [1, 1]
+
+
+def test_release_1_1_short_settle_on_band_0():
+    """The specification's example: a pair sum with an offset of 1,000 and a
+    1 kHz sine of peak 20.  At SETTLED, release 1.1's w is within the jitter
+    peak (10,240 units of v) of the offset, where release 1.0's is still
+    near zero."""
+    offset = 1000 * 512
+    beats = []
+    for k in range(16 * 64):
+        jitter = int(round(10 * math.sin(2 * math.pi * 1e3 * k / model.BEAT_RATE_HZ + 1.0)))
+        beats.append((0, 0, 0, 500 + jitter, 500 + jitter))
+    errors = {}
+    for release in model.RELEASES:
+        _, samples = model.Channel(band=0, settle=16, release=release).run(beats)
+        settled = next(n for n, sample in enumerate(samples) if sample.settled)
+        assert settled == (15 if release == "1.0" else 21)
+        errors[release] = abs(samples[settled].w - offset)
+    assert errors["1.1"] <= 20 * 512, errors
+    assert errors["1.0"] > 0.99 * offset, errors
+
+
+def read_samples(path):
+    words = read_hex(path)
+    return [model.Sample(model.wrap(word >> 48, 16), model.wrap((word >> 24) & 0xFFFFFF, 24), word & 1)
+            for word in words[1:words[0] + 1]]
+
+
+def restart_channel(name, channel, release="1.1"):
+    case = gen_cases.release_1_1_cases()[name]
+    stream = case["streams"][channel]
+    machine = model.Channel(stream["band"], case["line_scale"], case["frame_scale"], stream["settle"], release=release)
+    machine.run(gen_cases.make_beats(stream), stream.get("events", ()))
+    return stream, machine
+
+
+def test_restart_cases_keep_the_release_1_1_rules():
+    for name in RESTART_CASES:
+        for channel in (0, 1):
+            stream, machine = restart_channel(name, channel)
+            samples = read_samples(os.path.join(CASES_1_1, name, "samples%d.hex" % channel))
+            assert [sample.w for sample in samples[:7]] == machine.v[:7], (name, channel)
+            assert all(sample.j == 0 for sample in samples[:7])
+            settle = stream["settle"]
+            for n, band, event_settle in machine.band_events:
+                assert n < model.STARTUP_SAMPLES, "%s channel %d has a band event after v[6]" % (name, channel)
+                settle = event_settle
+            assert settle < model.settle_default(machine.band_events[-1][1] if machine.band_events else stream["band"])
+            flags = [sample.settled for sample in samples[:settle + 7]]
+            assert flags == [0] * (5 + settle) + [1, 1], (name, channel, flags)
+
+
+def test_band_change_case_of_release_1_1_keeps_the_band_event_rules():
+    case = gen_cases.all_cases()["band_change"]
+    for channel in (0, 1):
+        stream = case["streams"][channel]
+        machine = model.Channel(stream["band"], case["line_scale"], case["frame_scale"], stream["settle"], release="1.1")
+        machine.run(gen_cases.make_beats(stream), stream["events"])
+        samples = read_samples(os.path.join(CASES_1_1, "band_change", "samples%d.hex" % channel))
+        check_band_events(samples, machine.v, machine.band_events)
+
+
+def raster_sums(updates, start_field, bin_field, first_beat, count):
+    """Sums of count lines or frames from the first one that starts at or after first_beat."""
+    starts = [k for k, update in enumerate(updates) if getattr(update, start_field)]
+    first = next(index for index, beat in enumerate(starts) if beat >= first_beat)
+    sums = {}
+    for update in updates[starts[first]:starts[first + count]]:
+        if update.tagged:
+            index = getattr(update, bin_field)
+            sums[index] = model.add_signed32(sums.get(index, 0), update.h)
+    return sums
+
+
+def test_restart_cases_tell_the_releases_apart():
+    """Line and frame averages that start at release 1.1's SETTLED differ
+    from release 1.0 in every bin they touch, and so does the Welch
+    average of the band 0 channels.  Band 4 has settled either way by the
+    first whole segment, so its Welch average cannot tell them apart."""
+    for name in RESTART_CASES:
+        for channel in (0, 1):
+            stream, machine = restart_channel(name, channel)
+            _, old = restart_channel(name, channel, "1.0")
+            settled = next(n for n, sample in enumerate(machine.samples) if sample.settled)
+            first_beat = 16 * settled + 15 - 112 + 64
+            for start_field, bin_field, count in (("line_start", "line_bin", 4), ("frame_start", "frame_bin", 2)):
+                new_sums = raster_sums(machine.updates, start_field, bin_field, first_beat, count)
+                old_sums = raster_sums(old.updates, start_field, bin_field, first_beat, count)
+                assert all(new_sums[index] != old_sums[index] for index in new_sums), (name, channel, start_field)
+            band = machine.band_events[-1][1] if machine.band_events else stream["band"]
+            if band == 0:
+                new_powers = model.segments([sample.j for sample in machine.samples])[1]
+                old_powers = model.segments([sample.j for sample in old.samples])[1]
+                assert new_powers != old_powers, (name, channel)
+
+
+def test_release_1_1_cases_are_current():
+    cases = gen_cases.release_1_1_cases()
+    assert sorted(os.listdir(CASES_1_1)) == sorted(cases), "tests/cases/release_1_1 holds other cases"
+    with tempfile.TemporaryDirectory() as folder:
+        for name in cases:
+            gen_cases.write_case(folder, name, cases[name], "1.1")
+            written = sorted(os.listdir(os.path.join(folder, name)))
+            assert written == sorted(os.listdir(os.path.join(CASES_1_1, name))), "release_1_1/%s has other files" % name
+            for file_name in written:
+                fresh = open(os.path.join(folder, name, file_name)).read()
+                committed = open(os.path.join(CASES_1_1, name, file_name)).read()
+                assert fresh == committed, "tests/cases/release_1_1/%s/%s differs from the generator" % (name, file_name)
+
+
 def run_all():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
     failed = 0
