@@ -142,13 +142,17 @@ ci-layout: final
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit bench-size1 ci-layout own-checks
+ci: model-test ci-function unit bench-size1 ci-layout own-checks ci-eco1
 
-# A whole sign-off from the sources: every stage to GDS, the command, and the
-# project's own checks
+# A whole sign-off from the sources: release 1.0 to GDS and signed off,
+# then release 1.1's ECO on its final database and signed off, then the
+# project's own checks on both
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
-	$(MAKE) own-checks
+	$(MAKE) eco1
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) own-checks eco1-own-checks
 include flow/size1.mk
 include tb/size1.mk
 include flow/abutment.mk
+include eco/eco1.mk
