@@ -6,13 +6,16 @@ before any design work began.  Each finding was worked through as a concrete
 case, by reading and arithmetic, and the plan was then fixed.  R1 to R11 and
 the clarification C1 came from that review.  R12 to R15 were found by a second
 reading of the plan, after the specification had been written, and each is
-settled there.
+settled there.  W1 is the fault that release 1.1 fixes.  W2 to W7 were found
+by working cases through that change, in the specification, the interface and
+the patched band filter, cycle by cycle where the order of events matters.
 
 A finding is serious when the block would give wrong results in normal use or
 fail in silicon without any test showing it, and moderate when the failure
-needs a corner case or a test would miss it.  The column "covered by" names
-the bench run of the testbench (its ``+test`` name) or the layout check that
-covers the finding.  Sections are cited by short title from the
+needs a corner case or a test would miss it.  A minor finding leaves the
+results right, but a document or a test falls short.  The column "covered
+by" names the bench run of the testbench (its ``+test`` name) or the layout
+check that covers the finding.  Sections are cited by short title from the
 Charmeuse-JSE specification, the Charmeuse-JSE interface, and the project's
 floorplan and clocks and resets documents.  Every bench run named is written.
 Results are recorded in runs/ and are not claimed here.
@@ -228,6 +231,140 @@ Results are recorded in runs/ and are not claimed here.
        n = 6 after a restart would fix it (specification, "Band filter and
        settling").
      - model self-checks, ``bands``
+     - open, listed
+   * - W2
+     - moderate
+     - Release 1.1, band 4, SETTLE_4 = 1 and a constant pair sum of 1,000.
+       SETTLED rises after v[6], and a line average begins at the next start
+       of line.  The beat then leaving the delay line is about 100 beats
+       older than beat 111 (beat 9 at one beat per core cycle, in simulation
+       of the patched filter chain), so it is paired with w[2] and w[3].
+       Beats up to 59 use w[2] to w[5], the start-up loads, and the reference
+       model gives them h of 1,855 at beat 9, -172 at beat 12 and 10 to 12
+       from beat 28 to 45, where the settled value is 0.  The text says that
+       a small SETTLE_b can no longer let SETTLED rise during the start-up
+       transient, and its rule for a shorter SETTLE_b judges w at the band
+       filter.  A line or frame average that begins as SETTLED rises after
+       v[n] takes its first beats paired with w[n - 4] and w[n - 3], so the
+       rule is four samples short for these averages.  The example's 44 at
+       band 4 then leaves 1.6 LSB of h, and the reset value 82 leaves 1.9 LSB
+       after a full-scale start.
+     - Text only.  For line and frame averages the rule becomes
+       ``SETTLE_b >= 5 + ln(A / 32) * 2^24 / K`` (48 in the band 4 example,
+       77 for release 1.0), and the claim about small values is kept for
+       SETTLED and the Welch average.  After a restart a SETTLE_b below 5
+       still lets a line or frame average take beats paired with start-up w.
+       The reset values keep eleven time constants at the band filter, which
+       is about 10.4 at the first averaged beat in band 4 (specification,
+       "Settling length").
+     - ``restart_settle`` (its pass on case ``restart_early_line``: SETTLE_4
+       = 1 and a line average from beat 26, compared bin by bin with the
+       model), and the model self-check
+       ``test_release_1_1_line_averages_need_settle_of_5``
+     - fixed in the text
+   * - W3
+     - minor
+     - After a restart with SETTLE_b = 1, the general rule (the counter counts
+       from the sample that loads S, that sample included) sets SETTLED after
+       v[0], which also loads S in release 1.1.  The release 1.1 text and the
+       patched RTL set it after v[6].
+     - The general rule counts from the last sample that loads S
+       (specification, "Band filter and settling").
+     - model self-checks (SETTLED after sample 5 + SETTLE_b), ``restart_settle``
+     - fixed in the text
+   * - W4
+     - minor
+     - Band 4 after a restart, SETTLE_4 = 10, and SETTLE_4 written to 2 after
+       v[8], when the count is 3.  The RTL compares the count with SETTLE_b in
+       every cycle, so SETTLED rises in the cycle after the new value reaches
+       the band filter, without a new sample, and an armed average can begin
+       at once.  The specification sets SETTLED after the sample that brings
+       the count to SETTLE_b, and that sample never comes.  Writing 10 back
+       after SETTLED leaves it at 1.  The model and the bench change SETTLE_b
+       only together with a band write.  This holds in both releases.
+     - Text in both documents.  SETTLED is set in the cycle after the count is
+       found at or above SETTLE_b of the current band, a write of SETTLE_b
+       takes effect at once, and only a restart or a band event clears
+       SETTLED.  In release 1.1 a write before v[6] finds the count at 0
+       (specification, "Band filter and settling", and interface,
+       "Registers").
+     - ``restart_settle`` (its pass on case ``short``: SETTLE_4 written
+       below and above the running count, STATUS read after each write, and
+       a line average armed across the write)
+     - fixed in the text
+   * - W5
+     - minor
+     - After a restart, BAND is written while beats flow, so that the band
+       event reaches the band filter after beat 111 has left the front end
+       but before v[6] arrives there, about 17 core cycles later at one beat
+       per core cycle.  The RTL takes the write as before v[6] (S loaded up
+       to v[6], counted from v[6]).  The model places a write by the beats
+       already passed on and takes it as after v[6] (S loaded again at v[7],
+       counted from v[7]).  A write that reaches the band filter in the same
+       cycle as v[6] acts as one after v[6].  The interface gives neither
+       outcome, nor says that the order is free.  The same window lies
+       before every decimated sample, in both releases.
+     - Text.  A WRITE taken on ``host_in`` in cycle t reaches the band filter
+       at t + 3.  If beat 16 n + 15 leaves the front end in cycle c, the event
+       falls before v[n] for t <= c + 11 and after it for t >= c + 12.  While
+       beats flow the host cannot know c, so the order is free, and a known
+       order needs the stream held still (interface, "Registers").
+     - the release 1.1 receive-path unit testbench (``make unit-1-1``), which
+       sweeps the band write across v[6] and holds each outcome to the
+       model's write before v[6] or before v[7]
+     - fixed in the text
+   * - W6
+     - minor
+     - Release 1.1, band 4, SETTLE_4 = 1.  The pair sum is 1,000 on beats 0 to
+       65, ENABLE goes to 0 at beat 66, the input moves to -700, and ENABLE
+       returns to 1 at beat 700.  ENABLE does not clear the CIC and halfband,
+       so v[6] mixes beats from both sides of the gap, S is loaded with
+       306,515 against a new steady value of -358,400, and SETTLED rises with
+       w about 20,800 LSB of h away (reference model).  The text says that the
+       load takes a constant phase offset whole, which holds only if the
+       input did not change while ENABLE was 0.  The same mix follows every
+       return of ENABLE, in either release.
+     - Text.  About six decimated samples after ENABLE returns mix beats
+       from before and after the gap, so a SETTLE_b from the rule holds only
+       for an input that kept its offset while ENABLE was 0.  Otherwise the
+       reset values, which cover a step across the full range, apply
+       (specification, "Band filter and settling" and "Settling length").
+     - model self-checks ``test_enable_gap_mixes_the_input_in_both_releases``
+       and ``test_enable_gap_after_a_restart``, and ``band_change`` for ENABLE
+       events in the RTL.  No RTL run moves the offset while ENABLE is 0.
+     - fixed in the text
+   * - W7
+     - minor
+     - An RTL that took a band write between v[5] and v[6] as one after v[6]
+       (loading v[6] and v[7] and counting from v[7]) would pass the release
+       1.1 bench runs as written.  No run writes BAND between v[5] and v[6]
+       after a restart (the case writes fall before v[2] and before v[5]),
+       and only the model self-checks place events at v[6] and v[7].
+       The receive-path unit testbench, which can pull a receive reset at any
+       beat and so give a second restart before v[6], runs only the frozen
+       RTL with the release 1.0 cases.
+     - Tests.  A release 1.1 case with band writes at beat 112 (before v[6])
+       and beat 113 (after it), and the unit testbench run on the patched
+       sources with the release 1.1 cases and receive resets at beats 50 and
+       111.
+     - ``restart_settle`` (its pass on case ``restart_write_112``: channel 0
+       writes at beat 112, channel 1 at 113), and ``make unit-1-1`` with
+       receive resets at beats 50 and 111
+     - fixed
+   * - W8
+     - minor
+     - Found while the text for W5 was written.  A WRITE to BAND changes the
+       band filter's coefficient one cycle before its band event reaches the
+       filter.  With t = c + 12 or c + 13 (W5's terms), v[n] is filtered with
+       the new band's K although the event falls after v[n], which matches
+       neither outcome that the model gives.  Only w[n] differs, and S is
+       loaded again at v[n + 1], so only a line or frame average begun with
+       SETTLE_b below 5 can take a beat paired with that w[n].  Both
+       releases.
+     - Text (interface, "Registers").  The RTL is frozen and the window is
+       inside the span in which the order is already free.
+     - none.  The bench holds the stream still before every write, and the
+       unit testbench's sweep around v[6] cannot show it because v[6] loads S
      - open, listed
 
 Later changes to the architecture are reviewed in the same way and added to

@@ -393,7 +393,7 @@ and are read-only.
      - SETTLE_0 to SETTLE_4
      - rw
      - see the specification, "Band filter and settling"
-     - 23:0 settling length of band 0 to 4, in decimated samples, 1 to 2^24 - 1, counted from the band filter's load (after a channel restart from decimated sample 6, in release 1.0 from sample 0)
+     - 23:0 settling length of band 0 to 4, in decimated samples, 1 to 2^24 - 1, counted from the band filter's last load (after a channel restart from decimated sample 6, in release 1.0 from sample 0)
    * - 0x10
      - STATUS
      - ro
@@ -458,16 +458,52 @@ a receive reset or STOP since the last START), 16 CLEARING.
 
 A WRITE to BAND, even of the value it holds, or to CONTROL that changes
 ENABLE, is a band event.  SETTLED is 0 from a channel restart or band event
-until SETTLE_b decimated samples of the current band b have been counted.
+until the count of decimated samples reaches SETTLE_b of the current band b.
 After a band event the count starts at the first decimated sample after the
 event.  After a channel restart it starts at decimated sample 6, the first
 that the filter chain forms from received beats alone, so SETTLED rises at the
 earliest after sample 5 + SETTLE_b, and a band event before sample 6 does not
 move that start.  In release 1.0 the count after a restart started at sample
 0, so with the same SETTLE_b its SETTLED rose six samples (96 beats) earlier,
-while the band filter was still in its start-up transient.  The specification, section "Band
-filter and settling", gives the rule and the shortest SETTLE_b that a host
-can program for a known input.
+while the band filter was still in its start-up transient.  The
+specification, section "Band filter and settling", gives the rule and the
+shortest SETTLE_b that a host can program for a known input.
+
+The count runs on after SETTLED rises, and SETTLED is set whenever the count
+is at or above SETTLE_b, not only at a sample.  A WRITE of SETTLE_b therefore
+takes effect at once, in both releases.  A value at or below the count sets
+SETTLED three cycles after its payload word is taken, without waiting for a
+sample, and STATUS shows it one cycle later.  An armed average can begin from
+then on.  A value above the count leaves SETTLED as it is, so a SETTLED of 1
+stays 1 and a SETTLED of 0 rises when the count reaches the new value.  Only a
+channel restart or a band event clears SETTLED.  For example, with band 4
+after a restart and SETTLE_4 = 10, a write of 2 after sample 8 (count 3) sets
+SETTLED at once.  In release 1.1 the count stays 0 until sample 6 after a
+restart, so no write sets SETTLED before then.  The SETTLE of another band has
+no effect until that band is selected, which is itself a band event.
+
+A band event is ordered against the decimated samples at the band filter,
+where it meets them, and not against the beats at the pins.  When the WRITE
+word for BAND or CONTROL is taken on ``host_in`` in cycle t, the band event
+arrives there in cycle t + 3.  Decimated sample n (v[n] in the specification)
+arrives 15 cycles after beat 16 n + 15 (the beat that brings BEATS to
+16 n + 16) leaves the front end, so if that beat leaves in cycle c, the event
+falls before v[n] when t <= c + 11 and after v[n] when t >= c + 12.  This
+holds in both releases, for writes of BAND and of ENABLE.  While beats flow
+the host cannot know c, because the receive clock is asynchronous to ``clk``
+and beats wait in the receive FIFO.  A write can then fall on either side of a
+sample, and the order is free.  In release 1.1 this decides, for a write near
+v[6] after a restart, whether S is loaded up to v[6] and counted from v[6] or
+loaded again at v[7] and counted from v[7].  A known order needs the receive
+stream held still.  Once SAMPLES equals BEATS / 16 (rounded down), every
+sample formed from the beats passed on has left the band filter, and a write
+falls after all of them.
+
+A WRITE to BAND changes the band filter's coefficient one cycle before its band
+event arrives there.  When t is c + 12 or c + 13, v[n] is therefore filtered
+with the new band's coefficient although the event falls after it.  Only w[n]
+differs from the order above, and S is loaded again at v[n + 1], so only a line
+or frame average begun with SETTLE_b below 5 can take a beat paired with w[n].
 
 Averages
 --------
@@ -502,6 +538,13 @@ the host waits for the receive side to come back (BEATS counting again)
 before it starts an average.  A Welch segment that is already in the engine
 when its average is stopped is written to the accumulator but not counted in
 SEGMENTS_DONE.  SETTLED is taken in the cycle of a block's first sample.
+
+SETTLED judges w at the band filter, but a beat reaches the averager about 112
+beats after it entered the filter chain.  A line or frame average that begins
+as SETTLED rises after sample n therefore takes its first beats paired with
+w[n - 4] and w[n - 3].  A Welch average takes j straight from the band filter
+and has no such lag.  The specification, section "Settling length", gives the
+SETTLE_b that each average needs.
 
 The line sequence number counts start-of-line beats that reach the averager,
 from 0 at the first after the last channel restart.  The frame sequence number

@@ -161,13 +161,21 @@ decimated jitter sample sent to the spectrum engine is j[n] = sat16(e[n] >>>
 w[n] = v[n] and j[n] = 0.
 
 A settle counter restarts at 0 at every channel restart and band event and
-counts decimated samples from the sample that loads S, that sample included.
-SETTLED is 1 after the sample that brings the count to SETTLE_b of the current
-band b, and stays 1 until the next restart or event (the counter saturates).
+counts decimated samples from the last sample that loads S, that sample
+included.  It runs on after SETTLED rises and saturates at 2^24 - 1.  The band
+filter compares the count with SETTLE_b of the current band b in every cycle,
+not only at a sample, and sets SETTLED in the cycle after it finds the count
+at or above SETTLE_b.  Only a restart or a band event clears SETTLED.
+
+SETTLED therefore rises two cycles after the sample that brings the count to
+SETTLE_b.  A write of SETTLE_b takes effect at once.  A value at or below the
+running count sets SETTLED without waiting for a sample, and a value above it
+leaves SETTLED as it is, so a SETTLED of 1 stays 1 and a SETTLED of 0 rises
+when the count reaches the new value.
 
 After a band event, the first decimated sample loads S and is the first that
-the counter counts.  This is the same in both releases.  They differ only in
-what follows a channel restart.
+the counter counts.  All of this is the same in both releases.  They differ
+only in what follows a channel restart.
 
 Release 1.0
 ^^^^^^^^^^^
@@ -205,12 +213,22 @@ is, and cannot bring the load earlier, so S is still loaded from v[0] to v[6]
 and the count starts at v[6].  A second restart before v[6] starts the wait
 again from its own v[0].  ENABLE changes are band events, as in release 1.0.
 Beats discarded while ENABLE is 0 are not numbered, so v[6] is the seventh
-decimated sample after the restart however long ENABLE was 0.
+decimated sample after the restart however long ENABLE was 0.  ENABLE does
+not clear the CIC and halfband, though, so if ENABLE was 0 between two of the
+beats that v[6] is formed from (10 to 111), v[6] mixes beats from both sides
+of the gap.
 
-SETTLE_b keeps its range of 1 to 2^24 - 1.  The count starts at the load, so a
-small value can no longer let SETTLED rise during the start-up transient.
-With SETTLE_b = 1, for example, SETTLED is 1 after v[6], where release 1.0
-set it after v[0].
+SETTLE_b keeps its range of 1 to 2^24 - 1.  The count stays at 0 until v[6],
+so SETTLED cannot rise during the start-up transient whatever SETTLE_b is, and
+a write of SETTLE_b before v[6] cannot set it.  With SETTLE_b = 1, for
+example, SETTLED is 1 after v[6], where release 1.0 set it after v[0].  A
+Welch average, which takes j straight from the band filter and begins at a
+block boundary, then never takes a start-up sample.  A line or frame average
+still can, because its beats come through the delay line.  When SETTLED rises
+after v[n], the beats reaching the averager are paired with w[n - 4] and
+w[n - 3] (see "Settling length").  With SETTLE_b = 1 the first beats of such
+an average are paired with w[2] and w[3], two of the start-up loads, and only
+with SETTLE_b of 5 or more are all its beats paired with w[6] or later.
 
 Settling length
 ^^^^^^^^^^^^^^^
@@ -221,6 +239,23 @@ factor of (1 - K/2^24) each sample, which is at most e^(-K/2^24), so the time
 constant is 2^24/K samples (73,908 at band 0 and 7.39 at band 4).  We count w
 as settled once the error is below one LSB of h.  h keeps 4 fractional bits of
 the phase and v keeps 9, so one LSB of h is 32 units of v.
+
+Not every average sees w as the band filter has it when SETTLED rises.  The
+spectrum engine takes j[n] as the band filter makes it, but a beat reaches the
+averager through the delay line, 112 beats after it entered the filter chain
+(see "Beat-rate high-pass and delay").  v[n] reaches the band filter 15 cycles
+after beat 16 n + 15 has left the front end, and SETTLED rises 2 cycles after
+that.  At one beat per core cycle the averager is then taking beat 16 n - 87
+(beat 9 when n = 6).  If the beats stop after beat 16 n + 15, the next beat to
+reach it is 16 n - 96.  Every beat rate falls between the two, and both lie in
+b[n - 4] <= k < b[n - 3].  A line or frame average that begins as SETTLED
+rises after v[n] therefore takes its first beats paired with w[n - 4] and
+w[n - 3], four samples less settled than SETTLED shows.
+
+A Welch average needs no such margin.  Its first block starts at a sample j[n]
+taken with SETTLED after v[n].  j[n] is formed with w[n - 1], but the Hann
+coefficient T[0] is 0, so the first sample that counts is j[n + 1], which is
+formed with w[n].
 
 The SETTLE reset values are eleven time constants, which is what a start from
 zero against a full-scale input needs.  A full-scale pair sum (4,096) is 2^21
@@ -233,42 +268,88 @@ range just at the restart can leave twice that in the slow bands (about 70
 units of v after the reset count), and so can the load after a band event in
 either release.
 
-A host that knows its input can program a shorter SETTLE_b.  After a restart,
-release 1.1's load takes a constant phase offset whole.  The error left is the
-high-passed jitter in v[6], which for a sine jitter of peak A (in units of v,
-the pair sum's peak times 512) is at most A.  The load sample is the first
-counted, so w has settled when SETTLED rises if
+Counted to the w of the first averaged beat, four samples short of the band
+filter's count, the reset values give 10.99 time constants in bands 0 to 2,
+10.94 in band 3 and 10.43 in band 4 (77 of its 82 samples).  By the bound
+above, an error of full scale is left there at 1.1 LSB of h in bands 0 to 2,
+1.2 LSB in band 3 and 1.9 LSB (62 units of v) in band 4.  The exact factor
+differs much from the bound only in band 4, where (1 - K/2^24)^77 gives 0.9
+LSB.  For an error of full scale the reset values therefore fall short of the
+rules below, at the band filter and at the averager.  This is a known limit of
+the reset values in both releases, which are frozen in the RTL.  A host that
+needs the rules to hold for any input programs SETTLE_b by them with A = 2^21.
+
+A host that knows its input can program a shorter SETTLE_b.  After a band
+event, and after a restart in release 1.1, the load takes a constant phase
+offset whole.  The error left is the high-passed jitter in the load sample,
+which for a sine jitter of peak A (in units of v, the pair sum's peak times
+512) is at most A.  The load sample is the first counted, so w has settled
+when SETTLED rises, which is all that a Welch average needs, if
 
 ::
 
     SETTLE_b >= 1 + ln(A / 32) * 2^24 / K
 
+A line or frame average needs w settled four samples earlier:
+
+::
+
+    SETTLE_b >= 5 + ln(A / 32) * 2^24 / K
+
+Both rules hold as well for a SETTLE_b that is written while the count runs.
+SETTLED then rises between v[n] and v[n + 1], and the beats reaching the
+averager are no older than when it rises just after v[n].
+
 In release 1.0 the load after a restart was in effect a start from zero, so
-the same rule needed the offset plus the jitter peak in place of A.
+the rules needed the offset plus the jitter peak in place of A.
+
+ENABLE does not clear the CIC and halfband, and a decimated sample is formed
+from 102 beats.  After ENABLE returns, in either release, the load sample and
+the five or six samples after it therefore mix beats from before and after the
+gap, and so can v[6] after a restart in release 1.1 (see "Release 1.1").  The
+jitter on the two sides of the gap need not be in phase, so the rules then
+need its peak-to-peak value 2A in place of A, and they hold only if the input
+kept its offset while ENABLE was 0.  If the offset moved, its step (in units
+of v) must be added to 2A.
 
 As an example, take a pair sum with a constant offset of 1,000 (512,000 units
 of v) and a sine jitter of peak 20 (A = 10,240), at 1 kHz in band 0 and at
-200 kHz in band 4.  The rule gives the following lengths, in decimated samples
+200 kHz in band 4.  The rules give the following lengths, in decimated samples
 and in time at 4,640,625 samples a second:
 
 .. list-table::
    :header-rows: 1
 
    * - band
+     - average
      - release 1.0, ln(522,240 / 32) = 9.70
      - release 1.1, ln(10,240 / 32) = 5.77
      - reset value
    * - 0
+     - Welch
      - 716,924 (154.5 ms)
      - 426,329 (91.9 ms)
      - 812,993 (175.2 ms)
+   * - 0
+     - line, frame
+     - 716,928 (154.5 ms)
+     - 426,333 (91.9 ms)
+     - 812,993 (175.2 ms)
    * - 4
+     - Welch
      - 73 (15.7 us)
      - 44 (9.5 us)
      - 82 (17.7 us)
+   * - 4
+     - line, frame
+     - 77 (16.6 us)
+     - 48 (10.3 us)
+     - 82 (17.7 us)
 
 At band 0 the load saves the host about 60 ms after a restart.  At band 4 the
-time is short either way.
+time is short either way.  After ENABLE returns with the offset kept, the
+line and frame length at band 4 is 53 in either release (ln(20,480 / 32) =
+6.46).
 
 Beat-rate high-pass and delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
