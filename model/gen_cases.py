@@ -459,12 +459,12 @@ RESTART_JITTER = (dict(offset=800, raster=40, step=30, frame=20, tones=[(50, 310
                   dict(offset=-700, raster=30, step=-25, frame=25, tones=[(60, 655e3), (30, 1.13e6)], noise=12))
 
 
-def restart_case(bands, settles, events=((), ())):
-    line_scale, frame_scale = scales(THREE_G_WORDS, RESTART_LINES)
+def restart_case(bands, settles, events=((), ()), beats=RESTART_BEATS, words_per_line=THREE_G_WORDS, first_lines=(1, 3)):
+    line_scale, frame_scale = scales(words_per_line, RESTART_LINES)
     streams = []
     for channel in range(2):
-        stream = stream_settings(channel, 0, THREE_G_WORDS, RESTART_LINES, RESTART_BEATS, bands[channel], settles[channel],
-                                 first_line=1 + 2 * channel, wander=(0, 0.0), drift=0, burst=None,
+        stream = stream_settings(channel, 0, words_per_line, RESTART_LINES, beats, bands[channel], settles[channel],
+                                 first_line=first_lines[channel], wander=(0, 0.0), drift=0, burst=None,
                                  **RESTART_JITTER[channel])
         if events[channel]:
             stream["events"] = list(events[channel])
@@ -478,11 +478,40 @@ def restart_case(bands, settles, events=((), ())):
 EARLY_BAND_WRITES = (model.band_event(88, 0, 24), model.band_event(40, 4, 12))
 
 
+# Band writes on either side of v[6], with the bands and SETTLE values of
+# restart_band_event.  At position 112 the front end has passed on beats 0 to
+# 110, so the write falls before v[6] and the count starts at v[6].  At 113
+# beat 111 has been passed on and v[6] has loaded S, so the write loads S
+# again at v[7] and the count starts there.  The two cases swap the
+# positions between the channels, so each channel has both outcomes on the
+# same beats.
+LATE_BAND_WRITES = ((0, 24), (4, 12))
+LATE_BAND_BEATS = 4096
+
+
+def late_write_case(positions):
+    events = [[model.band_event(position, band, settle)] for position, (band, settle) in zip(positions, LATE_BAND_WRITES)]
+    return restart_case((4, 1), (16, 16), events, beats=LATE_BAND_BEATS)
+
+
+# SETTLE_4 = 1 and lines of 24 beats, so that a line and a frame start at
+# beat 26, the first start to reach the averager after SETTLED rises after
+# v[6].  Beats 26 to 59 are paired with w[3] to w[5], which v[3] to v[5]
+# loaded during the start-up transient.  These cases are short, for line
+# and frame averages only.
+EARLY_LINE_WORDS = 48
+EARLY_LINE_FIRST_LINE = RESTART_LINES
+
+
 def release_1_1_cases():
     cases = all_cases()
     cases["restart_band0"] = restart_case((0, 0), (16, 40))
     cases["restart_band4"] = restart_case((4, 4), (8, 12))
     cases["restart_band_event"] = restart_case((4, 1), (16, 16), ([EARLY_BAND_WRITES[0]], [EARLY_BAND_WRITES[1]]))
+    cases["restart_write_112"] = late_write_case((112, 113))
+    cases["restart_write_113"] = late_write_case((113, 112))
+    cases["restart_early_line"] = restart_case((4, 4), (1, 1), beats=LATE_BAND_BEATS, words_per_line=EARLY_LINE_WORDS,
+                                               first_lines=(EARLY_LINE_FIRST_LINE, EARLY_LINE_FIRST_LINE))
     return cases
 
 

@@ -528,6 +528,145 @@ def test_restart_cases_tell_the_releases_apart():
                 assert new_powers != old_powers, (name, channel)
 
 
+def test_band_writes_on_either_side_of_v6():
+    """At position 112 a band write falls before v[6], so S is loaded from v[0]
+    to v[6] and the count starts at v[6].  At 113 it falls after v[6], so v[7]
+    loads S again and the count starts at v[7].  Each channel has both
+    outcomes on the same beats, one in each case."""
+    outcomes = {}
+    for name in ("restart_write_112", "restart_write_113"):
+        for channel in (0, 1):
+            stream, machine = restart_channel(name, channel)
+            samples = read_samples(os.path.join(CASES_1_1, name, "samples%d.hex" % channel))
+            event = stream["events"][0]
+            loads = {112: 7, 113: 8}[event.position]
+            assert [sample.w for sample in samples[:loads]] == machine.v[:loads], (name, channel)
+            assert all(sample.j == 0 for sample in samples[:loads])
+            assert samples[loads].w != machine.v[loads], (name, channel)
+            flags = [sample.settled for sample in samples[:loads + event.settle]]
+            assert flags == [0] * (loads - 2 + event.settle) + [1, 1], (name, channel, flags)
+            outcomes.setdefault(channel, {})[event.position] = samples
+            stimulus = open(os.path.join(CASES_1_1, name, "stimulus%d.hex" % channel)).read()
+            assert outcomes[channel].setdefault("stimulus", stimulus) == stimulus, "%s channel %d has other beats" % (name, channel)
+    for channel in (0, 1):
+        assert outcomes[channel][112][7] != outcomes[channel][113][7]
+
+
+# The delay line of the specification, section "Beat-rate high-pass and delay"
+DELAY_BEATS = 112
+
+
+def pair_index(k):
+    """n of the wander pair w[n], w[n + 1] that beat k is interpolated from."""
+    n = (k + 36) // 16
+    assert model.wander_beat(n) <= k < model.wander_beat(n + 1)
+    return n
+
+
+def first_averaged_beat(samples):
+    """Earliest beat that can reach the averager while SETTLED is 1.  SETTLED
+    rises after sample n, which beat 16 n + 15 completes, and the delay line
+    then holds at least beats 16 n - 96 to 16 n + 15.  The wander path's
+    latency only moves the beat later, so this bound holds at any beat rate."""
+    settled = next(n for n, sample in enumerate(samples) if sample.settled)
+    return 16 * settled + 16 - DELAY_BEATS
+
+
+def test_release_1_1_line_averages_need_settle_of_5():
+    """After a restart in release 1.1, a line or frame average that begins as
+    SETTLED rises can take beats paired with w[2] to w[5], which the start-up
+    transient loaded.  The shortest SETTLE_b that keeps them out is 5: with 5
+    the first beat that can be averaged is 64, paired with w[6] and w[7], and
+    with 4 it is 48, paired with w[5] and w[6].  For a constant pair sum of
+    1,000 in band 4 the settled h is 0, so with 5 every averaged h is 0 and
+    with 4 some are not.  SETTLE_4 = 1 is the example of finding W2 in the
+    design review."""
+    beats = [(0, 0, 0, 500, 500)] * 2000
+    start_up_pairs = {}
+    nonzero = {}
+    for settle in range(1, 10):
+        updates, samples = model.Channel(band=4, settle=settle, release="1.1").run(beats)
+        first = max(first_averaged_beat(samples), 0)
+        start_up_pairs[settle] = [k for k in range(first, len(updates)) if pair_index(k) < model.STARTUP_SAMPLES]
+        nonzero[settle] = [updates[k].h for k in range(first, len(updates)) if updates[k].h != 0]
+        if settle == 1:
+            assert [updates[k].h for k in (9, 12)] == [1855, -172]
+            assert all(10 <= updates[k].h <= 12 for k in range(28, 46))
+    shortest = min((settle for settle in start_up_pairs if not start_up_pairs[settle]), default=None)
+    assert shortest == 5, start_up_pairs
+    assert all(not start_up_pairs[settle] and not nonzero[settle] for settle in range(5, 10))
+    assert start_up_pairs[4][0] == 48 and nonzero[4][0] == 8, (start_up_pairs[4], nonzero[4])
+
+
+def test_early_line_case_averages_start_up_pairs():
+    """In case restart_early_line SETTLED rises after v[6], and the first line
+    and frame start to reach the averager after it is beat 26.  The beats
+    from there to 59 are paired with w[3] to w[5]."""
+    for channel in (0, 1):
+        stream, machine = restart_channel("restart_early_line", channel)
+        assert next(n for n, sample in enumerate(machine.samples) if sample.settled) == model.STARTUP_SAMPLES
+        lines = [k for k, update in enumerate(machine.updates) if update.line_start]
+        frames = [k for k, update in enumerate(machine.updates) if update.frame_start]
+        assert lines[:3] == [2, 26, 50] and frames[0] == 26, (lines[:3], frames[:1])
+        assert sorted(set(pair_index(k) for k in range(26, 60))) == [3, 4, 5]
+
+
+# ENABLE and the input's offset
+
+def enable_gap(release, settle, disable_at, enable_at, after, beats=6000):
+    """Band 4 from a restart with a constant pair sum of 1,000, ENABLE 0 from
+    beat disable_at to enable_at, and the pair sum after from disable_at on.
+    Returns v, the samples, the sample of the last band event and the error
+    of w in units of v when SETTLED is next 1 after it."""
+    half = after // 2
+    stream = [(0, 0, 0, 500, 500)] * disable_at + [(0, 0, 0, half, after - half)] * (beats - disable_at)
+    machine = model.Channel(band=4, settle=settle, release=release)
+    _, samples = machine.run(stream, [model.enable_event(disable_at, 0), model.enable_event(enable_at, 1)])
+    event = machine.band_events[-1][0]
+    settled = next(n for n in range(event, len(samples)) if samples[n].settled)
+    return machine.v, samples, event, samples[settled].w - after * 512
+
+
+def test_enable_gap_mixes_the_input_in_both_releases():
+    """ENABLE does not clear the CIC and halfband.  The six decimated samples
+    after ENABLE returns mix beats from before and after the gap, and the band
+    event of the return loads S from the first of them.  The load therefore
+    takes a constant offset whole only if the input kept it while ENABLE was
+    0.  If the input moved, w is far off when SETTLED rises, even with the
+    SETTLE_b that the specification's rule gives for a known jitter (44 in
+    band 4), and the reset value is what covers it.  This is the same in both
+    releases."""
+    for release in model.RELEASES:
+        for settle in (1, 44):
+            v, samples, event, error = enable_gap(release, settle, 3000, 3600, -700)
+            assert v[event - 1] == 512000 and v[event + 6] == -358400
+            assert all(value not in (512000, -358400) for value in v[event:event + 6]), v[event:event + 7]
+            assert samples[event].w == v[event] and samples[event].j == 0
+            assert abs(error) > 32, (release, settle, error)
+            if settle == 1:
+                assert abs(error) > 20000 * 32
+
+            _, _, _, error = enable_gap(release, settle, 3000, 3600, 1000)
+            assert error == 0, (release, settle, error)
+
+
+def test_enable_gap_after_a_restart():
+    """Finding W6 of the design review: band 4, SETTLE_4 = 1, a pair sum of
+    1,000 on beats 0 to 65, ENABLE 0 at beat 66 and the pair sum -700 from
+    there, ENABLE 1 at beat 700.  Both events fall before v[4].  Release 1.1
+    loads S up to v[6], which mixes both sides, and SETTLED rises with w about
+    20,779 LSB of h from the new offset.  Release 1.0 loads from v[4] and is
+    as far off.  An input that kept its offset loads exactly in release 1.1."""
+    v, samples, event, error = enable_gap("1.1", 1, 66, 700, -700)
+    assert event == 4 and v[6] == 306515 and samples[6].w == 306515
+    assert [sample.settled for sample in samples[:8]] == [0] * 6 + [1, 1]
+    assert error == 306515 + 358400 and round(error / 32) == 20779
+    _, _, event, error = enable_gap("1.0", 1, 66, 700, -700)
+    assert event == 4 and abs(error) > 20000 * 32
+    _, _, _, error = enable_gap("1.1", 1, 66, 700, 1000)
+    assert error == 0
+
+
 def test_release_1_1_cases_are_current():
     cases = gen_cases.release_1_1_cases()
     assert sorted(os.listdir(CASES_1_1)) == sorted(cases), "tests/cases/release_1_1 holds other cases"
