@@ -8,7 +8,7 @@
 ECO_DIR := build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_DIRS := rtl tb
+ECO_SOURCE_DIRS := rtl tb tests/unit
 
 .PHONY: eco1-sources
 
@@ -21,7 +21,7 @@ $(ECO_DIR)/sources.sha256: FORCE
 $(ECO_SRC)/patched.sha256: $(ECO_DIR)/sources.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCE_DIRS) $(ECO_SRC)/
+	cp -r --parents $(ECO_SOURCE_DIRS) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
@@ -251,7 +251,7 @@ eco1-abutment-trial:
 # patched RTL, the ECO stage on CI's routed release 1.0, the layout and
 # timing checks that CI runs for release 1.0, and the own checks
 .PHONY: ci-eco1 ci-eco1-function ci-eco1-layout
-ci-eco1: ci-eco1-function ci-eco1-layout eco1-own-checks test-eco1-checks
+ci-eco1: ci-eco1-function unit-1-1 ci-eco1-layout eco1-own-checks test-eco1-checks
 
 ci-eco1-function: eco1-sources
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_eco1
@@ -284,3 +284,9 @@ test-eco1-checks: $(ECO_FINAL)/jse.odb $(ECO_DIR)/edits.tcl
 	$(call equiv_job,$(CHECK_TOP),$(ECO_FINAL)/jse.v,$(ECO_FROZEN_EQUIV),$(EQUIV_LIBERTY),$(RTL))
 	( $(call equiv_run,$(ECO_FROZEN_EQUIV)) ) > $(ECO_CASES)/equiv_frozen.log 2>&1; status=$$?; cat $(ECO_CASES)/equiv_frozen.log; \
 	    test $$status -ne 0 && grep -q "$(ECO_EQUIV_DIFFERENCE)" $(ECO_CASES)/equiv_frozen.log
+
+# Receive path unit testbench of release 1.1 on the patched sources
+.PHONY: unit-1-1
+unit-1-1: eco1-sources
+	sh $(ECO_SRC)/tests/unit/run_filter.sh
+	WORK=$(CURDIR)/build/eco1_unit/filter_bad sh $(ECO_SRC)/tests/unit/run_filter.sh --bad
