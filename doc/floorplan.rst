@@ -473,10 +473,14 @@ it, so the drop at its middle is about I R / 8 = 12 mV (0.7%) fed at both
 ends.  A lower-arm strap of 1.49 mm fed at one end drops about I R / 2 =
 0.0285 x 1,490 / 10 x 6 mA / 2 = 13 mV (0.7%).
 
-The measured drop, on the workload's activity with the SRAMs at 8 mW, is
-0.89% on VPWR and 0.77% on VGND (run r02, 265 mW in all), well inside 3%.
-Because the logic draws about twice the first estimate, the margin is
-smaller than the estimate suggests, but still more than a factor of three.
+The measured drop is 0.89% on VPWR and 0.76% on VGND at 266.7 mW (run
+r11, the same as r07), well inside 3%.  Sign-off counts each SRAM at its own
+Liberty power (3.8 to 5.5 mW, nearly all clock-pin energy) plus the
+specification's 8 mW, so the SRAMs take 176 mW of that, not 112 mW, and the
+logic about 91 mW against the 70 mW estimated.  The measured drop is
+therefore conservative against the specification's 8 mW an SRAM, and still
+more than a factor of three inside the limit.  The integration notes,
+section "Power", give the split.
 
 Timing budget
 -------------

@@ -11,9 +11,16 @@ supply pins are on the outer edges.  These notes give what the chip needs to
 place, connect, clock, power and test the block.  The ports and their
 behaviour are in the Charmeuse-JSE interface document.
 
-Unless a figure names another run, it comes from the layout signed off in
-run r07 (see the README for its commit).  Figures on paths through an SRAM
-are estimates, because the SRAMs have typical timing views only.
+The hand-off views are release 1.1's: release 1.0's routed layout with one
+functional ECO in the band filters (the load after a restart, see the
+specification's section "Band filter and settling").  The ECO moved no
+released cell, and its abstract, pin order and PHY black box are the same as
+release 1.0's, line for line (``make eco1-views-compare``).  Unless a figure
+names another run, it comes from release 1.0's layout signed off in run r07
+and again in r11.  Release 1.1's figures (run r12) differ from those by 3 ps
+of slack or less, as the README's targets table shows.  Figures on paths
+through an SRAM are estimates, because the SRAMs have typical timing views
+only.
 
 Placement and keep-outs
 -----------------------
@@ -430,14 +437,115 @@ The straps of the lower arm stop just short of the notch's right edge and
 have no pin there, because the PHY lies beyond it.  They are fed from the
 right edge alone, so the chip grid must reach every right-edge pin.
 
-In the testbench's workload, with each SRAM taken at 8 mW as the
-specification does, the block draws 267 mW at 1.80 V and the typical corner,
-about 148 mA on each rail.  With the block fed only at these pins, the
-static IR drop is 0.89% on ``VPWR`` and 0.76% on ``VGND`` (run r07).  The
-specification's limit of 3% per rail is the block's own share: the chip
-grid's drop up to our pins adds to it, so the chip's budget for each rail
-must leave room for both levels.  The 8 mW per SRAM is an estimate, not a
-figure from the SRAM's views.
+The block's power is taken from the testbench's workload (both channels in
+3G at 74.25 MHz) at the typical corner, 1.80 V and 25 C, in ``func``, and
+the IR analysis draws this same power.  Every cell and SRAM is first
+taken at its Liberty power with the workload's activity.  The sign-off
+limits then add 8 mW to each of the 14 SRAMs on top of that, so an SRAM is
+counted at its Liberty power plus 8 mW (11.85 or 13.54 mW), not at the
+specification's 8 mW.  The split can be read off each sign-off folder
+(``build/signoff/jse`` for release 1.0, ``build/signoff/jse-eco1`` for
+release 1.1).  The power check's script computes Liberty power alone, and
+the SRAMs' rows in ``power/instances.tsv`` add up to 64.01 mW.  The macro
+group in ``report.json`` is exactly 112.00 mW more than that, and the IR
+analysis's input (``ir/VPWR.tcl``) gives every SRAM its Liberty figure plus
+8.000 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - release 1.0
+     - release 1.1
+     - taken from
+   * - logic (combinational cells)
+     - 5.15
+     - 5.18
+     - ``report.json``, ``combinational_power_mw``
+   * - clock network
+     - 41.60
+     - 41.61
+     - ``report.json``, ``clock_power_mw``
+   * - registers (sequential cells)
+     - 43.99
+     - 44.02
+     - ``report.json``, ``sequential_power_mw``
+   * - SRAMs, Liberty power
+     - 64.01
+     - 64.01
+     - ``power/instances.tsv``, the 14 SRAM rows
+   * - SRAMs, added by sign-off (14 x 8 mW)
+     - 112.00
+     - 112.00
+     - ``report.json``, ``macro_power_mw`` less the row above
+   * - pads and other
+     - 0.00
+     - 0.00
+     - ``report.json``, ``pad_power_mw``
+   * - total
+     - 266.75
+     - 266.83
+     - ``report.json``, ``power_mw``
+
+Release 1.0's figures come from the release 1.0 sign-off run (r11) and
+release 1.1's from the release 1.1 sign-off run (r10), whose workload runs
+on release 1.1's cases.  Unrounded, the groups add up to ``power_mw`` in
+both runs.  The release 1.1 column adds up to 266.82 mW only because each
+entry is rounded on its own.  Leakage (0.18 mW, all but 0.8 uW of it in the
+SRAMs) is inside the groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - instances
+     - Liberty power, each (mW)
+     - counted by sign-off, each (mW)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 6
+     - 5.54
+     - 13.54
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 8
+     - 3.85
+     - 11.85
+
+The SRAMs' Liberty power is nearly all clock-pin energy.  Their views give
+each clock pin 13.81 pJ (512x32) or 9.59 pJ (256x32) on every edge, whether
+the port is selected or not, so two ports clocked at 100 MHz draw 5.52 or
+3.84 mW.  Leakage adds 18 or 10 uW.  This share does not follow the
+workload, and it is the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - current on each rail (mA)
+     - release 1.0
+     - release 1.1
+   * - sign-off power at 1.80 V
+     - 148.2
+     - 148.2
+   * - IR analysis, current into the 22 pins of ``VPWR`` / ``VGND``
+       (``ir/VPWR.current.csv``, ``ir/VGND.current.csv``)
+     - 148.2 / 148.2
+     - 148.2 / 148.2
+   * - each SRAM at 8 mW, that is the total less the SRAMs' Liberty power
+       (202.73 and 202.81 mW)
+     - 112.6
+     - 112.7
+
+With the block fed only at these pins, the static IR drop is 0.89% (16.0 mV)
+on ``VPWR`` and 0.76% (13.7 mV) on ``VGND`` in both releases (``ir/VPWR.log``
+and ``ir/VGND.log``).  Both worst points are SRAM supply pins.  These figures
+are conservative against the specification's 8 mW per SRAM, because the
+analysis draws 35.6 mA more on each rail than that basis would, and in a
+resistive grid fed at fixed pins less current at any instance can only
+lower the drop at every point.  The specification's limit of 3% per rail is
+the block's own share.  The chip grid's drop up to our pins adds to it, so
+the chip's budget for each rail must leave room for both levels.  The SRAM
+power is an estimate in either form.  The Liberty figures come from
+typical-only views, and the 8 mW is the specification's own figure, not one
+from the views.
 
 Scan
 ----
@@ -474,12 +582,14 @@ full load takes 1,420 cycles.  No capture mode has been timed.
 Hand-off files
 --------------
 
-``make handoff`` builds the final layout and the views if needed, and
-collects everything below in ``build/jse/handoff/``, with a SHA256SUMS list.
-It stops, naming the missing file, when the IR logs of a whole sign-off run
-are absent (``build/signoff/jse/ir``, or another run given by ``IR_DIR``).
-It also stops unless the SDC and model checks pass, which need a sign-off
-run of the same layout (``HANDOFF_SIGNOFF``).
+``make eco1-handoff`` builds release 1.1's layout and views if needed, and
+collects everything below in ``build/eco1/handoff/``, with a SHA256SUMS list.
+``make handoff`` does the same for release 1.0 in ``build/jse/handoff/``.
+Each stops, naming the missing file, when the IR logs of a whole sign-off
+run are absent (``build/signoff/jse-eco1/ir`` and ``build/signoff/jse/ir``,
+or another run given by ``ECO_IR_DIR`` or ``IR_DIR``).  Each also stops
+unless the SDC and model checks pass, which need a sign-off run of the same
+layout (``ECO_HANDOFF_SIGNOFF``, ``HANDOFF_SIGNOFF``).
 
 .. list-table::
    :header-rows: 1
@@ -519,21 +629,26 @@ can be judged only at the chip:
   port path at each corner, but the chip's clock tree, the PHY's timing and
   the wires between us decide the receive and host paths.  Time the chip
   flat, with our netlist and SPEF, before sign-off.
-* IR drop with the chip grid.  Our 0.89% is measured from our own pins.  The
-  chip's drop to those pins adds to it.
+* IR drop with the chip grid.  Our 0.89% is measured from our own pins,
+  with each SRAM at its Liberty power plus 8 mW.  The chip's drop to those
+  pins adds to it.
 * The SRAMs' views.  They are typical only, so every path through an SRAM,
   and every model arc that passes one, is an estimate at ss and ff, and so is
-  the SRAM share of the power.
+  the SRAMs' Liberty power (64.01 mW of the block's 267 mW).
 
 Known limits
 ------------
 
-* After a channel restart, the band filter's first load from v[0] is in
-  effect a zero start (W1 in the design review).  Results stay right because
-  the settle count covers it.
+* In release 1.0 the band filter's first load after a channel restart,
+  from v[0], is in effect a zero start (W1 in the design review).  Release
+  1.1 loads up to v[6] and counts SETTLE from there, so a host can program a
+  short SETTLE after a restart.  A band write while beats flow can fall on
+  either side of a decimated sample, and BAND's coefficient reaches the band
+  filter a cycle before its event (W5 and W8, interface, "Registers").
 * ``CHANNELS`` = 1 is simulated (``make bench-size1``) and built through
   placement and scan (run r04), but not routed or signed off.
 * Every figure that rests on the SRAM views (timing through an SRAM, the
-  SRAM power, and so the IR drop) is an estimate.
+  SRAMs' Liberty power, and so the total power, the supply current and the
+  IR drop) is an estimate.
 * The PHY black box has no supply pins and a full obstruction.  It only holds
   the pin positions until the PHY's abstract arrives.

@@ -108,3 +108,30 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 1.005 final, L 5.727
+   * - r10 release 1.1 ECO, first whole sign-off
+     - 7bca5c4 (working tree)
+     - ECO on release 1.0's final database, whole sign-off: 30 pass, record had no row yet
+     - +0.480
+     - 0
+     - +0.088
+     - 0
+     - 0 router, KLayout pass
+     - 1.007 final, L 5.727
+   * - r11 release 1.0 again
+     - 7bca5c4
+     - make final, whole sign-off SIGNOFF PASS, record 18 of 18 equal to r07
+     - +0.482
+     - 0
+     - +0.087
+     - 0
+     - 0 router, KLayout pass
+     - 1.005 final, L 5.727
+   * - r12 release 1.1 recorded
+     - 6b4e8ee
+     - whole sign-off of the ECO with --record, SIGNOFF PASS
+     - +0.480
+     - 0
+     - +0.088
+     - 0
+     - 0 router, KLayout pass
+     - 1.007 final, L 5.727
