@@ -251,7 +251,7 @@ eco1-abutment-trial:
 # patched RTL, the ECO stage on CI's routed release 1.0, the layout and
 # timing checks that CI runs for release 1.0, and the own checks
 .PHONY: ci-eco1 ci-eco1-function ci-eco1-layout
-ci-eco1: ci-eco1-function unit-1-1 ci-eco1-layout eco1-own-checks test-eco1-checks
+ci-eco1: ci-eco1-function eco1-bench-first unit-1-1 ci-eco1-layout eco1-own-checks test-eco1-checks
 
 ci-eco1-function: eco1-sources
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_eco1
@@ -290,3 +290,30 @@ test-eco1-checks: $(ECO_FINAL)/jse.odb $(ECO_DIR)/edits.tcl
 unit-1-1: eco1-sources
 	sh $(ECO_SRC)/tests/unit/run_filter.sh
 	WORK=$(CURDIR)/build/eco1_unit/filter_bad sh $(ECO_SRC)/tests/unit/run_filter.sh --bad
+
+# Test first: the release 1.1 bench run restart_settle fails on the frozen
+# RTL and passes on the patched RTL, each built with the patched bench.
+ECO_BENCH := $(ECO_DIR)/bench_first
+ECO_BENCH_RUN := +test=restart_settle +cases=tests/cases/release_1_1 +seed=1 +period_ns=10.0
+
+.PHONY: eco1-bench-first
+eco1-bench-first: eco1-sources
+	@test -d "$(SIZE1_CELL_MODELS)" || { echo "eco1-bench-first: no cell models in $(SIZE1_CELL_MODELS)"; exit 1; }
+	rm -rf $(ECO_BENCH)
+	mkdir -p $(ECO_BENCH)
+	@status=0; \
+	for rtl in frozen patched; do \
+	    sources="$(RTL)"; test $$rtl = patched && sources="$(ECO_RTL)"; \
+	    MAKEFLAGS= $(SIM_VERILATE) --binary --timing --threads 1 -j $(BENCH_SIZE1_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
+	        --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -I$(ECO_SRC)/tb --top-module jse_tb -Mdir $(ECO_BENCH)/$$rtl \
+	        $(ECO_SRC)/tb/jse_tb_lane.sv $(ECO_SRC)/tb/jse_tb.sv $$sources $(sort $(wildcard tb/models/*.v)) \
+	        -v $(SIZE1_CELL_MODELS)/primitives.v -v $(SIZE1_CELL_MODELS)/sky130_fd_sc_hd.v \
+	        > $(ECO_BENCH)/build_$$rtl.log 2>&1 || { tail -20 $(ECO_BENCH)/build_$$rtl.log; exit 1; }; \
+	    $(ECO_BENCH)/$$rtl/Vjse_tb $(ECO_BENCH_RUN) > $(ECO_BENCH)/$$rtl.log 2>&1; \
+	    echo "$$rtl RTL: $$(grep -c ERROR $(ECO_BENCH)/$$rtl.log) errors, $$(grep -E '^BENCH (PASS|FAIL)' $(ECO_BENCH)/$$rtl.log || echo 'no verdict')"; \
+	    grep -m 3 ERROR $(ECO_BENCH)/$$rtl.log; \
+	done; \
+	grep -q '^BENCH FAIL' $(ECO_BENCH)/frozen.log || { echo "eco1-bench-first: restart_settle did not fail on the frozen RTL"; status=1; }; \
+	grep -q '^BENCH PASS' $(ECO_BENCH)/patched.log && ! grep -q -E 'BENCH FAIL|%Error' $(ECO_BENCH)/patched.log || \
+	    { echo "eco1-bench-first: restart_settle did not pass on the patched RTL"; status=1; }; \
+	exit $$status
