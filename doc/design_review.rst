@@ -226,12 +226,17 @@ Results are recorded in runs/ and are not claimed here.
        against a steady 512,000, and v settles only from n = 6).  Loading the
        band filter's state from v[0] is then in effect a start from zero, so
        a 10 Hz band gains nothing from the load after a restart.
-     - No change yet.  SETTLE still covers the transient, so results stay
-       right, and the load works as intended after a band event.  Loading at
-       n = 6 after a restart would fix it (specification, "Band filter and
-       settling").
-     - model self-checks, ``bands``
-     - open, listed
+     - Release 1.0: no change, since SETTLE still covers the transient, so
+       results stay right, and the load works as intended after a band
+       event.  Release 1.1 loads S from every sample up to v[6] after a
+       restart and starts the settle count there (specification, "Band
+       filter and settling").
+     - model self-checks, ``bands``; in release 1.1, ``restart_settle``
+       (fails on the frozen RTL, ``make eco1-bench-first``), the release 1.1
+       model self-checks and ``make unit-1-1``
+     - fixed in release 1.1 (patch eco/band_filter_load.patch), signed off
+       in run r12 and in the release run r13 from a fresh clone; release 1.0
+       keeps it
    * - W2
      - moderate
      - Release 1.1, band 4, SETTLE_4 = 1 and a constant pair sum of 1,000.

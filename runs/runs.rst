@@ -135,3 +135,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 1.007 final, L 5.727
+   * - r13 release 1.1, fresh clone
+     - ccdee3a
+     - make signoff (both releases) and --release SIGNOFF PASS, both hand-offs built and compared, abutment trials
+     - +0.480
+     - 0
+     - +0.088
+     - 0
+     - 0 router, KLayout pass
+     - 1.007 final, L 5.727

@@ -24,17 +24,19 @@ release 1.0's (doc/layout.png).
 ## Targets and results
 
 Both releases are signed off by the `signoff` command with the
-specification's locked limits compared. Release 1.0 is commit 41a3c42
-(runs r07 and r09); its design files are unchanged, and run r11 signed it
-off again in this session with every recorded figure equal to r07's.
-Release 1.1 is signed off in run r12 (commit 6b4e8ee, whose design files
-the release commit keeps, main checkout, `signoff run
-signoff/jse-eco1.toml --record`): SIGNOFF PASS, 30 checks passing with
-frozen and the ECO goals among them, the record being written by that run.
-Figures below are from r11 for release 1.0 and r12 for release 1.1; runs/
-holds their records.
+specification's locked limits compared. Release 1.1 is commit ccdee3a. In
+its release run r13, from a fresh clone with the locked limits beside it,
+`make signoff` built release 1.0 and signed it off (SIGNOFF PASS, 30
+checks), built release 1.1 by the ECO and signed it off (SIGNOFF PASS, 31
+checks, frozen, the ECO goals and record among them), and ran the own
+checks of both, all passing; `signoff run signoff/jse-eco1.toml --release`
+then passed with nothing open. Release 1.0 is commit 41a3c42 (runs r07 and
+r09), and its design files are unchanged since. The figures below are from
+run r13 (commit ccdee3a); each equals the recorded figures of run r11 for
+release 1.0 (commit 7bca5c4, the same as r07) and run r12 for release 1.1
+(commit 6b4e8ee). runs/ holds their records.
 
-| target (the specification's) | release 1.0 (r11) | release 1.1 (r12) | state |
+| target (the specification's) | release 1.0 (r13, ccdee3a) | release 1.1 (r13, ccdee3a) | state |
 |---|---|---|---|
 | core clock 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup slack +0.482 ns | +0.480 ns | met |
 | hold at every corner, 50 ps uncertainty | hold slack +0.087 ns | +0.088 ns | met |
@@ -63,7 +65,7 @@ rail, where 8 mW per SRAM would give 112.6 mA, and it overstates the drop
 on the specification's basis. The integration notes, section "Power", give
 the split for both releases.
 
-| power in the workload (mW) | release 1.0 (r11) | release 1.1 (r10) |
+| power in the workload (mW) | release 1.0 (r11, 7bca5c4) | release 1.1 (r10, 7bca5c4; r12 and r13 equal) |
 |---|---|---|
 | logic | 5.15 | 5.18 |
 | clock network | 41.60 | 41.61 |
@@ -74,8 +76,9 @@ the split for both releases.
 
 ## State
 
-Closed: every target above, in release 1.0 (runs r07, r09, r11) and in
-release 1.1 (run r12). W1 of the design review is fixed by release 1.1. The
+Closed: every target above, in release 1.0 (runs r07, r09, r11, r13) and
+in release 1.1 (runs r12 and r13). W1 of the design review is fixed by
+release 1.1 and closed there. The
 RTL of release 1.0 is frozen and unchanged; release 1.1's change stands as
 patches in eco/, applied by make to a copy. The hand-off views of both
 releases are built and checked by `make handoff` and `make eco1-handoff`.
@@ -151,8 +154,14 @@ The change reached the block as a late functional fix does after hand-off:
   release 1.0's, and its abstract, pin order and PHY black box equal release
   1.0's line for line; the abutment trial passes on them.
 
-The commit that adds this section is release 1.1. Its release run from a
-fresh clone (r13) is recorded by the commit after it.
+Release 1.1 is commit ccdee3a. From a fresh clone of it (run r13), `make
+signoff` signed off both releases and ran their own checks, the release
+run of `signoff/jse-eco1.toml` passed with nothing open, `make handoff` and
+`make eco1-handoff` built and checked both releases' views, `make
+eco1-views-compare` found release 1.1's abstract, pin order and PHY black
+box equal to release 1.0's, and the abutment trial passed on each. Later
+commits add the records of that run and the test that shows the new bench
+run failing on the frozen RTL (`make eco1-bench-first`).
 
 ## Release 1.0
 
@@ -163,7 +172,8 @@ and `signoff run signoff/jse.toml --release` both ended in SIGNOFF PASS
 with 30 checks passing and the own checks passing, every recorded figure
 repeated run r07's exactly (the final DEF had the same checksum), and
 `make handoff` and `make abutment-trial` built and checked every hand-off
-view. Later commits add only the records of that run.
+view. The commit after it adds only the records of that run; release 1.1
+then leaves release 1.0's design files as they are.
 
 Closed for the release:
 
