@@ -248,10 +248,13 @@ eco1-abutment-trial:
 	$(call abutment_run,$(ECO_DIR))
 
 # Continuous integration of release 1.1: the function group on the
-# patched RTL, the ECO stage on CI's routed release 1.0, the layout and
-# timing checks that CI runs for release 1.0, and the own checks
+# patched RTL, the new bench run against the frozen RTL, the unit
+# testbench, the ECO stage on CI's routed release 1.0 and the own checks.
+# Sign-off's layout and timing groups on the ECO (ci-eco1-layout) and the
+# failure tests of the own checks (test-eco1-checks) took CI to 34 minutes
+# and stay out of it; make signoff runs the whole sign-off of the ECO.
 .PHONY: ci-eco1 ci-eco1-function ci-eco1-layout
-ci-eco1: ci-eco1-function eco1-bench-first unit-1-1 ci-eco1-layout eco1-own-checks test-eco1-checks
+ci-eco1: ci-eco1-function eco1-bench-first unit-1-1 eco1 eco1-own-checks
 
 ci-eco1-function: eco1-sources
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function_eco1
