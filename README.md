@@ -203,14 +203,15 @@ coverage, mutants), the unit testbenches, the size-1 testbench, the layout
 flow at full size through detailed routing, the flow's own ECO stage and
 extraction, early sign-off on the placed database, sign-off's layout and
 timing groups, and the project's own checks. For release 1.1 it then runs
-the function group of `signoff/jse-eco1.toml` on the patched RTL, the
-release 1.1 unit testbench, the ECO stage on CI's routed release 1.0,
-sign-off's frozen, layout and timing groups on the ECO's layout, the own
-checks on it, and the tests that show those checks failing on bad inputs.
-A trial of `make ci` from a fresh clone of commit 6b4e8ee with an empty
-HOME passed in 32 minutes, two over the 30-minute budget, while a whole
-sign-off ran beside it for its first 23 minutes; release 1.0's part alone
-took 15 minutes before (commit fb7ffd4).
+the function group of `signoff/jse-eco1.toml` on the patched RTL, the new
+bench run against the frozen RTL (`make eco1-bench-first`), the release 1.1
+unit testbench, the ECO stage on CI's routed release 1.0, and the own
+checks on the ECO's netlist and layout. It passed in 24 minutes from a fresh
+clone of commit 616993f with an empty HOME. Sign-off's layout and timing
+groups on the ECO (`make ci-eco1-layout`) and the failure tests of release
+1.1's own checks (`make test-eco1-checks`) stay out of CI, because with
+them CI took 34 minutes (commit 343cfac); `make signoff` runs the ECO's
+whole sign-off, and run r13 ran the failure tests.
 
 | command | what it does |
 |---|---|
