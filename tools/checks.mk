@@ -8,20 +8,22 @@ EQUIV_WALL ?= 1800
 
 # $(call sim_run,TOP,FILE_LIST,LIBRARY_FILES,ARGUMENTS,LOG)
 # Four-state run from an all-X start. The kit's cell models run without
-# their specify blocks and with unit delays off.
+# their specify blocks and with unit delays off. CHECK_DEFINES names the
+# configuration's own defines.
 define sim_run
-$(SIM) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+$(SIM) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(CHECK_DEFINES)) \
     --top $(1) -f $(2) $(foreach file,$(3),-v $(file)) $(4) > $(5) 2>&1
 endef
 
-# $(call equiv_job,TOP,NETLIST,JOB_DIR,LIBERTY_FILES,RTL_FILES)
+# $(call equiv_job,TOP,NETLIST,JOB_DIR,LIBERTY_FILES,RTL_FILES[,CLOCKS])
 # The job folder must be a real path: eqcheck refuses symbolic links and
 # wants its inputs one folder below it. The scan outputs go from both sides,
-# since the RTL ties them low and the stitched netlist drives them.
+# since the RTL ties them low and the stitched netlist drives them. Without
+# CLOCKS the job lists jse's three clocks.
 define equiv_job
 mkdir -p $(3)/in
 $(PYTHON) tools/equiv_job.py --top $(1) --netlist $(2) --dir $(3) $(foreach lib,$(4),--lib $(lib)) \
-    --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS)
+    $(foreach clock,$(6),--clock $(clock)) --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS)
 $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
     --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
 endef

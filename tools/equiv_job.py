@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the eqcheck job for one netlist of jse against its RTL reference.
+"""Write the eqcheck job for one netlist of a top against its RTL reference.
 
 eqcheck refuses a path through a symbolic link and inputs in its own folder,
 so the job lives in the real folder and its inputs one folder below (in/).
@@ -17,13 +17,17 @@ CONSTANTS = {"scan_en": 0, "scan_mode": 0}
 REMOVED_PORTS = ["scan_out"]
 
 
-def without_ports(text, top, ports):
-    """The netlist with the given outputs of the top module turned into wires."""
+def module_header(text, top):
     header = re.search(r"\bmodule\s+%s\s*(#\s*\(.*?\)\s*)?\((.*?)\)\s*;" % re.escape(top), text, re.S)
     if header is None:
         raise ValueError("no module %s" % top)
+    return header, [name.strip() for name in header.group(2).split(",")]
+
+
+def without_ports(text, top, ports):
+    """The netlist with the given outputs of the top module turned into wires."""
+    header, names = module_header(text, top)
     end = text.find("endmodule", header.end())
-    names = [name.strip() for name in header.group(2).split(",")]
     missing = [port for port in ports if port not in names]
     if missing:
         raise ValueError("module %s has no port %s" % (top, ", ".join(missing)))
@@ -50,7 +54,9 @@ def main():
     parser.add_argument("--wall", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--hints", help="folder of synthesis stages, if any")
+    parser.add_argument("--clock", action="append", help="clock port, once a clock (default: %s)" % " ".join(CLOCKS))
     args = parser.parse_args()
+    clocks = args.clock or CLOCKS
 
     job_dir = os.path.abspath(args.dir)
     if os.path.realpath(job_dir) != job_dir:
@@ -60,7 +66,15 @@ def main():
 
     try:
         with open(args.netlist) as handle:
-            text = without_ports(handle.read(), args.top, REMOVED_PORTS)
+            text = handle.read()
+        names = module_header(text, args.top)[1]
+        missing = [clock for clock in clocks if clock not in names]
+        if missing:
+            raise ValueError("module %s has no clock port %s" % (args.top, ", ".join(missing)))
+        unlisted = [name for name in names if name.endswith("clk") and name not in clocks]
+        if unlisted:
+            raise ValueError("clock port %s is not in the job's clock list" % ", ".join(unlisted))
+        text = without_ports(text, args.top, REMOVED_PORTS)
     except (OSError, ValueError) as error:
         sys.exit("equiv_job: %s: %s" % (args.netlist, error))
     with open(os.path.join(input_dir, "net.v"), "w") as handle:
@@ -79,7 +93,7 @@ def main():
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
-        "clock: %s" % quoted(CLOCKS),
+        "clock: %s" % quoted(clocks),
         "control_rule: off",
         "constants: {%s}" % ", ".join("%s: %d" % item for item in CONSTANTS.items()),
         "report_json: 'report.json'",
