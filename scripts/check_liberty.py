@@ -53,6 +53,21 @@ def write_wrapper(netlist, cell, path):
     lines.append(f"  {cell} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
+    return names
+
+
+# A receive channel may be absent as a whole, as at one channel, and any
+# other port of the lists must be there.
+def ports_present(patterns, names):
+    kept = []
+    for pattern in patterns.split():
+        base = pattern.removesuffix("[*]")
+        channel = re.match(r"rx\d+_", base)
+        if base in names:
+            kept.append(pattern)
+        elif not channel or any(name.startswith(channel.group(0)) for name in names):
+            raise CheckError(f"the netlist has no port {base}")
+    return " ".join(kept)
 
 
 # The port budgets count from a register's clock pin, which the model does
@@ -152,13 +167,16 @@ def main():
                 raise CheckError(f"{path}: no such file")
         args.work.mkdir(parents=True, exist_ok=True)
         wrapper = args.work / "wrapper.v"
-        write_wrapper(netlist, args.cell, wrapper)
+        names = write_wrapper(netlist, args.cell, wrapper)
         measure_sdc = args.work / "measure.sdc"
         if write_measure_sdc(args.sdc, measure_sdc) == 0:
             raise CheckError(f"{args.sdc}: no port budget with a reference pin, not a hand-off SDC")
 
+        inputs = ports_present(INPUTS, names)
+        if not re.search(r"\brx\d+_", inputs):
+            raise CheckError(f"{netlist}: no receive channel")
         common = dict(os.environ, LIBERTY_LIBS=" ".join(args.lib), LIBERTY_SDC=str(measure_sdc),
-                      LIBERTY_INPUTS=INPUTS, LIBERTY_OUTPUTS=OUTPUTS, LIBERTY_CELL=args.cell)
+                      LIBERTY_INPUTS=inputs, LIBERTY_OUTPUTS=ports_present(OUTPUTS, names), LIBERTY_CELL=args.cell)
         sides = {
             "flat": dict(common, LIBERTY_SIDE="flat", LIBERTY_NETLIST=str(netlist), LIBERTY_TOP=args.cell,
                          LIBERTY_SPEF=str(spef)),

@@ -76,7 +76,7 @@ def session_ends(report):
 
 
 def run_session(args, work):
-    environment = dict(os.environ, HANDOFF_DIR=str(args.views), HANDOFF_CORNER=args.corner,
+    environment = dict(os.environ, HANDOFF_DIR=str(args.views), HANDOFF_DESIGN=args.design, HANDOFF_CORNER=args.corner,
                        HANDOFF_SDC=str(args.sdc), HANDOFF_REPORTS=str(work), HANDOFF_LIBS=" ".join(args.lib))
     log = work / "session.log"
     with open(log, "w") as handle:
@@ -99,14 +99,15 @@ def run_session(args, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", default="sta")
-    parser.add_argument("--views", required=True, type=Path, help="folder with jse.v and jse_CORNER.spef")
+    parser.add_argument("--design", default="jse", help="top module, which names the netlist and parasitics")
+    parser.add_argument("--views", required=True, type=Path, help="folder with DESIGN.v and DESIGN_CORNER.spef")
     parser.add_argument("--sdc", required=True, type=Path)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--lib", action="append", required=True, help="a Liberty file of the corner, repeated")
     parser.add_argument("--signoff", required=True, type=Path, help="output folder of a sign-off run")
     parser.add_argument("--layout", required=True, type=Path, help="the DEF that sign-off judged")
-    parser.add_argument("--constraints", default=Path("constraints/jse.sdc"), type=Path)
+    parser.add_argument("--constraints", type=Path, help="the SDC that sign-off read, constraints/DESIGN.sdc if not given")
     parser.add_argument("--tolerance-ps", type=float, default=5.0, help="on worst slack")
     # Sign-off times each corner in a session of its own and takes the port
     # budgets' reference register nearest that corner's mean arrival. One
@@ -119,8 +120,12 @@ def main():
     args = parser.parse_args()
 
     label = f"{args.mode} {args.corner}"
+    if args.constraints is None:
+        args.constraints = Path(f"constraints/{args.design}.sdc")
     try:
-        for path in [args.sdc, args.views / "jse.v", args.views / f"jse_{args.corner}.spef", args.layout]:
+        netlist = args.views / f"{args.design}.v"
+        parasitics = args.views / f"{args.design}_{args.corner}.spef"
+        for path in [args.sdc, netlist, parasitics, args.layout]:
             if not path.is_file():
                 raise CheckError(f"{path}: no such file")
         if re.search(r"^\s*source\b", args.sdc.read_text(), re.M):

@@ -4,13 +4,14 @@
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
-read_verilog $::env(HANDOFF_DIR)/jse.v
-link_design jse
+set design $::env(HANDOFF_DESIGN)
+read_verilog $::env(HANDOFF_DIR)/$design.v
+link_design $design
 
 puts "handoff_timing: read_sdc begins"
 read_sdc $::env(HANDOFF_SDC)
 puts "handoff_timing: read_sdc ends"
-read_spef $::env(HANDOFF_DIR)/jse_$::env(HANDOFF_CORNER).spef
+read_spef $::env(HANDOFF_DIR)/${design}_$::env(HANDOFF_CORNER).spef
 
 # Checks that sign-off times besides setup and hold
 set sta_recovery_removal_checks_enabled 1

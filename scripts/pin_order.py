@@ -27,13 +27,18 @@ class DefError(Exception):
     pass
 
 
-def read_setting(path, name):
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+%s\s+(\S+)\s*$" % name, line)
-            if match:
-                return float(match.group(1))
-    raise DefError("%s: no setting %s" % (path, name))
+def read_setting(paths, name):
+    """A number from the flow settings; a later file overrides an earlier one."""
+    value = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+%s\s+(\S+)\s*$" % name, line)
+                if match:
+                    value = float(match.group(1))
+    if value is None:
+        raise DefError("%s: no setting %s" % (" ".join(paths), name))
+    return value
 
 
 def read_header_and_pins(path):
@@ -274,12 +279,13 @@ def pin_order(path, inset_um):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings with notch_pin_inset")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings with notch_pin_inset, repeated for a derivative's own file")
     parser.add_argument("--out", help="CSV to write")
     args = parser.parse_args()
 
     try:
-        inset = read_setting(args.settings, "notch_pin_inset")
+        inset = read_setting(args.settings or ["flow/settings.tcl"], "notch_pin_inset")
         order = pin_order(args.def_file, inset)
     except (OSError, DefError, UnicodeDecodeError) as error:
         print("pin_order: FAIL: %s" % error)

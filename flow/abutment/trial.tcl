@@ -3,6 +3,9 @@
 
 source flow/settings.tcl
 set views $::env(BUILD_DIR)/handoff
+if {[info exists ::env(ABUTMENT_VIEWS)] && $::env(ABUTMENT_VIEWS) ne ""} {
+    set views $::env(ABUTMENT_VIEWS)
+}
 set out $::env(BUILD_DIR)/abutment
 file mkdir $out
 set router_threads 4
@@ -16,7 +19,8 @@ proc fault {message} {
     puts "abutment: FAULT: $message"
 }
 
-foreach view {jse.lef jse_rx_phy.lef jse_rx_phy.v jse_pins.csv} {
+set phy_name ${design_name}_rx_phy
+foreach view [list $design_name.lef $phy_name.lef $phy_name.v ${design_name}_pins.csv] {
     if {![file exists $views/$view]} {
         error "abutment: no $views/$view"
     }
@@ -24,14 +28,13 @@ foreach view {jse.lef jse_rx_phy.lef jse_rx_phy.v jse_pins.csv} {
 
 # Views
 read_lef $tech_lef
-read_lef $views/jse.lef
-read_lef $views/jse_rx_phy.lef
+read_lef $views/$design_name.lef
+read_lef $views/$phy_name.lef
 
 set db [ord::get_db]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set block_master [$db findMaster $design_name]
-set phy_name jse_rx_phy
 set phy_master [$db findMaster $phy_name]
 if {$block_master eq "NULL" || $phy_master eq "NULL"} {
     error "abutment: the views hold no macro $design_name or $phy_name"
@@ -155,7 +158,7 @@ puts "abutment: [llength $receive_nets] receive nets, [dict size $outer_pins] ou
 
 # Black-box netlist
 # Its ports must be exactly the PHY's pins.
-set handle [open $views/jse_rx_phy.v]
+set handle [open $views/$phy_name.v]
 set verilog [read $handle]
 close $handle
 set ports {}
@@ -169,20 +172,21 @@ foreach {whole msb name} [regexp -all -inline {(?:input|output|inout)\s+wire\s+(
     }
 }
 if {[lsort $ports] ne [lsort [dict keys $phy_pins]]} {
-    fault "the ports of jse_rx_phy.v differ from the pins of jse_rx_phy.lef"
+    fault "the ports of $phy_name.v differ from the pins of $phy_name.lef"
 }
 
 # Pin order
 # Every row must name a block pin whose shape has that centre, and every
 # signal pin must have a row.
-set handle [open $views/jse_pins.csv]
+set pin_order ${design_name}_pins.csv
+set handle [open $views/$pin_order]
 set rows 0
 set listed {}
 foreach line [split [read $handle] "\n"] {
     if {$line eq "" || [string match "#*" $line] || [string match "edge,*" $line]} continue
     set fields [split $line ,]
     if {[llength $fields] != 8} {
-        fault "jse_pins.csv: cannot read '$line'"
+        fault "$pin_order: cannot read '$line'"
         continue
     }
     lassign $fields edge position name direction use layer x y
@@ -199,13 +203,13 @@ foreach line [split [read $handle] "\n"] {
         }
     }
     if {!$found} {
-        fault "jse_pins.csv: $name on $layer at $x $y is no pin shape of jse.lef"
+        fault "$pin_order: $name on $layer at $x $y is no pin shape of $design_name.lef"
     }
 }
 close $handle
 foreach name [concat $receive_nets [dict keys $outer_pins]] {
     if {$name ni $listed} {
-        fault "jse_pins.csv has no row for $name"
+        fault "$pin_order has no row for $name"
     }
 }
 puts "abutment: [llength $receive_nets] receive pairs and $rows pin order rows checked"
@@ -214,10 +218,10 @@ puts "abutment: [llength $receive_nets] receive pairs and $rows pin order rows c
 # A DEF with the die, both macros fixed, the top's ports and the nets
 set def_file $out/top.def
 set handle [open $def_file w]
-puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN jse_abutment ;"
+puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN ${design_name}_abutment ;"
 puts $handle "UNITS DISTANCE MICRONS $dbu ;\nDIEAREA ( 0 0 ) ( $die_x $die_y ) ;"
 puts $handle "COMPONENTS 2 ;"
-puts $handle "- u_jse $design_name + FIXED ( $margin $margin ) N ;"
+puts $handle "- u_$design_name $design_name + FIXED ( $margin $margin ) N ;"
 puts $handle "- u_phy $phy_name + FIXED ( $margin $margin ) N ;"
 puts $handle "END COMPONENTS"
 puts $handle "PINS [expr {[dict size $outer_pins] + [dict size $supply_pins]}] ;"
@@ -232,15 +236,15 @@ puts $handle "END PINS"
 puts $handle "SPECIALNETS [dict size $supply_pins] ;"
 dict for {name shapes} $supply_pins {
     set use [expr {[[$block_master findMTerm $name] getSigType] eq "POWER" ? "POWER" : "GROUND"}]
-    puts $handle "- $name ( PIN $name ) ( u_jse $name ) + USE $use ;"
+    puts $handle "- $name ( PIN $name ) ( u_$design_name $name ) + USE $use ;"
 }
 puts $handle "END SPECIALNETS"
 puts $handle "NETS [expr {[llength $receive_nets] + [dict size $outer_pins]}] ;"
 foreach name $receive_nets {
-    puts $handle "- $name ( u_jse $name ) ( u_phy $name ) + USE SIGNAL ;"
+    puts $handle "- $name ( u_$design_name $name ) ( u_phy $name ) + USE SIGNAL ;"
 }
 dict for {name pin} $outer_pins {
-    puts $handle "- $name ( PIN $name ) ( u_jse $name ) + USE SIGNAL ;"
+    puts $handle "- $name ( PIN $name ) ( u_$design_name $name ) + USE SIGNAL ;"
 }
 puts $handle "END NETS\nEND DESIGN"
 close $handle
@@ -574,7 +578,7 @@ puts "abutment: $reached of [expr {$reached + $unreached}] signal pins joined to
 # through the grid, and the grid must hold no piece cut off from it.
 foreach name [lsort [dict keys $supply_pins]] {
     set net [$block findNet $name]
-    set iterm [[$block findInst u_jse] findITerm $name]
+    set iterm [[$block findInst u_$design_name] findITerm $name]
     set pins [concat [list [top_pin_rects [$block findBTerm $name]]] [lmap rect [instance_pin_rects $iterm] { list $rect }]]
     set grid [wire_pieces $net]
     set groups [join_pieces [concat $pins $grid]]

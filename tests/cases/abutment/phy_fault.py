@@ -7,8 +7,6 @@ import re
 import shutil
 import sys
 
-COPIED = ["jse.lef", "jse_pins.csv", "jse_rx_phy.v"]
-
 
 def move(match, distance):
     """Shifts a pin's rectangle along the edge that it stands on, which is its narrow side."""
@@ -23,6 +21,7 @@ def move(match, distance):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder with the hand-off views")
+    parser.add_argument("--design", default="jse", help="the block's cell, which names the views")
     parser.add_argument("--out", required=True, help="folder to write the copy to")
     parser.add_argument("--pin", required=True, help="PHY pin to change")
     action = parser.add_mutually_exclusive_group(required=True)
@@ -30,11 +29,12 @@ def main():
     action.add_argument("--drop", action="store_true", help="take the pin out")
     args = parser.parse_args()
 
+    phy_lef = "%s_rx_phy.lef" % args.design
     try:
         os.makedirs(args.out, exist_ok=True)
-        for name in COPIED:
+        for name in ["%s.lef" % args.design, "%s_pins.csv" % args.design, "%s_rx_phy.v" % args.design]:
             shutil.copy(os.path.join(args.views, name), args.out)
-        with open(os.path.join(args.views, "jse_rx_phy.lef")) as handle:
+        with open(os.path.join(args.views, phy_lef)) as handle:
             text = handle.read()
     except OSError as error:
         print("phy_fault: FAIL: %s" % error)
@@ -43,7 +43,7 @@ def main():
     block = re.compile(r"^  PIN %s\n.*?^  END %s\n" % (re.escape(args.pin), re.escape(args.pin)), re.M | re.S)
     found = block.search(text)
     if found is None:
-        print("phy_fault: FAIL: jse_rx_phy.lef has no pin %s" % args.pin)
+        print("phy_fault: FAIL: %s has no pin %s" % (phy_lef, args.pin))
         return 1
     if args.drop:
         changed = ""
@@ -53,7 +53,7 @@ def main():
         if count != 1:
             print("phy_fault: FAIL: pin %s has %d rectangles, not one" % (args.pin, count))
             return 1
-    with open(os.path.join(args.out, "jse_rx_phy.lef"), "w") as handle:
+    with open(os.path.join(args.out, phy_lef), "w") as handle:
         handle.write(text[:found.start()] + changed + text[found.end():])
     print("phy_fault: %s %s in %s" % (args.pin, "taken out" if args.drop else "moved by %g um" % args.move, args.out))
     return 0
