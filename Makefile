@@ -8,8 +8,30 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 export KIT_DIR := build/kit
+
+# Configuration
+# The block, jse, is built by default from the frozen RTL. CONFIG=single
+# builds the single-channel derivative, jse_single, from release 1.1's
+# patched sources (make eco1-sources) in a folder of its own.
+CONFIG ?= jse
+ifeq ($(CONFIG),single)
+export DESIGN := jse_single
+export BUILD_DIR := build/single
+export JSE_SETTINGS := flow/settings_single.tcl
+RTL := $(sort $(wildcard build/eco1/src/rtl/*.sv)) rtl/single/jse_single.sv
+SIGNOFF_NAME := single
+SIGNOFF_CONFIG := signoff/jse-single.toml
+else ifeq ($(CONFIG),jse)
+export DESIGN := jse
 export BUILD_DIR := build/jse
-export NETLIST := $(BUILD_DIR)/synth/jse.v
+export JSE_SETTINGS :=
+RTL := $(sort $(wildcard rtl/*.sv))
+SIGNOFF_NAME := jse
+SIGNOFF_CONFIG := signoff/jse.toml
+else
+$(error CONFIG is jse or single, not $(CONFIG))
+endif
+export NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 
 include tools/tools.mk
 include flow/checks.mk
@@ -21,8 +43,7 @@ MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_FILES := $(KIT_DIR)/approved_cells.txt $(KIT_DIR)/sky130_fd_sc_hd.lef \
     $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_DIR)/sky130_fd_sc_hd__$(corner).lib) \
     $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro).lef $(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
-RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/jse.sdc /opt/signoff/sdc.tcl $(KIT_FILES)
+FLOW_COMMON := flow/settings.tcl $(JSE_SETTINGS) flow/common.tcl constraints/$(DESIGN).sdc /opt/signoff/sdc.tcl $(KIT_FILES)
 CHECK_CELLS = $(PYTHON) scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(foreach macro,$(MACROS),--macro $(macro))
 
 FLOORPLAN_STAGES := floorplan macros pins taps pdn
@@ -68,42 +89,47 @@ $(NETLIST): $(BUILD_DIR)/synth/inputs.sha256 $(KIT_DIR)/kit.done
 	$(CHECK_CELLS) $@
 
 # Layout stages, each on the database of the one before
-stage_input = $(if $(filter floorplan,$(1)),$(NETLIST),$(BUILD_DIR)/$(2)/jse.odb)
+stage_input = $(if $(filter floorplan,$(1)),$(NETLIST),$(BUILD_DIR)/$(2)/$(DESIGN).odb)
 
 define layout_stage
 $(BUILD_DIR)/$(1)/inputs.sha256: $(KIT_DIR)/kit.done $(call stage_input,$(1),$(2)) FORCE
 	$$(call checksums,$$@,flow/$(1).tcl $(FLOW_COMMON) $(call stage_input,$(1),$(2)))
 
-$(BUILD_DIR)/$(1)/jse.odb: $(BUILD_DIR)/$(1)/inputs.sha256 $(call stage_input,$(1),$(2)) $(KIT_DIR)/kit.done
+$(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha256 $(call stage_input,$(1),$(2)) $(KIT_DIR)/kit.done
 	@mkdir -p $(BUILD_DIR)/$(1)
 	$$(call pnr_run,$(1))
-	$$(CHECK_CELLS) --quiet $(BUILD_DIR)/$(1)/jse.def
+	$$(CHECK_CELLS) --quiet $(BUILD_DIR)/$(1)/$(DESIGN).def
 endef
 
 ALL_STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
 PREVIOUS_STAGES := none $(ALL_STAGES)
 $(foreach index,$(shell seq 1 $(words $(ALL_STAGES))),$(eval $(call layout_stage,$(word $(index),$(ALL_STAGES)),$(word $(index),$(PREVIOUS_STAGES)))))
 
-floorplan: $(BUILD_DIR)/pdn/jse.odb
-place: $(BUILD_DIR)/detail_place/jse.odb
+floorplan: $(BUILD_DIR)/pdn/$(DESIGN).odb
+place: $(BUILD_DIR)/detail_place/$(DESIGN).odb
 
 # Checks
 check-cells: $(NETLIST)
 	@$(CHECK_CELLS) $(NETLIST)
 	@for stage in $(ALL_STAGES) cts route eco final; do \
-	    if [ -f $(BUILD_DIR)/$$stage/jse.def ]; then $(CHECK_CELLS) $(BUILD_DIR)/$$stage/jse.def || exit 1; fi; \
+	    if [ -f $(BUILD_DIR)/$$stage/$(DESIGN).def ]; then $(CHECK_CELLS) $(BUILD_DIR)/$$stage/$(DESIGN).def || exit 1; fi; \
 	done
 
 # The same check must fail on a copy with the receive chains' scan ports put
 # back on the notch edges, where they stood up to run r05.
-check-floorplan: $(BUILD_DIR)/detail_place/jse.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/detail_place/jse.def --settings flow/settings.tcl
+# At CHANNELS = 1 the same copy fails on chain 1's ports, which belong on
+# the host edge there.
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(if $(JSE_SETTINGS),--settings $(JSE_SETTINGS)) \
+    --channels $(if $(filter single,$(CONFIG)),1,2)
+
+check-floorplan: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+	$(CHECK_FLOORPLAN) --def $(BUILD_DIR)/detail_place/$(DESIGN).def
 	@mkdir -p $(BUILD_DIR)/pin_cases
-	$(PYTHON) tests/cases/pins/move_pins.py --def $(BUILD_DIR)/detail_place/jse.def --pins tests/cases/pins/scan_on_notch.txt \
+	$(PYTHON) tests/cases/pins/move_pins.py --def $(BUILD_DIR)/detail_place/$(DESIGN).def --pins tests/cases/pins/scan_on_notch.txt \
 	    --out $(BUILD_DIR)/pin_cases/scan_on_notch.def
-	$(call expect_failure,$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/pin_cases/scan_on_notch.def --settings flow/settings.tcl,pin scan_out[1] is on notch_right)
-	$(call expect_failure,$(PYTHON) scripts/phy_blackbox.py --def $(BUILD_DIR)/pin_cases/scan_on_notch.def --settings flow/settings.tcl \
-	    --lef $(BUILD_DIR)/pin_cases/phy.lef --verilog $(BUILD_DIR)/pin_cases/phy.v,scan_in[0] on the)
+	$(call expect_failure,$(CHECK_FLOORPLAN) --def $(BUILD_DIR)/pin_cases/scan_on_notch.def,pin scan_out[1] is on notch_right)
+	$(if $(filter jse,$(CONFIG)),$(call expect_failure,$(PYTHON) scripts/phy_blackbox.py --def $(BUILD_DIR)/pin_cases/scan_on_notch.def --settings flow/settings.tcl \
+	    --lef $(BUILD_DIR)/pin_cases/phy.lef --verilog $(BUILD_DIR)/pin_cases/phy.v,scan_in[0] on the))
 
 clean-jse:
 	rm -rf $(BUILD_DIR)
@@ -113,8 +139,10 @@ include flow/backend.mk
 
 # Verification and sign-off
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/jse.toml
 SIGNOFF_OUT := build/signoff
+# Folders of the partial runs: jse's as they always were, the derivative's
+# beside them
+SIGNOFF_RUNS := $(SIGNOFF_OUT)/$(if $(filter single,$(CONFIG)),single_)
 OWN_CHECKS := check-cells check-floorplan check-scan check-xcheck check-equiv check-clock-slew
 
 .PHONY: model-test unit ci ci-function ci-layout signoff own-checks
@@ -129,30 +157,49 @@ unit:
 	sh tests/unit/run_host.sh
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)ci_function
 
 # The flow at full size through detailed routing and extraction, then the
 # constraints held to the limits on the placed database, and the layout
 # checks that catch an illegal macro, an open supply, an unrouted net, a
 # router DRC violation, an antenna or negative slack
 ci-layout: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place/jse.def --out $(SIGNOFF_OUT)/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place/$(DESIGN).def --out $(SIGNOFF_RUNS)ci_early
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,sdc,constrained,exceptions \
-	    --out $(SIGNOFF_OUT)/ci_layout
+	    --out $(SIGNOFF_RUNS)ci_layout
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit bench-size1 ci-layout own-checks ci-eco1
+ci: model-test ci-function unit ci-layout own-checks ci-eco1 bench-single ci-single
+
+# The single-channel derivative, in a make of its own configuration
+.PHONY: single-final single-signoff ci-single
+single-final: eco1-sources
+	$(MAKE) CONFIG=single final
+
+single-signoff: single-final
+	$(SIGNOFF) run signoff/jse-single.toml --out $(SIGNOFF_OUT)/single
+	$(MAKE) CONFIG=single own-checks
+
+# Its flow through detailed routing, the early sign-off on its placed
+# database and its function group
+ci-single: eco1-sources
+	$(MAKE) CONFIG=single route
+	$(SIGNOFF) run signoff/jse-single.toml --early build/single/detail_place/jse_single.def --out $(SIGNOFF_OUT)/single_ci_early
+	$(MAKE) CONFIG=single ci-function
 
 # A whole sign-off from the sources: release 1.0 to GDS and signed off,
 # then release 1.1's ECO on its final database and signed off, then the
-# project's own checks on both
+# single-channel derivative to GDS and signed off, then the project's own
+# checks on all three
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
 	$(MAKE) eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) single-final
+	$(SIGNOFF) run signoff/jse-single.toml --out $(SIGNOFF_OUT)/single
 	$(MAKE) own-checks eco1-own-checks
-include flow/size1.mk
-include tb/size1.mk
+	$(MAKE) CONFIG=single own-checks
+include tb/single.mk
 include flow/abutment.mk
 include eco/eco1.mk

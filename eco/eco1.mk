@@ -205,10 +205,12 @@ $(ECO_VIEWS)/liberty.rpt: $(ECO_MODELS) $(ECO_VIEWS)/jse_func.sdc $(ECO_SPEFS) s
 
 $(ECO_VIEWS)/jse_pins.csv: $(ECO_FINAL)/jse.odb scripts/pin_order.py flow/settings.tcl
 	@mkdir -p $(@D)
+	rm -f $@
 	$(PYTHON) scripts/pin_order.py --def $(ECO_FINAL)/jse.def --settings flow/settings.tcl --out $@
 
 $(ECO_VIEWS)/jse_rx_phy.lef $(ECO_VIEWS)/jse_rx_phy.v &: $(ECO_FINAL)/jse.odb scripts/phy_blackbox.py scripts/pin_order.py flow/settings.tcl
 	@mkdir -p $(@D)
+	rm -f $(ECO_VIEWS)/jse_rx_phy.lef $(ECO_VIEWS)/jse_rx_phy.v
 	$(PYTHON) scripts/phy_blackbox.py --def $(ECO_FINAL)/jse.def --settings flow/settings.tcl \
 	    --lef $(ECO_VIEWS)/jse_rx_phy.lef --verilog $(ECO_VIEWS)/jse_rx_phy.v
 
@@ -301,16 +303,16 @@ ECO_BENCH_RUN := +test=restart_settle +cases=tests/cases/release_1_1 +seed=1 +pe
 
 .PHONY: eco1-bench-first
 eco1-bench-first: eco1-sources
-	@test -d "$(SIZE1_CELL_MODELS)" || { echo "eco1-bench-first: no cell models in $(SIZE1_CELL_MODELS)"; exit 1; }
+	@test -d "$(SINGLE_CELL_MODELS)" || { echo "eco1-bench-first: no cell models in $(SINGLE_CELL_MODELS)"; exit 1; }
 	rm -rf $(ECO_BENCH)
 	mkdir -p $(ECO_BENCH)
 	@status=0; \
 	for rtl in frozen patched; do \
 	    sources="$(RTL)"; test $$rtl = patched && sources="$(ECO_RTL)"; \
-	    MAKEFLAGS= $(SIM_VERILATE) --binary --timing --threads 1 -j $(BENCH_SIZE1_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
+	    MAKEFLAGS= $(SIM_VERILATE) --binary --timing --threads 1 -j $(BENCH_SINGLE_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
 	        --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -I$(ECO_SRC)/tb --top-module jse_tb -Mdir $(ECO_BENCH)/$$rtl \
 	        $(ECO_SRC)/tb/jse_tb_lane.sv $(ECO_SRC)/tb/jse_tb.sv $$sources $(sort $(wildcard tb/models/*.v)) \
-	        -v $(SIZE1_CELL_MODELS)/primitives.v -v $(SIZE1_CELL_MODELS)/sky130_fd_sc_hd.v \
+	        -v $(SINGLE_CELL_MODELS)/primitives.v -v $(SINGLE_CELL_MODELS)/sky130_fd_sc_hd.v \
 	        > $(ECO_BENCH)/build_$$rtl.log 2>&1 || { tail -20 $(ECO_BENCH)/build_$$rtl.log; exit 1; }; \
 	    $(ECO_BENCH)/$$rtl/Vjse_tb $(ECO_BENCH_RUN) > $(ECO_BENCH)/$$rtl.log 2>&1; \
 	    echo "$$rtl RTL: $$(grep -c ERROR $(ECO_BENCH)/$$rtl.log) errors, $$(grep -E '^BENCH (PASS|FAIL)' $(ECO_BENCH)/$$rtl.log || echo 'no verdict')"; \
