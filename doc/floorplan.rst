@@ -533,3 +533,223 @@ at the pins.  Host inputs and outputs are registered at the pins, so
 adders in one cycle.  Port budgets are counted from the mean clock arrival at
 the registers, so the port registers must stay close to that mean (see the
 Charmeuse-JSE clocks and resets document, section "Clock tree").
+
+Single-channel derivative
+-------------------------
+
+The derivative ``jse_single`` (``CHANNELS`` = 1) has seven macros and about
+half the logic, and gets an L of its own: a box of 2,450 by 1,560 um less a
+notch of 1,200 by 780 um at the lower left.  Its coordinates below count from
+its own lower-left corner.  The macro, channel and utilization rules are the
+two-channel block's, and the scripts take the size from the netlist: the
+macro placement finds no channel 1 and packs the seven macros as below, the
+pin placement finds no ``rx1_*`` ports, and the settings that differ
+(outline, pin centres) stand in the derivative's own settings file,
+flow/settings_single.tcl.
+
+Why the two-channel packing does not carry over
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With channel 1 gone, the two-channel packing keeps its two rows hung from the
+top edge (three 512x32s, then four 256x32s spread 150 um apart) and an empty
+lower arm.  The rows set the box at 2,449 um wide (40 + 4 x 479.78 + 3 x 150 +
+40) and at least 1,750 um tall above a front-end strip.  At size 1 the placed
+cells take 0.434 mm2 (run r04), so 55% needs 0.789 mm2 of free core, and the
+seven macros with their channels block about 2.1 mm2.  An L of about 2.89 mm2
+on that box leaves a notch of a third of it.  Holding the notch to a quarter
+instead gives an L of about 3.2 mm2, and utilization falls below 40%.  The
+seven macros therefore need a packing that fills the lower arm.
+
+Outline
+~~~~~~~
+
+The averager's three 512x32s stay in a row hung from the top edge, and the
+spectrum engine's four 256x32s move into the lower arm as two columns of two
+standing on the bottom edge, with the 150 um logic band of the two-channel
+lower arm between them.  The arm's width follows from its columns, and the
+area budget and the quarter notch give the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - um
+     - arithmetic
+   * - lower arm, W - w
+     - 1,250
+     - 40 (edge channel at the notch) + 479.78 + 150 (logic band) + 479.78 + 100 (readout column at the right edge)
+   * - top row
+     - 2,209
+     - 40 + 3 x 683.10 + 2 x 60
+   * - L area needed
+     - 2,885,000 um2
+     - 2.096 mm2 (macros with channels, as the floorplan check measures them) + 0.434 / 0.55
+   * - box, for a notch of a quarter
+     - 3.847 mm2
+     - 2.885 / 0.75
+   * - W
+     - 2,450
+     - 1,200 + 1,250, with the notch just under half the width
+   * - H
+     - 1,560
+     - 3.847 / 2.450 = 1,570, rounded down with h at half of H
+   * - w by h, the notch
+     - 1,200 by 780
+     - half the height, and the width left of the lower arm
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - jse
+     - jse_single
+   * - bounding box
+     - 2,790 x 2,672 um, 7.455 mm2
+     - 2,450 x 1,560 um, 3.822 mm2
+   * - notch
+     - 1,200 x 1,440 um, 23.2%
+     - 1,200 x 780 um, 24.5%
+   * - L area
+     - 5,727,000 um2
+     - 2,886,000 um2
+   * - die_area_um2 as sign-off measures it (the bounding box)
+     - 7,454,880
+     - 3,822,000
+   * - margin to the specification's 7 mm2
+     - 1.273 mm2
+     - 4.114 mm2
+   * - utilization of the free core, at placement
+     - 55.1%
+     - 54.9% (run r14)
+
+The top row's channel leaves a strip of 262 um above the notch for the front
+end, more than the 150 um that the macro placement requires.  The arm's
+columns reach y = 904.7, 137.6 um below the top row's channel.
+
+The notch is 0.936 mm2, 54% of the two-channel notch (1.728 mm2), which was
+sized for two CDRs and equalizers.  A single-channel PHY has one of each, so
+half of the two-channel notch serves it, with 8% to spare, and it faces
+the 616 um row of ``rx0_*`` pins on the notch's top edge.
+
+Packing
+~~~~~~~
+
+::
+
+     y (um)
+     1560 +-----------------+-----------------+-----------------+----+
+          | line            | frame0          | frame1          |    |
+     1102 +-----------------+-----------------+-----------------+    |
+          |  strip: front end and FIFO at the notch corner,     |    |<- host
+          |  filter chain, averager and spectrum logic          |    |   and
+      780 +------ rx0 pins ------+---+-------+-----+-------+-----+    |   scan
+                                 |   | ring  |     | accum |   |    |   pins
+                    notch (PHY)  |   +-------+band +-------+   |    |
+                                 |   | bank_a|     | bank_b|   |    |
+        0                        +---+-------+-----+-------+---+----+
+          0                    1200 1240   1720  1870    2350     2450  x (um)
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - instance (``u_jse/u_channel0/`` before, ``/u_macro`` after)
+     - macro
+     - orientation
+     - lower-left (x, y)
+   * - top row, 1
+     - ``u_averager/u_line_ram``
+     - 512x32
+     - MX
+     - 40.02, 1102.26
+   * - top row, 2
+     - ``u_averager/u_frame_ram0``
+     - 512x32
+     - MX
+     - 782.92, 1102.26
+   * - top row, 3
+     - ``u_averager/u_frame_ram1``
+     - 512x32
+     - MX
+     - 1525.82, 1102.26
+   * - inner column, bottom
+     - ``u_spectrum/u_bank_a_ram``
+     - 256x32
+     - R0
+     - 1240.16, 44.90
+   * - inner column, top
+     - ``u_spectrum/u_ring_ram``
+     - 256x32
+     - R0
+     - 1240.16, 507.20
+   * - outer column, bottom
+     - ``u_spectrum/u_bank_b_ram``
+     - 256x32
+     - R0
+     - 1869.90, 44.90
+   * - outer column, top
+     - ``u_spectrum/u_accum_ram``
+     - 256x32
+     - R0
+     - 1869.90, 507.20
+
+The data flow runs from the notch corner outward.  The capture registers, the
+FIFO entries and the front end's input stages sit in the strip beside the
+``rx0_*`` pins (x 600 to 1,200 on the final layout), and the filter chain
+follows in the strip.  The placer put the rest of the front end (13,000 of its
+23,200 um2) and the FIFO's dropped-beat counter with its synchronizer at x
+1,800 to 2,450, beside the host pins whose status reads they feed.  Timing
+closes with that split, so no fence holds them at the corner.  The decimated samples go up
+to the averager's row and down into the arm, where the ring sits at the top of
+the inner column, nearest the strip.  The transform banks stand at the bottom
+of the two columns, across the band from each other, so that the butterfly
+logic in the band reaches both.  The accumulator is last, at the top of the
+outer column, beside the readout column and the host pins.  The channels
+between stacked macros are 64.8 um as placed (60 um and the 6.9 um grid) and
+open on the band at one end; their ends and middles are soft-blocked as in the
+two-channel block, and so are the 40 um channels along the notch's right edge
+and the bottom edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+     - span (um)
+   * - receive 0
+     - ``rx0_*`` (68)
+     - notch's top inner edge, y = 780
+     - x 542 to 1,158
+   * - scan chain 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - left edge, x = 0, just above the notch
+     - y 810 to 819
+   * - host and control
+     - ``host_in_*`` (34), ``host_out_*`` (34), ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[15:1]``, ``scan_out[15:1]``
+     - right edge, x = 2,450
+     - y 315 to 1,245
+
+The receive row is centred at x = 850, 350 um left of the notch corner, so
+that its right end is 42 um from the corner and the front end sits at the
+corner.  At this size chain 1 holds core registers, so its ports join the
+core chains' on the host edge.  The host edge is the whole right edge, and
+the group is centred on it.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the two-channel block's: met1 rails, met4 and met5 straps at a
+180 um pitch, met5 over the macros onto their met4 ring sides, and supply
+pins at the met5 straps' ends on the die boundary (13 on VPWR and 12 on VGND,
+on the left and right edges).  The upper part's straps run the full 2,450 um
+and are fed at both ends.  The lower arm's straps stop short of the notch edge
+(x = 1,210 or 1,216 um) and are fed from the right edge only, over 1.24 mm.
+The most loaded of them (y = 588 um) carries the ring and accumulator macros,
+about 6.6 mA with sign-off's SRAM power, and about 0.8 mA of logic: 0.0285 x
+1,240 / 10 ohm x 7.4 mA / 2 is about 13 mV, 0.7% of the supply, against the
+3% limit.  Sign-off's drop analysis gives the measured figure.

@@ -15,22 +15,22 @@ SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: cts route final gds picture views eco check-clock-slew clock-tree test-clock-checks test-route-overflow test-antenna-nets
 
-cts: $(BUILD_DIR)/cts/jse.odb
-route: $(BUILD_DIR)/route/jse.odb
-final: $(FINAL_DIR)/jse.odb $(FINAL_DIR)/jse.gds $(FINAL_DIR)/jse.png
-gds: $(FINAL_DIR)/jse.gds
-picture: $(FINAL_DIR)/jse.png
-eco: $(BUILD_DIR)/eco/jse.odb
+cts: $(BUILD_DIR)/cts/$(DESIGN).odb
+route: $(BUILD_DIR)/route/$(DESIGN).odb
+final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
+gds: $(FINAL_DIR)/$(DESIGN).gds
+picture: $(FINAL_DIR)/$(DESIGN).png
+eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 
 # Layout stages: $(call backend_stage,SCRIPT,FOLDER,PREVIOUS FOLDER,OTHER INPUTS)
 define backend_stage
-$(BUILD_DIR)/$(2)/inputs.sha256: $(KIT_DIR)/kit.done $(BUILD_DIR)/$(3)/jse.odb FORCE
-	$$(call checksums,$$@,flow/$(1).tcl $(BACKEND_COMMON) $(BUILD_DIR)/$(3)/jse.odb $(4))
+$(BUILD_DIR)/$(2)/inputs.sha256: $(KIT_DIR)/kit.done $(BUILD_DIR)/$(3)/$(DESIGN).odb FORCE
+	$$(call checksums,$$@,flow/$(1).tcl $(BACKEND_COMMON) $(BUILD_DIR)/$(3)/$(DESIGN).odb $(4))
 
-$(BUILD_DIR)/$(2)/jse.odb: $(BUILD_DIR)/$(2)/inputs.sha256 $(BUILD_DIR)/$(3)/jse.odb $(KIT_DIR)/kit.done
+$(BUILD_DIR)/$(2)/$(DESIGN).odb: $(BUILD_DIR)/$(2)/inputs.sha256 $(BUILD_DIR)/$(3)/$(DESIGN).odb $(KIT_DIR)/kit.done
 	@mkdir -p $(BUILD_DIR)/$(2)
 	$$(call pnr_run,$(1))
-	$$(CHECK_CELLS) --quiet $(BUILD_DIR)/$(2)/jse.def
+	$$(CHECK_CELLS) --quiet $(BUILD_DIR)/$(2)/$(DESIGN).def
 endef
 
 $(eval $(call backend_stage,cts,cts,detail_place))
@@ -41,7 +41,7 @@ $(eval $(call backend_stage,eco,eco,route,scripts/antenna_nets.tcl))
 $(eval $(call backend_stage,finish,final,eco))
 
 # The netlist and parasitics come with the final database
-$(FINAL_DIR)/jse.v $(FINAL_DIR)/jse.sdc $(foreach corner,$(SIGNOFF_CORNERS),$(FINAL_DIR)/jse_$(corner).spef): $(FINAL_DIR)/jse.odb
+$(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).sdc $(foreach corner,$(SIGNOFF_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).spef): $(FINAL_DIR)/$(DESIGN).odb
 
 # GDS
 GDS_LEFS := $(PDK_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_DIR)/sky130_fd_sc_hd.lef \
@@ -50,15 +50,15 @@ GDS_CELLS := $(PDK_CELLS)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(PD
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 LAYER_PROPERTIES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 
-$(FINAL_DIR)/gds_inputs.sha256: $(FINAL_DIR)/jse.odb FORCE
-	$(call checksums,$@,scripts/merge_gds.py $(FINAL_DIR)/jse.def $(GDS_LEFS) $(GDS_CELLS) $(LAYER_MAP))
+$(FINAL_DIR)/gds_inputs.sha256: $(FINAL_DIR)/$(DESIGN).odb FORCE
+	$(call checksums,$@,scripts/merge_gds.py $(FINAL_DIR)/$(DESIGN).def $(GDS_LEFS) $(GDS_CELLS) $(LAYER_MAP))
 
-$(FINAL_DIR)/jse.gds: $(FINAL_DIR)/gds_inputs.sha256 $(FINAL_DIR)/jse.odb
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/jse.def --top jse --map $(LAYER_MAP) \
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds_inputs.sha256 $(FINAL_DIR)/$(DESIGN).odb
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) --map $(LAYER_MAP) \
 	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
 	    --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
-$(FINAL_DIR)/jse.png: $(FINAL_DIR)/jse.gds scripts/layout_picture.py
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --layers $(LAYER_PROPERTIES) --width 800 --out $@
 
 # Hand-off views
@@ -68,34 +68,34 @@ $(FINAL_DIR)/jse.png: $(FINAL_DIR)/jse.gds scripts/layout_picture.py
 # SDC of each mode is the project's, resolved on those parasitics, and
 # each corner's timing model is written in a session of its own.
 HANDOFF_MODES := func shift
-HANDOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/jse_$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/jse_$(mode).sdc)
-HANDOFF_MODELS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/jse_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_MODELS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 # $(call timer_libs,CORNER): the Liberty files that a timer session of one corner reads
 timer_libs = $(foreach lib,$(KIT_DIR)/sky130_fd_sc_hd__$(1).lib $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib),--lib $(lib))
 
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/jse.odb FORCE
-	$(call checksums,$@,$(BACKEND_COMMON) $(FINAL_DIR)/jse.odb $(FINAL_DIR)/jse.def $(FINAL_DIR)/jse.v)
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN).odb FORCE
+	$(call checksums,$@,$(BACKEND_COMMON) $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v)
 
 # Every view is removed before it is written, since the last hand-off
 # folder holds hard links to them.
-$(VIEWS_DIR)/jse.v: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.v
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/$(DESIGN).v
 	rm -f $@
-	cp $(FINAL_DIR)/jse.v $@
+	cp $(FINAL_DIR)/$(DESIGN).v $@
 
-$(HANDOFF_SPEFS): $(VIEWS_DIR)/jse_%.spef: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.odb scripts/handoff_spef.tcl
+$(HANDOFF_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/$(DESIGN).odb scripts/handoff_spef.tcl
 	rm -f $@
 	FINAL_DIR=$(FINAL_DIR) HANDOFF_CORNER=$* HANDOFF_SPEF=$@ $(OPENROAD) -no_init -exit scripts/handoff_spef.tcl \
 	    > $(VIEWS_DIR)/spef_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/spef_$*.log; exit 1; }
 
-$(HANDOFF_SDCS): $(VIEWS_DIR)/jse_%.sdc: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/jse.v $(HANDOFF_SPEFS) scripts/handoff_sdc.tcl
+$(HANDOFF_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/handoff_sdc.tcl
 	rm -f $@
 	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$* HANDOFF_SDC=$@ $(TIMER) -no_init -exit scripts/handoff_sdc.tcl \
 	    > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
-$(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/jse.odb flow/views.tcl $(VIEWS_DIR)/jse_func.sdc \
+$(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/$(DESIGN).odb flow/views.tcl $(VIEWS_DIR)/$(DESIGN)_func.sdc \
     $(HANDOFF_SPEFS)
-	rm -f $(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS)
+	rm -f $(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
 	for corner in $(SIGNOFF_CORNERS); do \
 	    VIEW_CORNER=$$corner $(call pnr_run,views); \
 	    mv $(BUILD_DIR)/views.log $(VIEWS_DIR)/views_$$corner.log; \
@@ -111,26 +111,27 @@ $(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR
 # within 10 ps on the unsafe side and 40 ps on the safe side. The layout
 # tool, which writes the models, times up to 33 ps more hold than the
 # timer on the host inputs with the longest port wires.
-HANDOFF_SIGNOFF ?= build/signoff/jse
+HANDOFF_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 HANDOFF_CHECKS := $(BUILD_DIR)/handoff_checks
-HANDOFF_SDC_CHECK = $(PYTHON) scripts/handoff_sdc_check.py --timer $(TIMER) --views $(VIEWS_DIR) \
-    --signoff $(HANDOFF_SIGNOFF) --layout $(FINAL_DIR)/jse.def
-CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --timer $(TIMER) --views $(VIEWS_DIR) --sdc $(VIEWS_DIR)/jse_func.sdc
+HANDOFF_SDC_CHECK = $(PYTHON) scripts/handoff_sdc_check.py --timer $(TIMER) --design $(DESIGN) --views $(VIEWS_DIR) \
+    --signoff $(HANDOFF_SIGNOFF) --layout $(FINAL_DIR)/$(DESIGN).def --constraints constraints/$(DESIGN).sdc
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --timer $(TIMER) --cell $(DESIGN) --views $(VIEWS_DIR) \
+    --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
 
-$(VIEWS_DIR)/handoff_sdc.rpt: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/jse.v scripts/handoff_sdc_check.py scripts/handoff_timing.tcl
+$(VIEWS_DIR)/handoff_sdc.rpt: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/$(DESIGN).v scripts/handoff_sdc_check.py scripts/handoff_timing.tcl
 	rm -f $@ $@.new
 	set -o pipefail; for mode in $(HANDOFF_MODES); do \
 	    for corner in $(firstword $(SIGNOFF_CORNERS)) $(lastword $(SIGNOFF_CORNERS)); do \
-	        $(HANDOFF_SDC_CHECK) --sdc $(VIEWS_DIR)/jse_$$mode.sdc --mode $$mode --corner $$corner \
+	        $(HANDOFF_SDC_CHECK) --sdc $(VIEWS_DIR)/$(DESIGN)_$$mode.sdc --mode $$mode --corner $$corner \
 	            $(call timer_libs,$$corner) --work $(HANDOFF_CHECKS)/sdc_$${mode}_$$corner | tee -a $@.new || exit 1; \
 	    done; \
 	done
 	mv $@.new $@
 
-$(VIEWS_DIR)/liberty.rpt: $(HANDOFF_MODELS) $(VIEWS_DIR)/jse_func.sdc $(HANDOFF_SPEFS) scripts/check_liberty.py scripts/check_liberty.tcl
+$(VIEWS_DIR)/liberty.rpt: $(HANDOFF_MODELS) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SPEFS) scripts/check_liberty.py scripts/check_liberty.tcl
 	rm -f $@ $@.new
 	set -o pipefail; for corner in $(SIGNOFF_CORNERS); do \
-	    $(CHECK_LIBERTY) --corner $$corner --model $(VIEWS_DIR)/jse_$$corner.lib $(call timer_libs,$$corner) \
+	    $(CHECK_LIBERTY) --corner $$corner --model $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(call timer_libs,$$corner) \
 	        --work $(HANDOFF_CHECKS)/liberty_$$corner | tee -a $@.new || exit 1; \
 	done
 	mv $@.new $@
@@ -149,26 +150,31 @@ test-handoff-checks: $(VIEWS_DIR)/handoff_sdc.rpt $(VIEWS_DIR)/liberty.rpt
 	rm -rf $(HANDOFF_CASES)
 	mkdir -p $(HANDOFF_CASES)
 	grep -v '^#' tests/cases/handoff/dropped_lines.txt | while IFS= read -r line; do \
-	    grep -vxF -- "$$line" $(VIEWS_DIR)/jse_func.sdc > $(HANDOFF_CASES)/dropped.sdc; \
-	    test $$(wc -l < $(HANDOFF_CASES)/dropped.sdc) -eq $$(( $$(wc -l < $(VIEWS_DIR)/jse_func.sdc) - 1 )) || exit 1; \
+	    grep -vxF -- "$$line" $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_CASES)/dropped.sdc; \
+	    test $$(wc -l < $(HANDOFF_CASES)/dropped.sdc) -eq $$(( $$(wc -l < $(VIEWS_DIR)/$(DESIGN)_func.sdc) - 1 )) || exit 1; \
 	    output=$$($(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_CASES)/dropped.sdc --mode func --corner $(firstword $(SIGNOFF_CORNERS)) \
 	        $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/dropped 2>&1); status=$$?; \
 	    echo "without: $$line"; echo "$$output"; \
 	    test $$status -ne 0 && grep -qF 'worst setup slack differs' <<< "$$output" || exit 1; \
 	done
-	$(PYTHON) tests/cases/handoff/edit_model.py --lib $(VIEWS_DIR)/jse_$(firstword $(SIGNOFF_CORNERS)).lib \
+	$(PYTHON) tests/cases/handoff/edit_model.py --lib $(VIEWS_DIR)/$(DESIGN)_$(firstword $(SIGNOFF_CORNERS)).lib \
 	    --pin host_in_valid --timing-type setup_rising --add -0.05 --out $(HANDOFF_CASES)/edited.lib
 	$(call expect_failure,$(CHECK_LIBERTY) --corner $(firstword $(SIGNOFF_CORNERS)) --model $(HANDOFF_CASES)/edited.lib \
 	    $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/edited,over: host_in_valid setup rise)
 
-views: $(VIEWS_DIR)/jse.lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/jse.v
+views: $(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/$(DESIGN).v
 
 # Clock checks on the final layout
-check-clock-slew: $(FINAL_DIR)/jse.v
-	$(PYTHON) scripts/check_clock_slew.py --timer $(TIMER) --save $(FINAL_DIR)/clock_slew.rpt
+# The reports go where flow/checks.mk puts them for the configuration. To
+# see the slew check fail on the saved report with a tightened limit:
+#   python3 scripts/check_clock_slew.py --report build/single/checks/clock_slew.rpt --limit 0.1
+check-clock-slew: $(FINAL_DIR)/$(DESIGN).v
+	@mkdir -p $(dir $(CLOCK_SLEW_REPORT))
+	$(PYTHON) scripts/check_clock_slew.py --timer $(TIMER) --save $(CLOCK_SLEW_REPORT)
 
-clock-tree: $(FINAL_DIR)/jse.v
-	$(TIMER) -no_init -exit scripts/check_clock_tree.tcl | tee $(FINAL_DIR)/clock_tree.rpt
+clock-tree: $(FINAL_DIR)/$(DESIGN).v
+	@mkdir -p $(dir $(CLOCK_TREE_REPORT))
+	set -o pipefail; $(TIMER) -no_init -exit scripts/check_clock_tree.tcl | tee $(CLOCK_TREE_REPORT)
 
 # The clock checks on inputs kept under tests/cases: the complete slew
 # report passes, and the checks fail with a tightened limit, pins over the
@@ -185,14 +191,14 @@ test-clock-checks:
 # overflows: a scratch copy of the tree with every layer held back as
 # tests/cases/route_overflow.txt says.
 OVERFLOW_DIR := build/route_overflow
-test-route-overflow: $(BUILD_DIR)/cts/jse.odb
+test-route-overflow: $(BUILD_DIR)/cts/$(DESIGN).odb
 	rm -rf $(OVERFLOW_DIR)
 	mkdir -p $(OVERFLOW_DIR)/cts
-	cp $(BUILD_DIR)/cts/jse.odb $(OVERFLOW_DIR)/cts/
+	cp $(BUILD_DIR)/cts/$(DESIGN).odb $(OVERFLOW_DIR)/cts/
 	! env BUILD_DIR=$(OVERFLOW_DIR) LAYER_ADJUSTMENTS="$$(grep -v '^#' tests/cases/route_overflow.txt)" \
 	    $(PNR) -exit flow/route.tcl > $(OVERFLOW_DIR)/route.log 2>&1
 	grep "route: stopped before detailed routing" $(OVERFLOW_DIR)/route.log
-	test ! -e $(OVERFLOW_DIR)/route/jse.odb
+	test ! -e $(OVERFLOW_DIR)/route/$(DESIGN).odb
 
 # The antenna check passes the ECO's layout and fails on a copy with the
 # diodes of one net taken out (made by tests/cases/antenna/remove_diodes.py)
@@ -200,28 +206,34 @@ test-route-overflow: $(BUILD_DIR)/cts/jse.odb
 OPENROAD ?= openroad
 ANTENNA_CASES := $(BUILD_DIR)/antenna_cases
 antenna_nets = ANTENNA_DEF=$(1) ANTENNA_LIST=$(ANTENNA_CASES)/$(2).txt $(OPENROAD) -no_init -exit scripts/antenna_nets.tcl > $(ANTENNA_CASES)/$(2).log 2>&1
-test-antenna-nets: $(BUILD_DIR)/eco/jse.odb
+test-antenna-nets: $(BUILD_DIR)/eco/$(DESIGN).odb
 	rm -rf $(ANTENNA_CASES)
 	mkdir -p $(ANTENNA_CASES)
-	$(call antenna_nets,$(BUILD_DIR)/eco/jse.def,eco)
-	$(PYTHON) tests/cases/antenna/remove_diodes.py --def $(BUILD_DIR)/eco/jse.def --out $(ANTENNA_CASES)/stripped.def
+	$(call antenna_nets,$(BUILD_DIR)/eco/$(DESIGN).def,eco)
+	$(PYTHON) tests/cases/antenna/remove_diodes.py --def $(BUILD_DIR)/eco/$(DESIGN).def --out $(ANTENNA_CASES)/stripped.def
 	! $(call antenna_nets,$(ANTENNA_CASES)/stripped.def,stripped)
 	grep -q '^total [1-9]' $(ANTENNA_CASES)/stripped.txt
-	head -c 2000000 $(BUILD_DIR)/eco/jse.def > $(ANTENNA_CASES)/truncated.def
+	head -c 2000000 $(BUILD_DIR)/eco/$(DESIGN).def > $(ANTENNA_CASES)/truncated.def
 	! $(call antenna_nets,$(ANTENNA_CASES)/truncated.def,truncated)
 	grep -q 'reading the layout failed' $(ANTENNA_CASES)/truncated.log
 
 # Pin order and receive PHY black box, from the final DEF
-$(VIEWS_DIR)/jse_pins.csv: $(FINAL_DIR)/jse.odb scripts/pin_order.py flow/settings.tcl
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py --def $(FINAL_DIR)/jse.def --settings flow/settings.tcl --out $@
+# The PHY's cell is named after the block, since each size has its own.
+PIN_SETTINGS := flow/settings.tcl $(JSE_SETTINGS)
 
-$(VIEWS_DIR)/jse_rx_phy.lef $(VIEWS_DIR)/jse_rx_phy.v &: $(FINAL_DIR)/jse.odb scripts/phy_blackbox.py scripts/pin_order.py flow/settings.tcl
+$(VIEWS_DIR)/$(DESIGN)_pins.csv: $(FINAL_DIR)/$(DESIGN).odb scripts/pin_order.py $(PIN_SETTINGS)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/phy_blackbox.py --def $(FINAL_DIR)/jse.def --settings flow/settings.tcl \
-	    --lef $(VIEWS_DIR)/jse_rx_phy.lef --verilog $(VIEWS_DIR)/jse_rx_phy.v
+	rm -f $@
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_DIR)/$(DESIGN).def $(foreach file,$(PIN_SETTINGS),--settings $(file)) --out $@
 
-views: $(VIEWS_DIR)/jse_pins.csv $(VIEWS_DIR)/jse_rx_phy.lef
+$(VIEWS_DIR)/$(DESIGN)_rx_phy.lef $(VIEWS_DIR)/$(DESIGN)_rx_phy.v &: $(FINAL_DIR)/$(DESIGN).odb scripts/phy_blackbox.py scripts/pin_order.py \
+    $(PIN_SETTINGS)
+	@mkdir -p $(@D)
+	rm -f $(VIEWS_DIR)/$(DESIGN)_rx_phy.lef $(VIEWS_DIR)/$(DESIGN)_rx_phy.v
+	$(PYTHON) scripts/phy_blackbox.py --def $(FINAL_DIR)/$(DESIGN).def $(foreach file,$(PIN_SETTINGS),--settings $(file)) \
+	    --module $(DESIGN)_rx_phy --lef $(VIEWS_DIR)/$(DESIGN)_rx_phy.lef --verilog $(VIEWS_DIR)/$(DESIGN)_rx_phy.v
+
+views: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_rx_phy.lef
 
 # Hand-off folder for chip integration
 # Large files are hard links into the build. The IR reports come from the
@@ -229,9 +241,9 @@ views: $(VIEWS_DIR)/jse_pins.csv $(VIEWS_DIR)/jse_rx_phy.lef
 # their source is written into the file list. The hand-off stops before
 # anything is built when they are missing, rather than ship without them.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-IR_DIR ?= build/signoff/jse/ir
-HANDOFF_VIEWS := jse.lef jse.v $(foreach mode,$(HANDOFF_MODES),jse_$(mode).sdc) jse_pins.csv jse_rx_phy.lef jse_rx_phy.v \
-    $(foreach corner,$(SIGNOFF_CORNERS),jse_$(corner).lib jse_$(corner).spef)
+IR_DIR ?= build/signoff/$(SIGNOFF_NAME)/ir
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_pins.csv $(DESIGN)_rx_phy.lef $(DESIGN)_rx_phy.v \
+    $(foreach corner,$(SIGNOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 HANDOFF_TIMING := setup.rpt hold.rpt limits.rpt antenna.rpt \
     $(foreach corner,ss_100C_1v60 ff_n40C_1v95,checks_$(corner).rpt latency_$(corner).rpt)
 HANDOFF_VIEW_REPORTS := handoff_sdc.rpt liberty.rpt
@@ -249,11 +261,11 @@ handoff-sources:
 handoff: handoff-sources final views $(foreach report,$(HANDOFF_VIEW_REPORTS),$(VIEWS_DIR)/$(report))
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/cells
-	cp -l $(FINAL_DIR)/jse.gds $(HANDOFF_DIR)/
+	cp -l $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
 	cd $(VIEWS_DIR) && cp -l $(HANDOFF_VIEWS) $(abspath $(HANDOFF_DIR))/
 	cd $(FINAL_DIR) && cp $(HANDOFF_TIMING) $(abspath $(HANDOFF_DIR))/reports/
 	cd $(VIEWS_DIR) && cp $(HANDOFF_VIEW_REPORTS) $(abspath $(HANDOFF_DIR))/reports/
-	set -o pipefail; $(CHECK_CELLS) $(FINAL_DIR)/jse.def | tee $(HANDOFF_DIR)/reports/cells.rpt
+	set -o pipefail; $(CHECK_CELLS) $(FINAL_DIR)/$(DESIGN).def | tee $(HANDOFF_DIR)/reports/cells.rpt
 	cp scripts/approved_cells.py $(KIT_DIR)/approved_cells.txt $(HANDOFF_DIR)/cells/
 	for net in VPWR VGND; do \
 	    cp $(IR_DIR)/$$net.log $(HANDOFF_DIR)/reports/ir_$$net.rpt || exit 1; \
@@ -263,8 +275,9 @@ handoff: handoff-sources final views $(foreach report,$(HANDOFF_VIEW_REPORTS),$(
 
 # The pin order passes on a small L and fails on a pin off every edge, a pin
 # inset from an outer edge, a cut-off DEF and a missing one. The PHY views
-# fail on a missing DEF. A failure counts only with the script's own message,
-# so that a crash does not pass for one.
+# pass on the same L and fail on a missing DEF and on one channel split
+# across both notch edges. A failure counts only with the script's own
+# message, so that a crash does not pass for one.
 PIN_CASES := tests/cases/pins
 # $(call expect_failure,COMMAND,MESSAGE)
 define expect_failure
@@ -277,4 +290,6 @@ test-pin-order:
 	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/outer_inset.def,host_in_valid lies on no edge)
 	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/truncated.def,FAIL: $(PIN_CASES)/truncated.def: no END PINS)
 	$(call expect_failure,$(PYTHON) scripts/pin_order.py --def $(PIN_CASES)/missing.def,FAIL: $(PIN_CASES)/missing.def: no such file)
+	$(PYTHON) scripts/phy_blackbox.py --def $(PIN_CASES)/good.def --lef /dev/null --verilog /dev/null
 	$(call expect_failure,$(PYTHON) scripts/phy_blackbox.py --def $(PIN_CASES)/missing.def --lef /dev/null --verilog /dev/null,FAIL: $(PIN_CASES)/missing.def: no such file)
+	$(call expect_failure,$(PYTHON) scripts/phy_blackbox.py --def $(PIN_CASES)/split_channel.def --lef /dev/null --verilog /dev/null,rx0 pins are on notch right and notch top)

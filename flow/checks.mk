@@ -3,8 +3,30 @@
 
 include tools/checks.mk
 
-CHECK_TOP := jse
+CHECK_TOP := $(DESIGN)
+
+# Configuration
+# The single-channel derivative keeps its checks and its equivalence job in
+# folders of its own. Its benches instantiate jse_single (JSE_SINGLE), and
+# at that size chain 1 holds core flops.
+ifeq ($(CONFIG),single)
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_DEFINES := JSE_SINGLE
+CHECK_CLOCKS := clk rx0_clk
+SCAN_CHANNELS ?= 1
+EQUIV_FOLDER := equivalence_single
+CLOCK_SLEW_REPORT = $(CHECK_DIR)/clock_slew.rpt
+CLOCK_TREE_REPORT = $(CHECK_DIR)/clock_tree.rpt
+else
 CHECK_DIR := build/checks
+CHECK_DEFINES :=
+CHECK_CLOCKS := clk rx0_clk rx1_clk
+SCAN_CHANNELS ?= 2
+EQUIV_FOLDER := equivalence
+CLOCK_SLEW_REPORT = $(FINAL_DIR)/clock_slew.rpt
+CLOCK_TREE_REPORT = $(FINAL_DIR)/clock_tree.rpt
+endif
+
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_LIBRARY_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(sort $(wildcard tb/models/*.v))
@@ -30,9 +52,11 @@ $(PLACED_NETLIST): $(BUILD_DIR)/detail_place/$(CHECK_TOP).odb
 # To see it fail on a cut chain:
 #   python3 tests/cases/scan/cut_chain.py build/checks/placed/jse.v build/checks/scan_cut/jse.v
 #   make check-scan SCAN_NETLIST=build/checks/scan_cut/jse.v
+# and on the derivative:
+#   python3 tests/cases/scan/cut_chain.py --top jse_single build/single/final/jse_single.v build/single/checks/scan_cut/jse_single.v
+#   make CONFIG=single check-scan SCAN_NETLIST=build/single/checks/scan_cut/jse_single.v
 SCAN_NETLIST ?= $(LAST_NETLIST)
 SCAN_REPORT ?= $(BUILD_DIR)/stitch.log
-SCAN_CHANNELS ?= 2
 
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(CHECK_DIR)/scan
@@ -49,6 +73,7 @@ check-scan: $(SCAN_NETLIST)
 # Known control outputs after reset
 # The same bench runs on the RTL and on a netlist. To see it fail, run it
 # with the resets never asserted: make check-xcheck XCHECK_ARGS=+no_reset
+# (make CONFIG=single check-xcheck XCHECK_ARGS=+no_reset on the derivative)
 XCHECK_NETLIST ?= $(NETLIST)
 XCHECK_ARGS ?=
 
@@ -73,12 +98,16 @@ check-xcheck: $(XCHECK_NETLIST)
 # To see it fail on a netlist with one gate inverted:
 #   python3 tests/cases/equiv/flip_gate.py build/jse/synth/jse.v build/checks/equiv_flip/jse.v
 #   make check-equiv EQUIV_NETLIST=build/checks/equiv_flip/jse.v
+# and on the derivative's final netlist, with a gate of the host's response
+# path, which ends as a difference rather than without an answer:
+#   python3 tests/cases/equiv/flip_gate.py --index 2881 build/single/final/jse_single.v build/single/checks/equiv_flip/jse_single.v
+#   make CONFIG=single check-equiv EQUIV_NETLIST=build/single/checks/equiv_flip/jse_single.v
 EQUIV_NETLIST ?= $(LAST_NETLIST)
-EQUIV_DIR = $(realpath build)/equivalence
+EQUIV_DIR = $(realpath build)/$(EQUIV_FOLDER)
 EQUIV_LIBERTY = $(KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib)
 
 check-equiv: $(EQUIV_NETLIST) $(KIT_DIR)/kit.done
 	@test -n "$(realpath build)" || { echo "check-equiv: no build folder"; exit 1; }
 	rm -rf $(EQUIV_DIR)/in
-	$(call equiv_job,$(CHECK_TOP),$(EQUIV_NETLIST),$(EQUIV_DIR),$(EQUIV_LIBERTY),$(RTL))
+	$(call equiv_job,$(CHECK_TOP),$(EQUIV_NETLIST),$(EQUIV_DIR),$(EQUIV_LIBERTY),$(RTL),$(CHECK_CLOCKS))
 	$(call equiv_run,$(EQUIV_DIR))

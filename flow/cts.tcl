@@ -244,6 +244,7 @@ if {$widest > $scan_enable_max_fanout} {
 # No register, gate or macro clock pin may hang on a clock port's own net,
 # and every clock must have tree cells.
 foreach clock_port {clk rx0_clk rx1_clk} {
+    if {[$block findBTerm $clock_port] eq "NULL"} continue
     set port_net [[$block findBTerm $clock_port] getNet]
     set queue [list $port_net]
     set cells 0

@@ -65,38 +65,36 @@ proc put_macro {inst x y orientation direction} {
 }
 
 set placed {}
-
-# Upper part, top row: channel 0's three 512x32s and channel 1's accumulator.
-# Mirrored in x, so that each macro's read port faces down toward its logic.
-set x $edge
-set top [expr {$height - $edge}]
-foreach {channel role} {0 line_ram 0 frame_ram0 0 frame_ram1 1 accum_ram} {
-    if {![dict exists $macros $channel]} continue
-    set inst [dict get $macros $channel $role]
-    lassign [macro_size $inst] macro_width macro_height
-    put_macro $inst $x [expr {$top - $macro_height}] MX down
-    set x [expr {[lindex $placed end 3] + $gap}]
-}
-set row1_bottom [tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]]
-
-# Upper part, second row: channel 0's spectrum memories, in the order of the
-# engine's flow (ring, the two transform banks, accumulator). They stand
-# wider apart than the gap, because every wire between the channel above
-# them and the logic below passes between them.
-set x $edge
-foreach role {ring_ram bank_a_ram bank_b_ram accum_ram} {
-    set inst [dict get $macros 0 $role]
-    lassign [macro_size $inst] macro_width macro_height
-    put_macro $inst $x [expr {$row1_bottom - $gap - $macro_height}] MX down
-    set x [expr {[lindex $placed end 3] + $macro_row_spread}]
-}
-set row2_bottom [lindex $placed end 2]
-
-# Lower arm: channel 1's 512x32s in a column against the right edge and its
-# other three 256x32s in a column further in. The band of rows between the
-# columns holds the averager and spectrum logic, so that the channels between
-# stacked macros open on logic at both ends.
 if {[dict exists $macros 1]} {
+    # Upper part, top row: channel 0's three 512x32s and channel 1's accumulator.
+    # Mirrored in x, so that each macro's read port faces down toward its logic.
+    set x $edge
+    set top [expr {$height - $edge}]
+    foreach {channel role} {0 line_ram 0 frame_ram0 0 frame_ram1 1 accum_ram} {
+        set inst [dict get $macros $channel $role]
+        lassign [macro_size $inst] macro_width macro_height
+        put_macro $inst $x [expr {$top - $macro_height}] MX down
+        set x [expr {[lindex $placed end 3] + $gap}]
+    }
+    set row1_bottom [tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]]
+
+    # Upper part, second row: channel 0's spectrum memories, in the order of the
+    # engine's flow (ring, the two transform banks, accumulator). They stand
+    # wider apart than the gap, because every wire between the channel above
+    # them and the logic below passes between them.
+    set x $edge
+    foreach role {ring_ram bank_a_ram bank_b_ram accum_ram} {
+        set inst [dict get $macros 0 $role]
+        lassign [macro_size $inst] macro_width macro_height
+        put_macro $inst $x [expr {$row1_bottom - $gap - $macro_height}] MX down
+        set x [expr {[lindex $placed end 3] + $macro_row_spread}]
+    }
+    set row2_bottom [lindex $placed end 2]
+
+    # Lower arm: channel 1's 512x32s in a column against the right edge and its
+    # other three 256x32s in a column further in. The band of rows between the
+    # columns holds the averager and spectrum logic, so that the channels between
+    # stacked macros open on logic at both ends.
     set y $edge
     foreach role {frame_ram1 frame_ram0 line_ram} {
         set inst [dict get $macros 1 $role]
@@ -113,6 +111,51 @@ if {[dict exists $macros 1]} {
         set y [expr {[lindex $placed end 4] + $gap}]
     }
     set column_b_left [lindex $placed end 1]
+
+    # Front-end strips
+    # Each channel's front end and FIFO need free rows along their notch
+    # edge, outside the macros' channels.
+    set strips [dict create above [expr {$row2_bottom - $gap - $notch_height}] beside [expr {$column_b_left - $gap - $notch_width}]]
+} else {
+    # Single channel
+    # The averager's three 512x32s hang from the top edge in one row, mirrored
+    # so that their read ports face down. The spectrum engine's 256x32s stand
+    # on the bottom edge in the lower arm, in two columns with a logic band
+    # between them: ring and bank A beside the notch, bank B and the
+    # accumulator toward the host edge. The band above the notch, between
+    # both groups, holds the front end at the notch corner and the filter
+    # chain, and the column left at the right edge holds the readout.
+    set x $edge
+    set top [expr {$height - $edge}]
+    foreach role {line_ram frame_ram0 frame_ram1} {
+        set inst [dict get $macros 0 $role]
+        lassign [macro_size $inst] macro_width macro_height
+        put_macro $inst $x [expr {$top - $macro_height}] MX down
+        set x [expr {[lindex $placed end 3] + $gap}]
+    }
+    set row1_bottom [tcl::mathfunc::min {*}[lmap entry $placed { lindex $entry 2 }]]
+
+    set x [expr {$notch_width + $edge}]
+    foreach column {{bank_a_ram ring_ram} {bank_b_ram accum_ram}} {
+        set y $edge
+        foreach role $column {
+            set inst [dict get $macros 0 $role]
+            put_macro $inst $x $y R0 up
+            set y [expr {[lindex $placed end 4] + $gap}]
+        }
+        set x [expr {[lindex $placed end 3] + $macro_arm_band}]
+    }
+    set column_right [lindex $placed end 3]
+    set arm_top [lindex $placed end 4]
+    if {$arm_top > $row1_bottom - $gap} {
+        error "macros: the lower arm's columns reach the top row's channel"
+    }
+
+    # Front-end strip
+    # The front end and FIFO need free rows above the notch, below the top
+    # row's channel. Beside the notch the columns keep only the edge channel.
+    set strips [dict create above [expr {$row1_bottom - $gap - $notch_height}]]
+    puts [format "macros: readout column %.1f um wide at the right edge" [expr {$width - $column_right}]]
 }
 
 # Legality
@@ -139,17 +182,11 @@ foreach entry $placed {
 }
 
 # Front-end strips
-# Each channel's front end and FIFO need free rows along their notch edge,
-# outside the macros' channels.
-set strip_top [expr {$row2_bottom - $gap - $notch_height}]
-if {[info exists column_b_left]} {
-    set strip_right [expr {$column_b_left - $gap - $notch_width}]
-} else {
-    set strip_right [expr {$width - $notch_width}]
-}
-puts [format "macros: front-end strips %.1f um above the notch, %.1f um beside it" $strip_top $strip_right]
-if {min($strip_top, $strip_right) < $front_end_strip} {
-    error "macros: a front-end strip is narrower than $front_end_strip um"
+dict for {side strip} $strips {
+    puts [format "macros: front-end strip %.1f um %s the notch" $strip $side]
+    if {$strip < $front_end_strip} {
+        error "macros: the front-end strip $side the notch is narrower than $front_end_strip um"
+    }
 }
 
 # Channels between macros
@@ -225,6 +262,10 @@ foreach entry $placed {
     }
     if {$die_width - $x2 < 2 * $gap} {
         create_blockage -soft -region [list [expr {$x2 + $macro_pin_strip}] $y1 $die_width $y2]
+        incr edge_channels
+    }
+    if {$y1 < $notch_height && $x1 - $notch_width < 2 * $gap} {
+        create_blockage -soft -region [list $notch_width $y1 [expr {$x1 - $macro_pin_strip}] [expr {min($y2, $notch_height)}]]
         incr edge_channels
     }
 }

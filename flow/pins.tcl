@@ -49,10 +49,17 @@ proc place_row {pins layer pitch track_offset track_pitch edge_kind fixed middle
 }
 
 # Channel 0: the notch's top inner edge, vertical layer
-place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $notch_height [expr {$notch_width / 2.0}] $notch_pin_inset
+if {![info exists receive_pin_middle]} {
+    set receive_pin_middle [expr {$notch_width / 2.0}]
+}
+place_row [receive_pins 0] $pin_layer_vertical $pin_pitch 0.23 0.46 die_above $notch_height $receive_pin_middle $notch_pin_inset
 
-# Channel 1: the notch's right inner edge, horizontal layer
-place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $notch_width [expr {$notch_height / 2.0}] $notch_pin_inset
+# Channel 1: the notch's right inner edge, horizontal layer. The single-channel
+# derivative has no channel 1 ports.
+set two_channels [expr {[llength [get_ports -quiet rx1_clk]] == 1}]
+if {$two_channels} {
+    place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right $notch_width [expr {$notch_height / 2.0}] $notch_pin_inset
+}
 
 # Receive chains' scan ports
 # The PHY covers the notch edges, so the chip's test controller could reach
@@ -61,17 +68,25 @@ place_row [receive_pins 1] $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right 
 # ends whose flops they hold.
 set scan_pair_middle [expr {$scan_pin_offset + $pin_pitch / 2.0}]
 place_row {scan_in[0] scan_out[0]} $pin_layer_horizontal $pin_pitch 0.34 0.68 die_right 0.0 [expr {$notch_height + $scan_pair_middle}]
-place_row {scan_in[1] scan_out[1]} $pin_layer_vertical $pin_pitch 0.23 0.46 die_above 0.0 [expr {$notch_width + $scan_pair_middle}]
+if {$two_channels} {
+    place_row {scan_in[1] scan_out[1]} $pin_layer_vertical $pin_pitch 0.23 0.46 die_above 0.0 [expr {$notch_width + $scan_pair_middle}]
+    set core_chains {2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+} else {
+    set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+}
 
 # Host streams, core clock and reset, scan control and the core chains: the
-# right edge, upper half
+# right edge, by default its upper half
 set core_pins [concat \
     [bus_bits host_out_data 32] [list host_out_valid host_out_ready] \
     [list clk rst_n scan_en scan_mode] \
-    [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_in\[$chain\]" }] \
-    [lmap chain {2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat "scan_out\[$chain\]" }] \
+    [lmap chain $core_chains { string cat "scan_in\[$chain\]" }] \
+    [lmap chain $core_chains { string cat "scan_out\[$chain\]" }] \
     [list host_in_valid host_in_ready] [bus_bits host_in_data 32]]
-place_row $core_pins $pin_layer_horizontal $pin_pitch 0.34 0.68 die_left $die_width [expr {($notch_height + $die_height) / 2.0}]
+if {![info exists core_pin_middle]} {
+    set core_pin_middle [expr {($notch_height + $die_height) / 2.0}]
+}
+place_row $core_pins $pin_layer_horizontal $pin_pitch 0.34 0.68 die_left $die_width $core_pin_middle
 
 # Every port must now be placed
 foreach term [[ord::get_db_block] getBTerms] {

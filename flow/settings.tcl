@@ -113,3 +113,10 @@ set place_threads 8
 # Scan
 set scan_chain_count 16
 set scan_band_height 100.0
+
+# Derivative
+# A derivative's own settings file, named by JSE_SETTINGS, is read last and
+# sets only what differs from the block's.
+if {[info exists ::env(JSE_SETTINGS)] && $::env(JSE_SETTINGS) ne ""} {
+    source $::env(JSE_SETTINGS)
+}

@@ -58,9 +58,11 @@ proc output_net {inst} {
 }
 
 # Synchronizer stages
-# A chain must never leave from the first stage of a synchronizer to another
-# flop or a port, so each first stage is followed in its chain by the stage
-# that it feeds.
+# Each first stage of a single-bit synchronizer is followed in its chain by
+# the stage that it feeds. The name test misses a bus bit's escaped bracket,
+# so a bus synchronizer's first stages may lead to other flops; that changes
+# no function in shift, and the chain-end rule below does allow for them.
+# Matching bus bits here would reorder release 1.0's chains.
 proc keep_stages_together {chain} {
     set followers [dict create]
     foreach inst $chain {
@@ -144,7 +146,8 @@ proc stitch_chain {index chain} {
 }
 
 # Chains
-# A core chain never ends between a first stage and the stage that it feeds.
+# A core chain never ends between a first stage of a single-bit synchronizer
+# and the stage that it feeds.
 # With CHANNELS at 1 there are no rx1_clk flops, and chain 1 takes a share of
 # the core flops, so that all 16 chains still carry flops.
 set chains [dict create]
@@ -175,11 +178,15 @@ for {set part 0} {$part < $core_chains} {incr part} {
 proc has_reset {inst} {
     expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
 }
+# A bus bit's name holds an escaped bracket (stage1_q\[3\]).
+proc is_stage {inst {stages 12}} {
+    regexp [string map [list STAGES $stages] {(^|/)stage[STAGES]_q(\\?\[|\$|$)}] [$inst getName]
+}
 proc end_positions {chain} {
     set positions {}
     set at 0
     foreach inst $chain {
-        if {[has_reset $inst] && ![regexp {(^|/)stage[12]_q(\[|\$|$)} [$inst getName]]} {
+        if {[has_reset $inst] && ![is_stage $inst]} {
             lappend positions $at
         }
         incr at
@@ -187,17 +194,26 @@ proc end_positions {chain} {
     return $positions
 }
 
-# A core chain with no flop to end on takes one from the next core chain
-# (the one before, for the last chain), where it lies next to its own end
-# in the serpentine order. At CHANNELS = 1 some chains hold only delay-line
-# flops, which have no reset.
+# A core chain with no flop to end on takes one from the nearest core chain
+# that has one to spare, the next one first, where it lies next to its own
+# end in the serpentine order. At CHANNELS = 1 some chains hold only
+# delay-line flops, which have no reset, and two such chains can follow
+# each other.
 for {set index $first_core_chain} {$index < $scan_chain_count} {incr index} {
     if {[llength [end_positions [dict get $chains $index]]] > 0} continue
-    set donor [expr {$index < $scan_chain_count - 1 ? $index + 1 : $index - 1}]
-    set positions [end_positions [dict get $chains $donor]]
-    if {[llength $positions] < 2} {
-        error "stitch: chain $index has no flop with a reset to end on, and chain $donor none to spare"
+    set donor -1
+    foreach step {1 -1 2 -2 3 -3} {
+        set candidate [expr {$index + $step}]
+        if {$candidate < $first_core_chain || $candidate >= $scan_chain_count} continue
+        if {[llength [end_positions [dict get $chains $candidate]]] >= 2} {
+            set donor $candidate
+            break
+        }
     }
+    if {$donor < 0} {
+        error "stitch: chain $index has no flop with a reset to end on, and no chain near it has one to spare"
+    }
+    set positions [end_positions [dict get $chains $donor]]
     set position [lindex $positions [expr {$donor > $index ? 0 : "end"}]]
     set inst [lindex [dict get $chains $donor] $position]
     dict set chains $donor [lreplace [dict get $chains $donor] $position $position]
@@ -206,11 +222,11 @@ for {set index $first_core_chain} {$index < $scan_chain_count} {incr index} {
 }
 
 dict for {index chain} $chains {
-    if {[has_reset [lindex $chain end]]} continue
+    if {[has_reset [lindex $chain end]] && ![is_stage [lindex $chain end]]} continue
     set found -1
     for {set at [expr {[llength $chain] - 1}]} {$at >= 0} {incr at -1} {
         set inst [lindex $chain $at]
-        if {[has_reset $inst] && ![regexp {(^|/)stage[12]_q(\[|\$|$)} [$inst getName]]} {
+        if {[has_reset $inst] && ![is_stage $inst]} {
             set found $at
             break
         }
@@ -226,7 +242,7 @@ dict for {index chain} $chains {
     if {[llength $chain] == 0} {
         error "stitch: chain $index is empty"
     }
-    if {[regexp {(^|/)stage1_q(\[|\$|$)} [[lindex $chain end] getName]]} {
+    if {[is_stage [lindex $chain end] 1]} {
         error "stitch: chain $index ends on a synchronizer's first stage"
     }
     stitch_chain $index $chain

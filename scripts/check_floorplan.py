@@ -23,13 +23,15 @@ class Failures:
         return condition
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain settings of the flow; a later file overrides an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -126,7 +128,8 @@ def inside_l(x, y, width, height, notch_width, notch_height):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, repeated for a derivative's own file (default flow/settings.tcl)")
     parser.add_argument("--kit", default="build/kit")
     parser.add_argument("--channels", type=int, choices=(1, 2), default=2,
                         help="the size parameter CHANNELS that the layout was built at")
@@ -137,7 +140,7 @@ def main():
 
     failures = Failures()
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings or ["flow/settings.tcl"])
         lef_files = [os.path.join(args.kit, "sky130_fd_sc_hd.lef")]
         lef_files += [os.path.join(args.kit, name) for name in sorted(os.listdir(args.kit))
                       if name.startswith("sky130_sram_") and name.endswith(".lef")]
@@ -272,13 +275,8 @@ def main():
     utilization = standard_area / free if free > 0 else 1.0
     print("utilization: cells %.0f um2 (taps and fill left out), free core %.3f mm2 (L less %.3f mm2 of macros and channels), %.1f%%, target %.0f%% +- %.0f"
           % (standard_area, free / 1e6, blocked / 1e6, 100 * utilization, 100 * target, 100 * tolerance))
-    # The outline is sized for two channels and stays fixed, so the
-    # utilization target holds at the planned size alone.
-    if args.channels == 2:
-        failures.check(abs(utilization - target) <= tolerance,
-                       "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * tolerance))
-    else:
-        print("utilization: target not applied at CHANNELS = %d" % args.channels)
+    failures.check(abs(utilization - target) <= tolerance,
+                   "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * tolerance))
 
     # Pin sides
     # Pins on the notch's edges stand notch_pin_inset inside the die, since
@@ -294,6 +292,8 @@ def main():
             return "notch_right"
         if abs(x2 - die_width) < tolerance_um and y1 >= notch_height - tolerance_um:
             return "right_upper"
+        if abs(x2 - die_width) < tolerance_um:
+            return "right_lower"
         if abs(x1) < tolerance_um and notch_height <= y1 and y2 <= notch_height + beside_notch:
             return "left_beside_notch"
         if abs(y1) < tolerance_um and notch_width <= x1 and x2 <= notch_width + beside_notch:
@@ -304,18 +304,19 @@ def main():
 
     # The receive chains' scan ports stand on the outer edges beside the
     # notch, where the chip's test controller reaches them without crossing
-    # the PHY.
-    def expected_side(name):
+    # the PHY. At CHANNELS = 1 chain 1 is a core chain, and the host edge is
+    # the whole right edge.
+    def expected_sides(name):
         chain = re.match(r"scan_(in|out)\[(\d+)\]$", name)
         if chain and chain.group(2) == "0":
-            return "left_beside_notch"
-        if chain and chain.group(2) == "1":
-            return "bottom_beside_notch"
+            return {"left_beside_notch"}
+        if chain and chain.group(2) == "1" and args.channels == 2:
+            return {"bottom_beside_notch"}
         if name.startswith("rx0_"):
-            return "notch_top"
+            return {"notch_top"}
         if name.startswith("rx1_"):
-            return "notch_right"
-        return "right_upper"
+            return {"notch_right"}
+        return {"right_upper"} if args.channels == 2 else {"right_upper", "right_lower"}
 
     for name, pin in sorted(layout["pins"].items()):
         if pin["special"]:
@@ -326,8 +327,8 @@ def main():
         failures.check(len(pin["ports"]) == 1, "pin %s has %d shapes" % (name, len(pin["ports"])))
         for port in pin["ports"]:
             failures.check(port[0] in ("met2", "met3", "met4"), "pin %s on %s" % (name, port[0]))
-            failures.check(side_of(port) == expected_side(name),
-                           "pin %s is on %s, planned %s" % (name, side_of(port), expected_side(name)))
+            failures.check(side_of(port) in expected_sides(name),
+                           "pin %s is on %s, planned %s" % (name, side_of(port), " or ".join(sorted(expected_sides(name)))))
 
     # Scan chains
     driver_of = {}

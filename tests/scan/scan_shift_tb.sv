@@ -16,7 +16,12 @@ module scan_shift_tb;
 
     // Shift mode, with every clock at 40 ns and every reset released.
     // The resets reach the flops directly while scan_mode is 1.
+    // JSE_SINGLE selects the single-channel derivative, which has no rx1 ports.
+`ifdef JSE_SINGLE
+    jse_single dut (
+`else
     jse dut (
+`endif
         .clk            (clk),
         .rst_n          (1'b1),
         .rx0_clk        (clk),
@@ -27,6 +32,7 @@ module scan_shift_tb;
         .rx0_video1     (20'd0),
         .rx0_phase0     (12'd0),
         .rx0_phase1     (12'd0),
+`ifndef JSE_SINGLE
         .rx1_clk        (clk),
         .rx1_rst_n      (1'b1),
         .rx1_valid      (1'b0),
@@ -35,6 +41,7 @@ module scan_shift_tb;
         .rx1_video1     (20'd0),
         .rx1_phase0     (12'd0),
         .rx1_phase1     (12'd0),
+`endif
         .host_in_valid  (1'b0),
         .host_in_ready  (host_in_ready),
         .host_in_data   (32'd0),

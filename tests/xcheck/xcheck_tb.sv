@@ -30,7 +30,13 @@ module xcheck_tb;
         #(5.3) forever #(RX_PERIOD / 2) rx1_clk = !rx1_clk;
     end
 
+    // JSE_SINGLE selects the single-channel derivative, which holds
+    // channel 1's inputs inactive itself and has no rx1 ports.
+`ifdef JSE_SINGLE
+    jse_single dut (
+`else
     jse dut (
+`endif
         .clk            (clk),
         .rst_n          (rst_n),
         .rx0_clk        (rx0_clk),
@@ -41,6 +47,7 @@ module xcheck_tb;
         .rx0_video1     (20'd0),
         .rx0_phase0     (12'd0),
         .rx0_phase1     (12'd0),
+`ifndef JSE_SINGLE
         .rx1_clk        (rx1_clk),
         .rx1_rst_n      (rx1_rst_n),
         .rx1_valid      (1'b0),
@@ -49,6 +56,7 @@ module xcheck_tb;
         .rx1_video1     (20'd0),
         .rx1_phase0     (12'd0),
         .rx1_phase1     (12'd0),
+`endif
         .host_in_valid  (host_in_valid),
         .host_in_ready  (host_in_ready),
         .host_in_data   (host_in_data),

@@ -15,9 +15,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chain", type=int, default=5)
+    parser.add_argument("--top", default="jse")
     args = parser.parse_args()
 
-    flops, fault = trace_chain(read_netlist(args.netlist, "jse"), args.chain)
+    flops, fault = trace_chain(read_netlist(args.netlist, args.top), args.chain)
     if fault or not flops:
         sys.exit("cut_chain: chain %d of the good netlist is already broken: %s" % (args.chain, fault))
     victim = flops[len(flops) // 2]
