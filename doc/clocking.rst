@@ -222,8 +222,10 @@ No chain crosses a clock domain, so no lockup latches are needed.  A chain
 never ends on the first stage of a ``jse_sync`` or ``jse_reset_sync``, because
 that stage's output would then reach a port without passing the second stage.
 With ``CHANNELS`` at 1, chain 1 is moved onto ``clk`` and takes a share of the
-core registers, so all 16 chains carry flops.  Its ports stay beside receive
-1.
+core registers, so all 16 chains carry flops.  In the size-1 build of ``jse``
+its ports stay beside receive 1, still constrained on ``rx1_clk``.  The
+single-channel product has its own constraints for that reason (see
+"Single-channel derivative").
 
 Flops are swapped to scan flops after the floorplan and stitched by location
 after the first global placement.  In ``shift``, ``scan_en`` opens every clock
@@ -333,3 +335,57 @@ allow for it where it times a path across the block's boundary.  The SDC
 sets no clock-path slew limit, so the slew check holds the sign-off rule of
 150 ps at typical; the worst of 28,822 clock pins was 141.8 ps there (232.7
 ps at ss, 105.2 ps at ff), at the input of the core tree's root buffer.
+
+Single-channel derivative
+-------------------------
+
+``jse_single`` has two clocks, ``clk`` and ``rx0_clk``, with the periods,
+modes and reset scheme of the two-channel block.  ``rx1_clk`` does not exist
+at its ports.  The ``rx1_clk`` input of the block inside it is tied to 0, and
+at ``CHANNELS`` = 1 nothing reads it.  The crossings are those of the table
+above for C = 0, and ``rst_n`` is released through ``jse_reset_sync`` in
+``clk`` and ``rx0_clk`` only.  The minimum reset length stays 54 ns.
+
+The constraints are the block's, cut to one receive domain:
+
+* ``rx0_clk`` is the only receive clock, so the crossing exceptions of
+  "Timing exceptions" apply between it and ``clk`` alone, and the reset
+  exceptions to ``rst_n`` and ``rx0_rst_n``;
+* ``scan_in[1]`` and ``scan_out[1]`` are timed on ``clk`` in ``func`` and in
+  ``shift``, with half the period on each side, like the ports of chains 2 to
+  15.
+
+Chain 1 needs the second rule because at this size it holds core registers.
+Timed on ``rx1_clk``, as in the two-channel constraints, its ports would
+launch and capture on a clock with no sinks.  Every path from them to the core
+flops would then fall under the crossing exceptions, and the shift budget and
+hold check of the chain's ends would be lost without a message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - flops per chain (run r14)
+   * - 0
+     - ``rx0_clk``
+     - channel 0 pin registers, FIFO entries and write side
+     - 499
+   * - 1 to 15
+     - ``clk``
+     - every core register, balanced in length
+     - 677 to 680
+
+The chain rules are those of "Scan".  No chain crosses a domain, no lockup
+latch is needed, and no chain ends on the first stage of a ``jse_sync`` or
+``jse_reset_sync``.  At this size a core chain can hold only delay-line
+flops, which have no reset.  Every chain must end on a flop with an
+asynchronous reset, so that ``scan_out`` is known after reset in ``func``,
+and such a chain takes one from the nearest core chain that has one to
+spare.  The core chains therefore differ in length by a few flops.
+
+The trees are built as for the two-channel block.  On the derivative's
+final layout the insertion delay at ss is 5.3 to 6.4 ns on ``clk`` and 3.5
+to 4.0 ns on ``rx0_clk``, shorter than the two-channel block's because the
+die is smaller.

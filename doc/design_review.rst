@@ -121,10 +121,12 @@ Results are recorded in runs/ and are not claimed here.
        the 16 scan chains carry flops.
      - At ``CHANNELS`` 1, chain 1 takes a share of the core flops (clocks
        and resets, "Scan").
-     - check-scan and the floorplan check at ``CHANNELS`` 2, and at 1 through
-       ``make size1``
-     - passes at both sizes: at size 1 (run r04) all 16 chains shift, chain 1
-       holds 678 ``clk`` flops.  Routing and sign-off at size 1 not run.
+     - check-scan and the floorplan check at ``CHANNELS`` 2, and at 1 on
+       the single-channel derivative (``make CONFIG=single check-scan
+       check-floorplan``)
+     - passes at both sizes: at size 1 all 16 chains shift on the
+       derivative's final layout, chain 1 holding 680 ``clk`` flops (run
+       r14; first seen in the two-channel outline in run r04).
    * - R9
      - serious
      - At a bounding box side S of 2.8 mm the 14 macros with their channels
@@ -372,5 +374,201 @@ Results are recorded in runs/ and are not claimed here.
        unit testbench's sweep around v[6] cannot show it because v[6] loads S
      - open, listed
 
-Later changes to the architecture are reviewed in the same way and added to
-this table.
+Later changes to the architecture are reviewed in the same way and added
+below.
+
+Single-channel derivative
+-------------------------
+
+The derivative ``jse_single`` is the block at ``CHANNELS`` = 1, hardened in
+an L of its own: a box of 2,450 by 1,560 um less a 1,200 by 780 um notch,
+with the seven macros of channel 0.  Its plan was reviewed against the
+requirements before the work started, and S1 to S4 came from that review.
+S1 to S3 are fixed in the plan, and S4 is left as the plan states it.  The
+change that carries out the plan was then read in the same way, together
+with its first layout: the new top, its constraints and sign-off
+configuration, the derivative's sections of the specification, interface,
+clocks and resets and floorplan documents, and the layout scripts.  The
+final layout's reports were read, and its databases were measured with the
+timer and small scripts.  D1 to D4 came from that reading.  None of them
+changes the function, the timing or the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - id
+     - severity
+     - failing case
+     - fix, and where it is settled
+     - covered by
+     - status
+   * - S1
+     - serious
+     - Sign-off reads a top at its default parameters, and its bench may not
+       override one.  ``jse`` defaults to two channels, so the bench,
+       coverage and mutants would run on the two-channel RTL while the
+       layout holds the netlist at size 1, and the RTL check would fail on
+       every channel-1 register.
+     - A top of its own, ``jse_single``, instantiates ``jse`` at
+       ``CHANNELS`` = 1 as ``u_jse`` and holds channel 1's receive inputs
+       inactive (``rx1_rst_n`` asserted, clock and data at 0).  The bench
+       instantiates it without overrides (specification and interface,
+       "Single-channel derivative").
+     - sign-off run of the derivative's configuration: bench, coverage,
+       mutants, rtl and equivalence on ``jse_single``
+     - bench, coverage and mutants pass on ``jse_single`` (1,621 cycles a
+       segment, no beat dropped, 1.0 beats a cycle in ``fullrate``, 99.6% of
+       lines and 99.1% of branches).  The rtl and equivalence checks pass
+       on the first layout's netlists.
+   * - S2
+     - serious
+     - The two-channel packing (two macro rows hung from the top edge, the
+       ``rx1`` pins centred on the notch's right edge) with seven macros and
+       0.434 mm2 of cells gives a box of at least 2,449 by 1,750 um.  A 55%
+       start then leaves a notch of 33%, and a quarter notch leaves 38%
+       utilization.
+     - A packing of its own.  The three 512x32s hang from the top edge in
+       one row, and the four 256x32s stand on the bottom edge of the lower
+       arm in two columns with a logic band between them (floorplan,
+       "Single-channel derivative").  The floorplan, pin and grid scripts
+       take the size, and release 1.0's final DEF must rebuild with the same
+       checksum.
+     - placement and routing of the derivative, the floorplan check (55%,
+       notch near a quarter), and a rebuild of release 1.0
+     - met on the first layout: the floorplan check passes at 54.9% with a
+       notch of 24.5%, and routing leaves no DRC violation.  Release 1.0,
+       rebuilt with the changed scripts, gives the same final DEF checksum
+       as run r11.
+   * - S3
+     - minor
+     - The two-channel constraints time ``scan_in[1]`` and ``scan_out[1]`` on
+       ``rx1_clk``.  At size 1 chain 1 holds about 678 ``clk`` flops, so
+       those ports would fall under the crossing exceptions and lose their
+       shift budget and hold check without a message.
+     - Constraints of their own, with one receive domain and chain 1's ports
+       on ``clk`` in both modes (clocks and resets, "Single-channel
+       derivative").
+     - sign-off's sdc, constrained and exceptions checks in ``func`` and
+       ``shift``
+     - fixed.  On the final layout at ss the timer puts both ports on
+       ``clk`` (in ``shift`` setup slack 17.2 and 18.1 ns, hold 0.77 and
+       1.33 ns).  Sign-off's sdc, constrained, exceptions and slack checks
+       pass in both modes.
+   * - S4
+     - serious (as reported)
+     - ``cells`` is the sign-off command's planned size, and synthesis may
+       reach 1.5 times it, so 57,000 admits 85,500 cells against an
+       estimate of 28,400.
+     - None.  The figure follows the two-channel limits, which also take
+       twice the estimate.  The derivative's size is held by the RTL and
+       equivalence checks, the seven macros and the floorplan's
+       utilization.
+     - sign-off's rtl, equivalence and macro checks of the derivative
+     - open, left as the plan states.  The three checks pass, and sign-off
+       counts 28,425 synthesized cells.
+   * - D1
+     - minor
+     - A bus bit's flop is named with escaped brackets
+       (``u_write_gray_sync/stage1_q\[3\]``).  The change taught the
+       chain-end rule to read such names, but the step that places each
+       synchronizer's first stage just before its second stage, and the cut
+       between core chains, still match only plain names.  On the final
+       layout 32 of the 40 bus-bit first stages (``u_read_gray_sync``,
+       ``u_write_gray_sync``, ``u_drop_sync``) are followed by some other
+       flop, and ``u_write_gray_sync/stage1_q[3]`` is in another chain than
+       its second stage.  No chain ends on a first stage, so the rule of
+       clocks and resets, "Scan", holds.  The stitch script's own stated
+       rule fails without a message, and release 1.0's chains show the same
+       (77 of 80 bus-bit first stages).
+     - flow/stitch.tcl.  Either its comment states the rule that it
+       applies (chain ends only), or both places match escaped names under
+       a setting that only the derivative's settings file sets.  Release
+       1.0's chains, and so its DEF checksum, must not move.
+     - a check of the derivative's chain report that every first stage is
+       followed by its own second stage, and the release 1.0 rebuild
+       checksum
+     - open.  The stitch script's comment now states the rule that it
+       applies (single-bit synchronizers); matching bus bits there would
+       reorder release 1.0's chains and move its DEF.  No check of the
+       first-stage order is written.
+   * - D2
+     - minor
+     - The floorplan document puts the front end and FIFO in the strip
+       above the notch corner (x about 1,000 to 1,400), and says that the
+       lower arm's columns reach 197 um below the top row's channel.  On the
+       final layout the capture registers, the FIFO entries and the front
+       end's input stages lie at x 600 to 1,200, beside the pins.  But
+       13,000 um2 of the front end's 23,200 um2 (its raster position
+       arithmetic) and the FIFO's drop counter with its synchronizer (6,800
+       um2, ``rx0_clk`` registers among them) were placed at x 1,800 to
+       2,450, beside the host pins.  Above the corner, x 1,240 to 1,720 is
+       the ring macro up to y = 904.7.  The columns end 137.6 um below the
+       top row's channel (197.6 um below the row itself).
+     - Text (floorplan, "Single-channel derivative"), giving where these
+       groups were placed.  Timing closes with the split (+0.23 ns worst
+       setup slack at ss in the final report), so no fence is proposed.
+     - the placed groups, measured by instance path, in the run record of
+       the first layout
+     - fixed in the text (floorplan, "Single-channel derivative",
+       "Packing")
+   * - D3
+     - minor
+     - The derivative's documents lag its first layout.  The clocks and
+       resets document gives the chain lengths as not yet measured and says
+       that no clock tree was built.  The layout has chains of 499 flops on
+       ``rx0_clk`` and 677 to 680 on ``clk``, and clock trees with latencies
+       at ss of 5.32 to 6.36 ns on ``clk`` (the latest at an SRAM clock pin)
+       and 3.53 to 3.99 ns on ``rx0_clk``.  The floorplan document cites a
+       run r14 for the 54.9%, which runs/ does not record.  Its "Power grid"
+       gives no drop for the lower arm's straps, which are fed from the
+       right edge alone over 1.24 mm, although the two-channel section
+       derives one.
+     - Text (clocks and resets, and floorplan, "Single-channel
+       derivative") with the measured figures and the lower arm's estimate
+       below, and a run record of the first layout.
+     - the run record of the first layout, and sign-off's ir check
+     - fixed in the text: measured chain lengths and tree latencies (clocks
+       and resets), run r14's record, and the lower arm's estimate
+       (floorplan, "Power grid"); sign-off's ir check gives the measured
+       drop
+   * - D4
+     - minor
+     - The floorplan document's table of figures labels the L area as
+       ``die_area_um2`` (2,886,000 for the derivative, 5,727,000 for the
+       two-channel block).  Sign-off's ``die_area_um2`` is the bounding box.
+       It reads 3,822,000 on the derivative's layout, and the two-channel
+       limits hold it at 7,454,880.  If the outline joins the derivative's
+       limits from that table, the goal is 2,886,000 and the layout fails it
+       by 32%.
+     - Text (floorplan, "Single-channel derivative", "Outline").  The row
+       gives the L area alone, and the bounding box row is named as the
+       figure that the limits hold (3,822,000 um2).
+     - sign-off's goals check, once the outline joins the limits
+     - fixed in the text: the table gives the L area and, as
+       ``die_area_um2``, the bounding box of 3,822,000 um2
+
+The other cases hold on the final layout.  Every macro keeps its channels
+(40 um or more at the die edges, 59.8 um in the top row, 64.8 um between
+stacked macros), rows stand in front of every face, and met5 straps of both
+nets drop onto both met4 sides of every macro's ring (8 to 10 vias a
+macro).  The 25 supply pins are straps' ends, both ends in the upper part and
+the right edge alone for the nine lower-arm straps, which stop at x = 1,209.6
+or 1,216.2 um.  The 68 ``rx0_*`` pins run from x = 541.6 to 1,158.0, and the
+front end, FIFO, capture and receive reset (42,805 um2) need 45% of what the
+658 by 262 um strip above them holds at 55%.  The worst SRAM read at ss,
+frame bank 0 into its capture flop, has +2.76 ns of slack.  Its data arrives
+1.62 ns after the falling edge at that flop, against a budget of 3.4 ns
+(0.83 ns of macro clock lateness, 0.44 ns of derated macro, 0.35 ns of
+buffer and wire).  For IR drop the seven SRAMs count 88.0 mW (3 x 13.54 + 4
+x 11.85), and the logic is about 46 mW when the two-channel block's is
+scaled by register count.  The ``VPWR`` strap at y = 587.7 um carries 6.6
+mA for the ring and accumulator macros and about 0.8 mA of logic over 1.24
+mm of 10 um met5, which gives about 14 mV (0.8%) against 54 mV (3%).  The 16
+chains hold all 10,684 registers, each chain one clock's, ending on a flop
+with an asynchronous reset and never on a first stage.  The top's 20 ports
+(172 bits) are as planned, channel 1's inputs are tied inactive, the five
+``ABSENT`` examples agree with the header layout and with the host unit's
+order of faults, and the crossings are the two-channel block's for channel
+0.  The outline has a notch of 24.5%, the ``rx0_*`` pins on the notch's top
+edge, the host streams on the right edge and 2.886 mm2 of area.

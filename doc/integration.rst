@@ -636,6 +636,141 @@ can be judged only at the chip:
   and every model arc that passes one, is an estimate at ss and ff, and so is
   the SRAMs' Liberty power (64.01 mW of the block's 267 mW).
 
+Single-channel derivative
+-------------------------
+
+``jse_single`` is the block at ``CHANNELS`` = 1 with release 1.1's function,
+hardened on its own (run r15).  Its hand-off is built the same way, in
+``build/single/handoff/`` by ``make CONFIG=single handoff``, with every file
+named after the cell ``jse_single`` (``jse_single.gds``, ``jse_single.lef``,
+``jse_single_<corner>.lib``, ``jse_single_func.sdc``, ``jse_single_pins.csv``,
+``jse_single_rx_phy.lef`` and so on).  The sections above hold for it except
+where this one says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - jse_single
+   * - bounding box
+     - (0, 0) to (2,450, 1,560), 3.822 mm2
+   * - notch, for the receive PHY
+     - (0, 0) to (1,200, 780), 0.936 mm2
+   * - block area (the L)
+     - 2.886 mm2
+   * - macros inside
+     - 7 SRAMs, placed as the floorplan's section "Single-channel
+       derivative" shows
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer, width (um)
+     - span (um)
+   * - notch top, y = 780
+     - ``rx0_*``, in the order of ``jse``
+     - met2, 0.28
+     - x 541.6 to 1,158.0
+   * - left, x = 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - met3, 0.30
+     - y 810.2 and 819.1
+   * - right, x = 2,450
+     - ``host_out_data[0..31]``, ``host_out_valid``, ``host_out_ready``,
+       ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[1..15]``,
+       ``scan_out[1..15]``, ``host_in_valid``, ``host_in_ready``,
+       ``host_in_data[0..31]``
+     - met3, 0.30
+     - y 315.2 to 1,244.7
+   * - left and right
+     - ``VPWR``, ``VGND``
+     - met5, 10 by 10
+     - 17 on the right edge (9 ``VPWR``, 8 ``VGND``), 8 on the left edge
+       above the notch (4 and 4)
+
+At the boundary the derivative differs from ``jse`` in these ways:
+
+* it has no ``rx1_*`` port, and the notch's right edge has no pin, so the PHY
+  abuts it but joins us on the top edge alone;
+* the receive row stands toward the notch corner (its right end 42 um from
+  it), not centred on the edge;
+* chain 1 holds ``clk`` registers, so ``scan_in[1]`` and ``scan_out[1]`` are
+  on the right edge with the core chains, not on the bottom edge;
+* the host group is centred on the whole right edge, and its lower part lies
+  beside the lower arm's macros;
+* the PHY black box, ``jse_single_rx_phy``, is the 1,200 by 780 um notch with
+  68 output pins facing ``rx0_*``.
+
+Clocks are ``clk`` and ``rx0_clk``, with the periods and relation given
+above.  The insertion delay to the register clock pins, from ``make
+CONFIG=single clock-tree`` on the final layout in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+   * - ``clk``
+     - ss
+     - 10,185
+     - 5.603
+     - 5.705
+     - 5.894
+   * - ``clk``
+     - tt
+     - 10,185
+     - 3.085
+     - 3.140
+     - 3.246
+   * - ``clk``
+     - ff
+     - 10,185
+     - 2.064
+     - 2.104
+     - 2.173
+   * - ``rx0_clk``
+     - ss
+     - 499
+     - 3.719
+     - 3.759
+     - 3.796
+   * - ``rx0_clk``
+     - tt
+     - 499
+     - 2.030
+     - 2.053
+     - 2.083
+   * - ``rx0_clk``
+     - ff
+     - 499
+     - 1.347
+     - 1.366
+     - 1.389
+
+The 14 SRAM clock pins arrive 129 ps (ss), 74 ps (tt) and 47 ps (ff) after
+the registers' mean.
+
+Power in the workload (channel 0 in 3G at 74.25 MHz, typical corner,
+``func``) is 138.5 mW as sign-off counts it: clock network 21.12, registers
+26.32, logic 3.06 and SRAMs 88.01 mW, each SRAM at its Liberty power plus
+8 mW.  That is 76.9 mA on each rail at 1.8 V.  With the SRAMs at the
+specification's 8 mW each it would be 106.5 mW, 59.2 mA a rail.  The static
+drop from the block's own pins is 0.66% on ``VPWR`` and 0.70% on ``VGND``.
+The lower arm's straps are fed from the right edge alone, as in ``jse``.
+
+Scan has 16 chains, each on one clock: chain 0 holds the 499 ``rx0_clk``
+registers, and chains 1 to 15 hold 677 to 680 ``clk`` registers each, so a
+full load takes 680 shift cycles.  ``scan_mode`` bypasses the two reset
+synchronizers, so the tester drives ``rst_n`` and ``rx0_rst_n`` directly.
+
 Known limits
 ------------
 
@@ -645,8 +780,9 @@ Known limits
   short SETTLE after a restart.  A band write while beats flow can fall on
   either side of a decimated sample, and BAND's coefficient reaches the band
   filter a cycle before its event (W5 and W8, interface, "Registers").
-* ``CHANNELS`` = 1 is simulated (``make bench-size1``) and built through
-  placement and scan (run r04), but not routed or signed off.
+* ``CHANNELS`` = 1 is hardened and signed off as the single-channel
+  derivative ``jse_single`` (run r15); its outline is not yet a goal of its
+  locked limits.
 * Every figure that rests on the SRAM views (timing through an SRAM, the
   SRAMs' Liberty power, and so the total power, the supply current and the
   IR drop) is an estimate.

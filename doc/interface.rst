@@ -105,7 +105,8 @@ edge where valid and ready are both 1.  ``host_out_valid`` and
 
 The parameter ``CHANNELS`` (1 or 2, default 2) removes channel 1.  Its ports
 then stay and are not read, and commands to channel 1 are answered with status
-``ABSENT``.
+``ABSENT``.  The single-channel product ``jse_single`` has no channel-1 port
+at all (see "Single-channel derivative").
 
 Receive stream
 --------------
@@ -586,3 +587,138 @@ has left reset, at most 8 ``rxC_clk`` cycles plus 6 ``clk`` cycles later.
 The first beat after that is taken normally, and the channel locks at the
 first EAV.  The host interface is not affected by a receive reset, and a
 command in the first cycle after it ends is executed normally.
+
+Single-channel derivative
+-------------------------
+
+``jse_single`` (sign-off level ``jse-single``) is Charmeuse-JSE with channel
+1 removed.  For channel 0 and the host it behaves at its ports as release 1.1
+of the two-channel block does, and every section above holds for it with
+C = 0.  Where a section tells the two releases apart, release 1.1 applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx0_clk``
+     - in
+     - 1
+     -
+     - receive clock, 74.25 MHz
+   * - ``rx0_rst_n``
+     - in
+     - 1
+     - async
+     - receive reset, active low
+   * - ``rx0_valid``, ``rx0_hd``
+     - in
+     - 1
+     - ``rx0_clk``
+     - a beat is present, HD beat
+   * - ``rx0_video0``, ``rx0_video1``
+     - in
+     - 20
+     - ``rx0_clk``
+     - video words
+   * - ``rx0_phase0``, ``rx0_phase1``
+     - in
+     - 12
+     - ``rx0_clk``
+     - phase-error samples
+   * - ``host_in_valid``, ``host_in_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - command stream handshake
+   * - ``host_in_data``
+     - in
+     - 32
+     - ``clk``
+     - command words
+   * - ``host_out_valid``, ``host_out_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - response stream handshake
+   * - ``host_out_data``
+     - out
+     - 32
+     - ``clk``
+     - response words
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - scan test mode; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - per chain
+     - scan chain ends; chain 0 on ``rx0_clk``, chains 1 to 15 on ``clk``
+
+Each port means what the same port of the two-channel block means.  Inside
+``jse_single``, channel 1's receive inputs of the block are held inactive
+(``rx1_rst_n`` at 0, ``rx1_clk``, ``rx1_valid`` and every data bit at 0), and
+at this size nothing reads them.  The chip therefore has no channel-1 pin to
+tie, and no receive reset or clock of channel 1 to sequence.
+
+The host sees channel 1 as absent.  A header with the channel bit (27) set is
+answered ``ABSENT`` unless its opcode is invalid, because the status is the
+first fault in the order OPCODE, ABSENT, TARGET, RANGE.  A target or range
+fault on channel 1 is therefore reported as ``ABSENT`` too.  Nothing is
+executed, the response carries no data words, and the payload of a WRITE,
+CLEAR, START or STOP is consumed to its stated count (a READ has none), so
+the next word is taken as a header.  Channel 0 is not affected, and responses keep the order
+of the requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - words sent
+     - response
+   * - READ of channel 1's line array, address 0, count 16
+     - ``0x29000010``
+     - ``0x29500000``
+   * - WRITE of channel 1's BAND and LINE_COUNT, count 2
+     - ``0x18001002`` and two payload words
+     - ``0x18500000`` after both payload words
+   * - CLEAR of channel 1, target 0 (also a TARGET fault)
+     - ``0x38000000``
+     - ``0x38500000``
+   * - START of channel 1's line average, count 3 (also a RANGE fault)
+     - ``0x49000003`` and three payload words
+     - ``0x49500000`` after the three payload words
+   * - opcode 6 on channel 1, target 1, count 0
+     - ``0x69000000``
+     - ``0x69100000`` (OPCODE)
+
+The registers are channel 0's, as in "Registers".  The resets are ``rst_n``
+and ``rx0_rst_n``, with the minimum lengths, effects and recovery times of
+"Reset".  After ``rst_n``, ``host_in_ready`` rises once channel 0's arrays
+have been cleared.
+
+Chain 1 holds core registers at this size and is shifted by ``clk``, like
+chains 2 to 15.  The Charmeuse-JSE clocks and resets document, section
+"Single-channel derivative", gives the chains and their timing.  The pin
+places follow the derivative's own outline, in the Charmeuse-JSE floorplan
+document.

@@ -8,7 +8,9 @@ phase in one of five bands, accumulates it by raster position into a line array
 and a frame array, and transforms decimated segments into a Welch-averaged
 power spectrum.  A shared host unit takes configuration packets and returns
 array and spectrum readout.  The block is closed flat in sky130hd at 100 MHz on
-the approved cell list, with 14 SRAM macros in an L-shaped outline.
+the approved cell list, with 14 SRAM macros in an L-shaped outline.  A
+single-channel derivative, ``jse-single``, is the same design with channel 0
+alone in a smaller L (see "Single-channel derivative").
 
 The ports, packets, registers and the outcome of every request that can meet
 another are in the Charmeuse-JSE interface document.  This document gives the
@@ -654,3 +656,61 @@ derives: a bounding box of 2,790 by 2,672 um (7.455 mm2) with a notch of
 synthesized cells.  The outline never grows after this.  A later RTL change
 needs a reason from a report, a review or a failing test, given in its
 commit and in runs/.
+
+Single-channel derivative
+-------------------------
+
+``jse-single`` is a second product made from this block: the design at
+``CHANNELS`` = 1, with release 1.1's function, hardened in its own smaller L
+and signed off as a level of its own.  The clocks, numerics and units above
+hold for it with channel 0 alone.
+
+At ``CHANNELS`` = 1 the generate block ``g_channel1`` is empty, so channel 1
+goes as a whole: its capture logic and receive FIFO, its front end, filter
+chain, averager and spectrum engine, its seven SRAMs, its configuration and
+status registers in the host unit, and its receive domain (``rx1_clk`` and
+``rx1_rst_n``).  Channel 0 stays as it is, with its own seven SRAMs (three
+512x32 and four 256x32).  The shared logic stays too: the host unit with its
+parser and response path, the core reset with its synchronizers in ``clk`` and
+``rx0_clk``, and the clock gates of every unit that remains.
+
+Sign-off reads a top at its default parameters, and its bench may not
+override them.  ``jse`` defaults to two channels, so the derivative has a top
+of its own, ``jse_single``, which instantiates ``jse`` at ``CHANNELS`` = 1 as
+``u_jse``.  Inside it, channel 1's receive inputs of ``jse`` are held
+inactive, with ``rx1_rst_n`` asserted and ``rx1_clk`` and every data input at
+0.  The top's ports are channel 0's receive ports, the host streams, ``clk``,
+``rst_n`` and the scan ports, so the chip has no channel-1 pin to tie.
+Clocks, modes and port names do not change, and the instances of "Units" sit
+below ``u_jse`` (channel 0's FIFO is ``u_jse.u_channel0.u_fifo``).  The
+Charmeuse-JSE interface document, section "Single-channel derivative", lists
+the ports and what a host sees of the missing channel.
+
+The derivative's sources are the frozen RTL with release 1.1's patches
+applied, and ``jse_single`` beside them.  After a channel restart its band
+filter therefore loads S from v[0] to v[6] and counts SETTLE from v[6], as
+"Release 1.1" gives it.
+
+Synthesis at ``CHANNELS`` = 1 gave 28,446 cells and 10,681 registers with 7
+macros (run r04, on release 1.0's RTL), and the derivative synthesizes to
+28,425 cells and 10,684 registers (run r15).  Its sign-off limits take twice
+the first estimate, 57,000 cells, as jse's limits take twice the full-size
+estimate.  Every other limit is jse's: clocks, modes, port budgets,
+IR drop, routing layers, SRAM power and throughput.
+
+The outline keeps jse's rules.  It is an L whose notch is about a quarter of
+the bounding box, with channel 0's receive pins on one inner edge of the
+notch, the host streams on the edge opposite the notch, 55% starting
+utilization and under 7 mm2.  jse's packing does not carry over.  With the
+seven macros hung from the top edge in two rows, a 55% start leaves a notch
+of about a third of the box, and a quarter notch leaves under 40%
+utilization.  The derivative's packing is drawn and derived in the
+Charmeuse-JSE floorplan document, and its outline joins the sign-off limits
+once it is fixed.  The floorplan, pin and grid scripts take the size, and
+release 1.0's final database must still rebuild with the same DEF checksum,
+because release 1.1's ECO is applied to it.
+
+With one receive domain, the derivative has its own constraints.  Chain 1
+holds core registers at this size, so its scan ports are timed on ``clk``.
+The Charmeuse-JSE clocks and resets document, section "Single-channel
+derivative", gives the chains and the constraints.

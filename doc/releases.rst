@@ -1,0 +1,171 @@
+Charmeuse-JSE releases
+======================
+
+Charmeuse-JSE has two releases of the two-channel block, each signed off by
+the ``signoff`` command with the specification's locked limits compared.
+Release 1.0 is the block as it was first signed off.  Release 1.1 is release
+1.0's routed layout with one functional ECO in the band filter, and the
+hand-off views are built from it.  A third product, ``jse-single``, takes
+release 1.1's function to a single channel in its own outline and is in
+progress.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 41a3c42.  Its design files (RTL, constraints, flow and
+sign-off configuration) are those of run r07, which signed the block off.
+From a fresh clone of the release commit (run r09), ``make signoff`` and
+``signoff run signoff/jse.toml --release`` both ended in SIGNOFF PASS with 30
+checks passing and the own checks passing.  Every recorded figure repeated
+run r07's exactly, since the final DEF had the same checksum, and ``make
+handoff`` and ``make abutment-trial`` built and checked every hand-off view.
+The commit after it adds only the records of that run, and release 1.1 then
+leaves release 1.0's design files as they are.  Run r11 (commit 7bca5c4,
+release 1.0's design files) built release 1.0 again and recorded the same
+figures.
+
+Closed for the release:
+
+* every target of the README's table, signed off (run r07) with the
+  specification's locked limits compared;
+* the receive chains' scan ports on outer edges beside the notch, held there
+  by the floorplan check;
+* the reference model with band events, ENABLE and lost beats, and the bench
+  comparing against it, and the size-1 bench;
+* the hand-off views (run r08), namely an SDC for each mode that loads on its
+  own and times sign-off's worst slack within 5 ps at ss and ff, timing
+  models within 10 ps of the block's port timing on the optimistic side at
+  each corner, parasitics extracted as sign-off extracts them, an abstract
+  with slots to the notch pins, and the PHY black box, routed together in
+  the abutment trial with no router DRC violation and every pin joined;
+* the Charmeuse-JSE integration notes, with everything the chip needs to
+  place, clock, power, test and time the block.
+
+The items that the README lists as open stayed open, with their reasons.
+None of them is a sign-off item, and signoff/pending is empty.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes W1 of the design review.  In release 1.0 the band filter
+loads its state from v[0] after a channel restart, which is still the CIC
+and halfband start-up transient, so the load is in effect a start from zero.
+Release 1.1 loads from every sample up to v[6], the first formed from
+received beats alone, and counts SETTLE from v[6] (the Charmeuse-JSE
+specification, section "Band filter and settling", which also derives the
+settling length that a host may program for bands 0 and 4).  A host can
+therefore program a short SETTLE.
+
+The change reached the block as a late functional fix does after hand-off:
+
+* eco/band_filter_load.patch is the RTL change, a three-bit start-up count
+  in each band filter and two conditions.  make applies it, with the bench
+  and unit testbench patches, to a copy in build/eco1/src.  rtl/, the
+  constraints and the flow scripts are release 1.0's and unchanged, so
+  ``make final`` still builds release 1.0 first.
+* ``make eco1`` synthesizes the patched RTL, copies the fan-in cones of the
+  56 changed registers (250 cells) into release 1.0's final database by
+  register name, sweeps the 201 cells that lost their loads, stitches the six
+  new scan flops into their chains, places the new cells with every released
+  cell locked, repairs only the new logic, reroutes the touched nets, checks
+  antennas, fills, extracts and writes the GDS (run r10).
+* signoff/jse-eco1.toml signs it off with the same locked limits, a [frozen]
+  table against release 1.0's final DEF (ports, pins, pin order, outline,
+  placement and clock tree kept, the swept cells and new flops listed with
+  their reason) and the ECO's own goals.
+* The release 1.1 bench adds the run ``restart_settle``, which fails on the
+  frozen RTL and passes on the patched one (``make eco1-bench-first``).  The
+  model takes the release (model/jse_model.py), and the release 1.1 cases
+  are in tests/cases/release_1_1.  Release 1.0's bench, model behaviour and
+  cases are unchanged and still test release 1.0.
+* A review of the change worked cases through it and found W2 to W8 (text
+  and tests, no RTL fault), each settled in the specification or the
+  interface and covered by a test, except W8.
+* The hand-off views of release 1.1 pass the same SDC and model checks as
+  release 1.0's, and its abstract, pin order and PHY black box equal release
+  1.0's line for line.  The abutment trial passes on them.
+
+Release 1.1 is commit ccdee3a.  From a fresh clone of it with the locked
+limits beside it (run r13), ``make signoff`` built release 1.0 and signed it
+off (SIGNOFF PASS, 30 checks), built release 1.1 by the ECO and signed it
+off (SIGNOFF PASS, 31 checks, the frozen table, the ECO's goals and the
+record among them), and ran the own checks of both, all passing.
+``signoff run signoff/jse-eco1.toml --release`` then passed with nothing
+open.  ``make handoff`` and ``make eco1-handoff`` built and checked both
+releases' views, ``make eco1-views-compare`` found release 1.1's abstract,
+pin order and PHY black box equal to release 1.0's, and the abutment trial
+passed on each.  Later commits add the records of that run and the test that
+shows the new bench run failing on the frozen RTL.
+
+The README's figures for both releases are those of run r13.  Each equals
+the recorded figures of run r11 for release 1.0 and of run r12 (commit
+6b4e8ee) for release 1.1.
+
+Power of both releases
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - power in the workload (mW)
+     - release 1.0 (r11, 7bca5c4)
+     - release 1.1 (r10, 7bca5c4; r12 and r13 equal)
+   * - logic
+     - 5.15
+     - 5.18
+   * - clock network
+     - 41.60
+     - 41.61
+   * - registers
+     - 43.99
+     - 44.02
+   * - SRAMs, Liberty
+     - 64.01
+     - 64.01
+   * - SRAMs, 14 x 8 mW added by sign-off
+     - 112.00
+     - 112.00
+   * - total
+     - 266.75
+     - 266.83
+
+Every path through an SRAM is timed with its typical view and a 10% derate,
+so the timing and power figures that rest on the SRAMs are estimates.
+Sign-off counts each SRAM at its own Liberty power (3.8 to 5.5 mW, nearly
+all clock-pin energy) plus the specification's 8 mW, so 176.0 mW of release
+1.0's 266.7 mW is SRAM power.  The IR drop is therefore measured at 148.2 mA
+a rail, where 8 mW per SRAM would give 112.6 mA, and it overstates the drop
+on the specification's basis.  The Charmeuse-JSE integration notes, section
+"Power", give the split for both releases.
+
+jse-single
+----------
+
+``jse-single`` is derived from release 1.1 at ``CHANNELS`` = 1: the top
+module ``jse_single`` instantiates the block with one channel, on the frozen
+RTL with release 1.1's patches applied.  It is hardened in its own, smaller
+L outline and signed off as a level of its own by signoff/jse-single.toml,
+which includes the locked signoff/jse-single.limits.toml.  Those limits are
+jse's with a cell figure of 57,000, and the outline joins them once the
+derivative's floorplan is fixed.  The Charmeuse-JSE specification, section
+"Single-channel derivative", describes it.
+
+Before it, the size parameter at 1 was built on release 1.0's RTL in the
+two-channel outline, through placement and scan stitching, and simulated by
+a bench of ``jse`` at ``CHANNELS`` = 1 (run r04).  The derivative's own
+layout and testbench replaced both.
+
+Its outline is a box of 2,450 by 1,560 um (3.822 mm2, sign-off's
+``die_area_um2``) less a 1,200 by 780 um notch, an L of 2.886 mm2, derived in
+the Charmeuse-JSE floorplan, section "Single-channel derivative".  The
+floorplan, macro, pin and grid scripts take the size, and release 1.0's
+final DEF rebuilt with them to its released checksum (run r14).  Its first
+layout met every limit (run r14), and its whole sign-off passed and was
+recorded in run r15: setup +0.306 ns at ss, hold +0.121 ns at ff, IR drop
+0.66% and 0.70% at 138.5 mW, 1,621 cycles a segment with no beat dropped,
+28,425 synthesized cells, and mutants 29 of 30 and 17 of 20 with the
+survivors named in the run's record.  Its own testbench (``make
+bench-single``) replaces the size-1 bench of ``jse``.
+
+Open: the outline joins the locked limits as a ``die_area_um2`` goal once it
+is locked, after which the release run with ``--release`` follows.
