@@ -144,3 +144,21 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 1.007 final, L 5.727
+   * - r14 jse_single floorplan, placement and route
+     - b2a9a76
+     - final layout; sign-off's layout and timing groups
+     - +0.12 placed, +0.16 global route, +0.306 signed
+     - 0
+     - +0.121
+     - 0
+     - 0 router, KLayout pass
+     - 0.434 placed, L 2.886
+   * - r15 jse_single signed off and recorded
+     - 09db9b1
+     - whole sign-off with --record, SIGNOFF PASS; own checks
+     - +0.306
+     - 0
+     - +0.121
+     - 0
+     - 0 router, KLayout pass
+     - 0.492 final, L 2.886

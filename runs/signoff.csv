@@ -31,3 +31,19 @@ jse-eco1,setup_slack_ns,0.48005
 jse-eco1,synth_cells,55543
 jse-eco1,timed_endpoints,94910
 jse-eco1,wire_length_um,4.47894e+06
+jse-single,bench_fullrate_beats_per_cycle,1
+jse-single,bench_rx_dropped_beats,0
+jse-single,bench_segment_cycles,1621
+jse-single,cell_area_um2,492001
+jse-single,core_area_um2,3.79651e+06
+jse-single,die_area_um2,3.822e+06
+jse-single,excepted_endpoints,4308
+jse-single,exceptions,10
+jse-single,hold_slack_ns,0.121428
+jse-single,max_delays_ns,50
+jse-single,period_ns,10
+jse-single,power_mw,138.506
+jse-single,setup_slack_ns,0.305529
+jse-single,synth_cells,28425
+jse-single,timed_endpoints,48920
+jse-single,wire_length_um,2.16108e+06
