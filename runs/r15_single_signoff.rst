@@ -99,6 +99,21 @@ Mutant 1 (the segment timer reloaded every cycle) survived the bench's first
 trial and is now caught: the workload run holds SEGMENT_CYCLES between 1,536
 and 3,000 cycles.
 
+Own checks on bad inputs
+------------------------
+
+Each own check was also seen to fail at this size, on the first layout's
+netlist (run r14's database) with the commands that flow/checks.mk gives:
+the scan shift check on a copy with chain 1 cut (``SCAN FAIL 1 of 16
+chains``, 340 flops traced), the four-state reset check with the resets
+never asserted (``XCHECK FAIL`` on the RTL and the netlist), the
+equivalence check on a copy with one gate of the host response path flipped
+(not equivalent, a difference at ``host_out_data[29]``; the default gate
+index ends as no answer, which fails as well), and the clock slew check
+with its limit lowered to 100 ps (fails in all six corner and mode
+sections).  The floorplan check failed on the copy with scan ports on the
+notch edges in this run.
+
 Not run or open
 ---------------
 
