@@ -165,7 +165,10 @@ recorded in run r15: setup +0.306 ns at ss, hold +0.121 ns at ff, IR drop
 0.66% and 0.70% at 138.5 mW, 1,621 cycles a segment with no beat dropped,
 28,425 synthesized cells, and mutants 29 of 30 and 17 of 20 with the
 survivors named in the run's record.  Its own testbench (``make
-bench-single``) replaces the size-1 bench of ``jse``.
+bench-single``) replaces the size-1 bench of ``jse``.  The release
+candidate, commit 698bc7a, passed ``make signoff`` for all three
+configurations from a fresh clone (run r16), and its hand-off and abutment
+trial were built there.
 
 Open: the outline joins the locked limits as a ``die_area_um2`` goal once it
 is locked, after which the release run with ``--release`` follows.

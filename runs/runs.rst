@@ -162,3 +162,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - 0.492 final, L 2.886
+   * - r16 release candidate, fresh clone
+     - 698bc7a
+     - make signoff (three configurations) SIGNOFF PASS each, own checks, jse-single hand-off and abutment trial
+     - +0.482, +0.480, +0.306
+     - 0
+     - +0.087, +0.088, +0.121
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886

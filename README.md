@@ -31,13 +31,13 @@ single-final`, the layout of run r15), each scaled to its own box: jse's is
 
 Each configuration is signed off by the `signoff` command with the
 specification's locked limits compared, and each meets every target below.
-Release 1.0 is commit 41a3c42 and release 1.1 commit ccdee3a; their figures
-are from run r13, a fresh clone of ccdee3a in which `make signoff` signed
-off both. jse-single's figures are from run r15, the whole sign-off of the
-working tree of commit 09db9b1 with its figures recorded. The
-Charmeuse-JSE releases document gives the history.
+The figures are from run r16, a fresh clone of commit 698bc7a in which
+`make signoff` rebuilt and signed off all three and ran their own checks;
+each equals the recorded figure of run r13 (both releases, release 1.1 at
+commit ccdee3a) or run r15 (jse-single). Release 1.0 is commit 41a3c42.
+The Charmeuse-JSE releases document gives the history.
 
-| target (the specification's) | release 1.0 (r13, ccdee3a) | release 1.1 (r13, ccdee3a) | jse-single (r15, 09db9b1) |
+| target (the specification's) | release 1.0 (r16, 698bc7a) | release 1.1 (r16, 698bc7a) | jse-single (r16, 698bc7a) |
 |---|---|---|---|
 | core clock 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup slack +0.482 ns | +0.480 ns | setup slack +0.306 ns |
 | hold at every corner, 50 ps uncertainty | hold slack +0.087 ns | +0.088 ns | hold slack +0.121 ns |
@@ -65,14 +65,14 @@ section "Power of both releases", gives the split.
 
 ## State
 
-Closed: every target above, in release 1.0 (runs r07, r09, r11, r13), in
-release 1.1 (runs r12 and r13) and in jse-single (runs r14 and r15). W1 of
-the design review is fixed by release 1.1 and closed there. The RTL of
-release 1.0 is frozen and unchanged; release 1.1's change stands as patches
-in eco/, applied by make to a copy, and jse-single adds only its own top
-(rtl/single/jse_single.sv). The hand-off views of all three are built and
-checked by `make handoff`, `make eco1-handoff` and `make CONFIG=single
-handoff`.
+Closed: every target above, in release 1.0 (runs r07, r09, r11, r13 and
+r16), in release 1.1 (runs r12, r13 and r16) and in jse-single (runs r14,
+r15 and r16). W1 of the design review is fixed by release 1.1 and closed
+there. The RTL of release 1.0 is frozen and unchanged; release 1.1's change
+stands as patches in eco/, applied by make to a copy, and jse-single adds
+only its own top (rtl/single/jse_single.sv). The hand-off views of all
+three are built and checked by `make handoff`, `make eco1-handoff` and
+`make CONFIG=single handoff`.
 
 Open (the design review and runs/ give the details):
 
@@ -82,7 +82,7 @@ Open (the design review and runs/ give the details):
 - W8: BAND's coefficient reaches the band filter a cycle before its band
   event, so a write that meets a decimated sample within two cycles filters
   that one sample with the new band. The interface states it; no test
-  reaches it. Both releases.
+  reaches it. All three configurations.
 - The reference model takes band events, ENABLE and beats lost at the
   receive FIFO, and `band_change` and `overrun` compare with it bin for bin,
   but each places its events at known beats. A band event or ENABLE change
@@ -105,8 +105,9 @@ Open (the design review and runs/ give the details):
   (r15). The project's own equivalence check proves each final netlist
   equal to its RTL.
 - The constraints set no clock-path slew limit, so the clock slew check
-  holds sign-off's 150 ps rule at tt alone; at ss SRAM clock pins reach
-  227 to 233 ps, which no limit covers.
+  holds sign-off's 150 ps rule at tt alone; at ss the worst clock pin
+  reaches 232.7 ps in jse (the core tree's root buffer) and 227.1 ps in
+  jse-single (an SRAM clock pin), which no limit covers.
 - The scan stitcher keeps a synchronizer's first stage next to its second
   for single-bit synchronizers only (D1 of the design review): bus
   synchronizers' first stages may lead to other flops. No chain ends on a
