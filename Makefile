@@ -203,3 +203,11 @@ signoff: final
 include tb/single.mk
 include flow/abutment.mk
 include eco/eco1.mk
+
+# The README's picture: release 1.1 and jse-single side by side at one
+# scale, from the GDS files of make eco1 and make single-final
+.PHONY: readme-picture
+readme-picture:
+	test -f $(ECO_FINAL)/jse.gds && test -f build/single/final/jse_single.gds
+	$(KLAYOUT_PYTHON) scripts/pair_picture.py --gds $(ECO_FINAL)/jse.gds --gds build/single/final/jse_single.gds \
+	    --layers $(LAYER_PROPERTIES) --width 760 --out doc/layouts.png

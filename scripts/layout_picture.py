@@ -8,6 +8,21 @@ import klayout.db as db
 import klayout.lay as lay
 
 
+def style_view(view, layers, show, depth=30):
+    """Load the layer properties, white background, no grid or text, and
+    only the layers in show (layer/datatype, comma-separated) visible."""
+    view.load_layer_props(layers)
+    view.max_hier_levels = depth
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    # At a few microns a pixel the rails and lower layers fill the rows
+    # solid, so only the upper metals are drawn.
+    shown = set(tuple(int(part) for part in item.split("/")) for item in show.split(","))
+    for properties in view.each_layer():
+        properties.visible = (properties.source_layer, properties.source_datatype) in shown
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
@@ -24,17 +39,7 @@ def main():
     view.load_layout(args.gds, True)
     if not view.cellview(0).layout().top_cells():
         sys.exit("layout_picture: %s holds no cell" % args.gds)
-    view.load_layer_props(args.layers)
-    view.max_hier_levels = args.depth
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-
-    # At a few microns a pixel the rails and lower layers fill the rows
-    # solid, so only the upper metals are drawn.
-    shown = set(tuple(int(part) for part in item.split("/")) for item in args.show.split(","))
-    for properties in view.each_layer():
-        properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    style_view(view, args.layers, args.show, args.depth)
     view.zoom_fit()
 
     box = view.box()
