@@ -1,13 +1,14 @@
 Charmeuse-JSE releases
 ======================
 
-Charmeuse-JSE has two releases of the two-channel block, each signed off by
-the ``signoff`` command with the specification's locked limits compared.
-Release 1.0 is the block as it was first signed off.  Release 1.1 is release
-1.0's routed layout with one functional ECO in the band filter, and the
-hand-off views are built from it.  A third product, ``jse-single``, takes
-release 1.1's function to a single channel in its own outline and is in
-progress.
+Charmeuse-JSE has three releases, each signed off by the ``signoff``
+command with the specification's locked limits compared.  Release 1.0 is the
+two-channel block as it was first signed off.  Release 1.1 is release 1.0's
+routed layout with one functional ECO in the band filter, and the
+two-channel hand-off views are built from it.  Release 1.2 is the
+single-channel derivative ``jse-single``, which takes release 1.1's function
+to one channel in its own outline.  The last section lists what stays open,
+with the reasons.
 
 Release 1.0
 -----------
@@ -41,7 +42,7 @@ Closed for the release:
 * the Charmeuse-JSE integration notes, with everything the chip needs to
   place, clock, power, test and time the block.
 
-The items that the README lists as open stayed open, with their reasons.
+The items of the section "Open items" below stayed open, with their reasons.
 None of them is a sign-off item, and signoff/pending is empty.
 
 Release 1.1
@@ -97,9 +98,9 @@ pin order and PHY black box equal to release 1.0's, and the abutment trial
 passed on each.  Later commits add the records of that run and the test that
 shows the new bench run failing on the frozen RTL.
 
-The README's figures for both releases are those of run r13.  Each equals
-the recorded figures of run r11 for release 1.0 and of run r12 (commit
-6b4e8ee) for release 1.1.
+Run r13's figures for both releases each equal the recorded figures of run
+r11 for release 1.0 and of run r12 (commit 6b4e8ee) for release 1.1, and
+run r16 repeated them from a fresh clone.
 
 Power of both releases
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,16 +139,16 @@ a rail, where 8 mW per SRAM would give 112.6 mA, and it overstates the drop
 on the specification's basis.  The Charmeuse-JSE integration notes, section
 "Power", give the split for both releases.
 
-jse-single
-----------
+Release 1.2: jse-single
+-----------------------
 
 ``jse-single`` is derived from release 1.1 at ``CHANNELS`` = 1: the top
 module ``jse_single`` instantiates the block with one channel, on the frozen
 RTL with release 1.1's patches applied.  It is hardened in its own, smaller
 L outline and signed off as a level of its own by signoff/jse-single.toml,
 which includes the locked signoff/jse-single.limits.toml.  Those limits are
-jse's with a cell figure of 57,000, and the outline joins them once the
-derivative's floorplan is fixed.  The Charmeuse-JSE specification, section
+jse's with a cell figure of 57,000 and a goal ``die_area_um2`` of at most
+3,822,000 um2, the derivative's outline.  The Charmeuse-JSE specification, section
 "Single-channel derivative", describes it.
 
 Before it, the size parameter at 1 was built on release 1.0's RTL in the
@@ -170,5 +171,72 @@ candidate, commit 698bc7a, passed ``make signoff`` for all three
 configurations from a fresh clone (run r16), and its hand-off and abutment
 trial were built there.
 
-Open: the outline joins the locked limits as a ``die_area_um2`` goal once it
-is locked, after which the release run with ``--release`` follows.
+.. image:: layout_single.png
+   :width: 400
+   :alt: Routed layout of jse-single
+
+jse-single as routed (the GDS of ``make single-final``), scaled to its box
+of 2,450 by 1,560 um.
+
+Once its floorplan was fixed, the outline joined the locked limits as the
+goal ``die_area_um2`` at most 3,822,000 (commit 6f7082c); nothing else in
+the limits changed, and no design file of any configuration changed with
+it.
+
+The release run (run r17) follows: from a fresh clone of the release commit
+with the locked limits beside it and an empty HOME, ``make signoff`` for all
+three configurations, ``signoff run signoff/jse-single.toml --release``, and
+``make CONFIG=single handoff abutment-trial``.
+
+
+
+Open items
+----------
+
+None of these is a sign-off item: every configuration passes its whole
+sign-off with its pending list empty.  Each stays open for the reason given,
+in the configurations named.  The Charmeuse-JSE design review gives W8 and
+D1 in full, and the runs' records give the figures.
+
+* W8 (all three): BAND's coefficient reaches the band filter a cycle before
+  its band event, so a write that meets a decimated sample within two cycles
+  filters that one sample with the new band.  The interface states it; no
+  test reaches it.
+* Model and bench gaps (all three): the reference model takes band events,
+  ENABLE and beats lost at the receive FIFO, and the bench runs
+  ``band_change`` and ``overrun`` compare with it bin for bin, but each
+  places its events at known beats.  A band event or ENABLE change while
+  beats flow, which beats the FIFO drops after the first loss, and a timing
+  reference code split by a loss are checked by property and count, or not
+  at all.  Whether a Welch average starts on the block boundary at which
+  SETTLED rises is not settled by the specification; the bench allows one
+  block there.  No RTL run moves the input's offset while ENABLE is 0 (W6 is
+  covered by the model's self-checks).  The bench checks no STATUS F or V
+  bit (F is 0 in every case) and reaches no raster or accumulator saturation
+  and no full response buffer.
+* Mutants that no run can see: three in each two-channel release, two lost
+  resets on flops that the reset clears again within its first clock edge
+  and one equivalent status decode (run r07's record); four in jse-single,
+  of the same kinds (run r15's record).
+* Compare points settled by random simulation: sign-off's RTL-to-netlist
+  check settles about 520 of its 63,000 compare points in jse (halfband
+  partial sums of channel 1; 514 in r11, 520 in r12) and 260 of 32,491 in
+  jse-single (r15) by 20,000 random cycles rather than by proof.  The
+  project's own equivalence check proves each final netlist equal to its
+  RTL.
+* Clock slew at ss (all three): the constraints set no clock-path slew
+  limit, so the project's clock slew check holds sign-off's 150 ps rule at
+  tt alone.  At ss the worst clock pin reaches 232.7 ps in jse (the core
+  tree's root buffer) and 227.1 ps in jse-single (an SRAM clock pin), which
+  no limit covers.
+* D1 (all three): the scan stitcher keeps a synchronizer's first stage next
+  to its second for single-bit synchronizers only, so bus synchronizers'
+  first stages may lead to other flops.  No chain ends on a first stage.
+  Matching them would reorder release 1.0's chains.
+* SRAM estimates (all three): the SRAMs have typical views only, so their
+  timing and power are estimates, and sign-off counts each SRAM at its
+  Liberty power plus 8 mW, not at 8 mW.
+* The PHY black box (all three) stands in for the PHY's abstract: no supply
+  pins, a full obstruction.  The abutment trial routes it against each
+  configuration's views but runs no DRC or LVS on a merged GDS and no timing
+  across the boundary.
