@@ -183,12 +183,45 @@ goal ``die_area_um2`` at most 3,822,000 (commit 6f7082c); nothing else in
 the limits changed, and no design file of any configuration changed with
 it.
 
-The release run (run r17) follows: from a fresh clone of the release commit
-with the locked limits beside it and an empty HOME, ``make signoff`` for all
-three configurations, ``signoff run signoff/jse-single.toml --release``, and
-``make CONFIG=single handoff abutment-trial``.
+Release 1.2 is commit 17477a9.  From a fresh clone of it with the locked
+limits beside it and an empty HOME (run r17), ``make signoff`` signed off
+release 1.0 (SIGNOFF PASS, 30 checks), release 1.1 (31) and jse-single (30,
+its goals check counting ``die_area_um2``), and the own checks of all three
+passed.  ``signoff run signoff/jse-single.toml --release`` then ended in
+SIGNOFF PASS with nothing open, and ``make CONFIG=single handoff
+abutment-trial`` built and checked the hand-off.  Every figure and the
+three final DEF checksums equal run r16's (fda14906..., 6234b9e2...,
+da03612f...).  Later commits add the records of that run.
 
+Closed for release 1.2:
 
+* every target of the README's table in the jse-single column, signed off
+  with the specification's locked limits compared, the outline among them
+  (a box of 3,822,000 um2 around an L of 2.886 mm2, notch 24.5%);
+* the derivative's testbench (``make bench-single``) against the reference
+  model at size 1, with the workload and the tampered case;
+* the own checks at size 1: cell list at synthesis and every layout stage,
+  floorplan and pin sides, scan shift through 16 chains, four-state reset,
+  equivalence of the final netlist to the size-1 RTL, clock slew at tt;
+* S1 to S3 and D2 to D4 of the design review.
+
+The hand-off (``make CONFIG=single handoff``, in build/single/handoff with a
+SHA256SUMS file) holds the GDS and LEF abstract of the 2,450 by 1,560 um L,
+Liberty timing models for ss, tt and ff (each written in a session with one
+corner loaded), the final netlist, SPEF for each corner, an SDC for each
+mode (func and shift), the pin order, the one-channel PHY black box
+``jse_single_rx_phy`` (LEF and Verilog, 68 pins), the approved cell list,
+and timing, IR, antenna, limit, Liberty and cell-list reports.  The hand-off
+SDC check (4 of 4), the model check (3 of 3) and the abutment trial pass on
+it.  The Charmeuse-JSE integration notes, section "Single-channel
+derivative", give the outline, pins, power, clocks and scan.
+
+Open for release 1.2, with the reasons in the next section: D1; the clock
+slew at ss that no limit covers (227.1 ps at an SRAM clock pin); 260 of
+32,491 compare points of sign-off's RTL check settled by random simulation
+(the own equivalence check proves the netlist); four mutants that no run can
+see; W8 and the model and bench gaps; the SRAM estimates; the PHY black box
+without supplies and the abutment trial without merged DRC, LVS or timing.
 
 Open items
 ----------

@@ -171,3 +171,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r17 release 1.2, fresh clone
+     - 17477a9
+     - make signoff (three configurations) SIGNOFF PASS each, own checks; --release for jse-single SIGNOFF PASS; jse-single hand-off and abutment trial
+     - +0.482, +0.480, +0.306
+     - 0
+     - +0.087, +0.088, +0.121
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886

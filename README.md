@@ -24,12 +24,12 @@ um), at 7.2 um a pixel; `make readme-picture` draws it from the two GDS files.
 ## Targets and results
 
 Each configuration is signed off by the `signoff` command with the
-specification's locked limits compared. The figures are from run r16, a
-fresh clone of commit 698bc7a in which `make signoff` rebuilt and signed
-off all three; each equals the recorded figure of run r13 (both releases)
-or r15 (jse-single).
+specification's locked limits compared. The figures are from run r17, a
+fresh clone of commit 17477a9 (release 1.2) in which `make signoff` rebuilt
+and signed off all three and `--release` passed for jse-single; each equals
+the recorded figure of run r13 (both releases) or r15 (jse-single).
 
-| target (the specification's) | release 1.0 (r16, 698bc7a) | release 1.1 (r16, 698bc7a) | jse-single (r16, 698bc7a) |
+| target (the specification's) | release 1.0 (r17, 17477a9) | release 1.1 (r17, 17477a9) | jse-single, release 1.2 (r17, 17477a9) |
 |---|---|---|---|
 | 100 MHz at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup +0.482 ns | +0.480 ns | +0.306 ns |
 | hold at every corner, 50 ps uncertainty | hold +0.087 ns | +0.088 ns | +0.121 ns |
@@ -57,14 +57,13 @@ drop (Charmeuse-JSE releases, section "Power of both releases").
 
 Closed:
 
-- Release 1.0, commit 41a3c42: every target above (runs r07, r09, r11, r13, r16).
-- Release 1.1, commit ccdee3a: W1 fixed by the ECO, every target (runs r12, r13, r16).
-- jse-single: every target, its outline now a locked goal (runs r14, r15, r16).
-- Hand-off views of all three built and checked, abutment trials pass (runs r08, r13, r16).
+- Release 1.0, commit 41a3c42: every target above (runs r07, r09, r11, r13, r16, r17).
+- Release 1.1, commit ccdee3a: W1 fixed by the ECO, every target (runs r12, r13, r16, r17).
+- Release 1.2 (jse-single), commit 17477a9: every target, the outline a locked goal, `--release` passed (runs r14, r15, r17).
+- Hand-off views of all three built and checked, abutment trials pass (runs r08, r13, r16, r17).
 
 Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
-- jse-single's release run with `--release` (release 1.2) has not run yet.
 - W8: a BAND write within two cycles of a decimated sample filters it with the new band.
 - Model and bench gaps: events while beats flow, STATUS F and V, saturation, a full response buffer.
 - Mutants that no run can see: three in each release, four in jse-single.
