@@ -640,7 +640,8 @@ Single-channel derivative
 -------------------------
 
 ``jse_single`` is the block at ``CHANNELS`` = 1 with release 1.1's function,
-hardened on its own (run r15).  Its hand-off is built the same way, in
+hardened on its own (run r15) and released as release 1.2 (commit 17477a9,
+run r17).  Its hand-off is built the same way, in
 ``build/single/handoff/`` by ``make CONFIG=single handoff``, with every file
 named after the cell ``jse_single`` (``jse_single.gds``, ``jse_single.lef``,
 ``jse_single_<corner>.lib``, ``jse_single_func.sdc``, ``jse_single_pins.csv``,
@@ -781,8 +782,8 @@ Known limits
   either side of a decimated sample, and BAND's coefficient reaches the band
   filter a cycle before its event (W5 and W8, interface, "Registers").
 * ``CHANNELS`` = 1 is hardened and signed off as the single-channel
-  derivative ``jse_single`` (run r15); its outline is not yet a goal of its
-  locked limits.
+  derivative ``jse_single``, release 1.2 (runs r15 and r17); its outline is
+  a goal of its locked limits, and the release run passed (run r17).
 * Every figure that rests on the SRAM views (timing through an SRAM, the
   SRAMs' Liberty power, and so the total power, the supply current and the
   IR drop) is an estimate.
