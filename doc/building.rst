@@ -28,8 +28,8 @@ installs what it uses and passes with an empty HOME.
   its flow through detailed routing, early sign-off on its placed database
   and its function group (``make ci-single``).
 
-CI passed in 28 minutes 55 seconds from a fresh clone of commit 62be579 with
-an empty HOME (run r16's record).  Left out of CI for time, and run by
+``.ci/run`` passed in 25 minutes 44 seconds from a fresh clone of commit
+cf82115 with an empty HOME (run r17's record, section "CI trial").  Left out of CI for time, and run by
 ``make signoff``: sign-off's layout and timing groups on release 1.1's ECO
 (``make ci-eco1-layout``; with them CI took 34 minutes at commit 343cfac),
 the failure tests of release 1.1's own checks (``make test-eco1-checks``),

@@ -107,7 +107,17 @@ Not run here
 * The failure tests of release 1.1's own checks (``make test-eco1-checks``)
   and of the hand-off checks, which runs r13 and r15 ran; the own checks'
   floorplan failure tests ran within ``make signoff``.
-* ``make ci``, which CI runs on the landed commits, was not run in this
-  clone.
+* ``make ci`` in the release clone; it ran in a clone of its own (below).
 * Sign-off's DRC notes that density was not checked, as in runs r12 and
   r15.
+
+CI trial
+--------
+
+After the records landed, a fresh clone of commit cf82115 (release 1.2 with
+these records and the integration notes) ran ``.ci/run`` with an empty
+HOME: exit status 0 in 25 minutes 44 seconds, every step of ``make ci``
+passing (release 1.0's function group, unit testbenches, layout through
+detailed routing with early sign-off and the layout and timing groups, own
+checks; release 1.1's function group, bench and ECO; jse-single's bench and
+``make ci-single``).

@@ -74,7 +74,7 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`, in about 29
+The test command is `make ci` (CI runs it through `.ci/run`, in about 26
 minutes). `make signoff` rebuilds all three configurations from the sources,
 runs each one's whole sign-off and its own checks (about 80 minutes, 30 GB).
 The Charmeuse-JSE build and test document describes what CI covers and
