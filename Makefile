@@ -10,15 +10,15 @@ PYTHON ?= python3
 export KIT_DIR := build/kit
 
 # Configuration
-# The block, jse, is built by default from the frozen RTL. CONFIG=single
-# builds the single-channel derivative, jse_single, from release 1.1's
-# patched sources (make eco1-sources) in a folder of its own.
+# The block, jse, is built by default. CONFIG=single builds the
+# single-channel derivative, jse_single, from the same RTL and a top of its
+# own, in a folder of its own.
 CONFIG ?= jse
 ifeq ($(CONFIG),single)
 export DESIGN := jse_single
 export BUILD_DIR := build/single
 export JSE_SETTINGS := flow/settings_single.tcl
-RTL := $(sort $(wildcard build/eco1/src/rtl/*.sv)) rtl/single/jse_single.sv
+RTL := $(sort $(wildcard rtl/*.sv)) rtl/single/jse_single.sv
 SIGNOFF_NAME := single
 SIGNOFF_CONFIG := signoff/jse-single.toml
 else ifeq ($(CONFIG),jse)
@@ -150,11 +150,21 @@ OWN_CHECKS := check-cells check-floorplan check-scan check-xcheck check-equiv ch
 model-test:
 	$(PYTHON) model/test_model.py
 
+UNIT_ENV = SIM_VERILATE="$(SIM_VERILATE)"
 unit:
-	sh tests/unit/run_filter.sh
-	sh tests/unit/run_spectrum.sh
-	sh tests/unit/run_averager.sh
-	sh tests/unit/run_host.sh
+	$(UNIT_ENV) sh tests/unit/run_filter.sh
+	$(UNIT_ENV) WORK=$(CURDIR)/build/unit/filter_bad sh tests/unit/run_filter.sh --bad
+	$(UNIT_ENV) sh tests/unit/run_spectrum.sh
+	$(UNIT_ENV) sh tests/unit/run_averager.sh
+	$(UNIT_ENV) sh tests/unit/run_host.sh
+
+# Each unit testbench must fail on its unit patched with the defect in
+# tests/cases
+.PHONY: test-unit
+test-unit:
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/spectrum_bad sh tests/unit/run_spectrum.sh --bad,BENCH FAIL)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/averager_bad sh tests/unit/run_averager.sh --bad,BENCH FAIL)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/host_bad sh tests/unit/run_host.sh --bad,BENCH FAIL)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)ci_function
@@ -170,11 +180,11 @@ ci-layout: final
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit ci-layout own-checks ci-eco1 bench-single ci-single
+ci: model-test ci-function unit test-unit ci-layout own-checks bench-single ci-single
 
 # The single-channel derivative, in a make of its own configuration
 .PHONY: single-final single-signoff ci-single
-single-final: eco1-sources
+single-final:
 	$(MAKE) CONFIG=single final
 
 single-signoff: single-final
@@ -183,31 +193,27 @@ single-signoff: single-final
 
 # Its flow through detailed routing, the early sign-off on its placed
 # database and its function group
-ci-single: eco1-sources
+ci-single:
 	$(MAKE) CONFIG=single route
 	$(SIGNOFF) run signoff/jse-single.toml --early build/single/detail_place/jse_single.def --out $(SIGNOFF_OUT)/single_ci_early
 	$(MAKE) CONFIG=single ci-function
 
-# A whole sign-off from the sources: release 1.0 to GDS and signed off,
-# then release 1.1's ECO on its final database and signed off, then the
+# A whole sign-off from the sources: jse to GDS and signed off, the
 # single-channel derivative to GDS and signed off, then the project's own
-# checks on all three
+# checks on both layouts
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
-	$(MAKE) eco1
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) single-final
 	$(SIGNOFF) run signoff/jse-single.toml --out $(SIGNOFF_OUT)/single
-	$(MAKE) own-checks eco1-own-checks
+	$(MAKE) own-checks
 	$(MAKE) CONFIG=single own-checks
 include tb/single.mk
 include flow/abutment.mk
-include eco/eco1.mk
 
-# The README's picture: release 1.1 and jse-single side by side at one
-# scale, from the GDS files of make eco1 and make single-final
+# The README's picture: jse and jse-single side by side at one scale, from
+# the GDS files of make final and make single-final
 .PHONY: readme-picture
 readme-picture:
-	test -f $(ECO_FINAL)/jse.gds && test -f build/single/final/jse_single.gds
-	$(KLAYOUT_PYTHON) scripts/pair_picture.py --gds $(ECO_FINAL)/jse.gds --gds build/single/final/jse_single.gds \
+	test -f build/jse/final/jse.gds && test -f build/single/final/jse_single.gds
+	$(KLAYOUT_PYTHON) scripts/pair_picture.py --gds build/jse/final/jse.gds --gds build/single/final/jse_single.gds \
 	    --layers $(LAYER_PROPERTIES) --width 760 --out doc/layouts.png

@@ -67,7 +67,8 @@
       "+test=read_clear_start",
       "+test=live_reads",
       "+test=clear_restart",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=restart_settle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -257,7 +257,7 @@ def settle_default(band):
 Sample = namedtuple("Sample", "j w settled")
 
 
-def band_filter(v, band, settle=None, events=(), release="1.0"):
+def band_filter(v, band, settle=None, events=(), release="1.1"):
     """Per decimated sample: j[n], w[n] and SETTLED after that sample.
 
     The settle counter counts every decimated sample from the restart or the
@@ -354,11 +354,11 @@ class Channel:
     so an event at position P comes after received beats 0 to P - 2 have
     been passed on, and before beat P - 1 is.
 
-    release selects the band filter of release 1.0 (the default) or 1.1.
+    release selects the band filter of release 1.1 (the default) or 1.0.
     """
 
     def __init__(self, band=4, line_scale=LINE_SCALE_RESET, frame_scale=FRAME_SCALE_RESET, settle=None, enable=1,
-                 release="1.0"):
+                 release="1.1"):
         if release not in RELEASES:
             raise ValueError("unknown release %r" % (release,))
         self.band = band

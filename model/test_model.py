@@ -106,15 +106,17 @@ def test_halfband_dc_gain():
     assert model.halfband([-12345] * 40)[-1] == -12345
 
 
+# The step comes after the start-up samples, which all load the state.
 def test_band_filter_converges_to_constant():
+    start = model.STARTUP_SAMPLES
     for band in (2, 3, 4):
         target = 700 * 512
-        v = [0] + [target] * (2 * model.settle_default(band))
+        v = [0] * (start + 1) + [target] * (2 * model.settle_default(band))
         samples = model.band_filter(v, band)
         settle = model.settle_default(band)
-        assert abs(samples[settle].w - target) <= target * math.exp(-11) + 1, band
+        assert abs(samples[start + settle].w - target) <= target * math.exp(-11) + 1, band
         assert samples[-1].w == target and samples[-1].j == 0
-        assert samples[settle - 2].settled == 0 and samples[settle - 1].settled == 1
+        assert samples[start + settle - 2].settled == 0 and samples[start + settle - 1].settled == 1
 
 
 def test_band_filter_first_sample_loads_state():
@@ -124,8 +126,9 @@ def test_band_filter_first_sample_loads_state():
 
 
 def test_jitter_saturates():
-    samples = model.band_filter([0, 1 << 21, -(1 << 21)], 0)
-    assert samples[1].j == 32767 and samples[2].j == -32768
+    start = model.STARTUP_SAMPLES
+    samples = model.band_filter([0] * (start + 1) + [1 << 21, -(1 << 21)], 0)
+    assert samples[start + 1].j == 32767 and samples[start + 2].j == -32768
 
 
 def test_interpolation_of_a_ramp():
@@ -349,42 +352,16 @@ def test_band_event_check_fails_on_samples_without_events():
     raise AssertionError("the band event check passed on samples that ignore the band events")
 
 
-# Committed cases
-
-def check_case_is_current(name):
-    with tempfile.TemporaryDirectory() as folder:
-        gen_cases.write_case(folder, name, gen_cases.all_cases()[name])
-        written = sorted(os.listdir(os.path.join(folder, name)))
-        assert written == sorted(os.listdir(os.path.join(CASES, name))), "tests/cases/%s has other files" % name
-        for file_name in written:
-            fresh = open(os.path.join(folder, name, file_name)).read()
-            committed = open(os.path.join(CASES, name, file_name)).read()
-            assert fresh == committed, "tests/cases/%s/%s differs from the generator" % (name, file_name)
-
-
-def test_short_case_is_current():
-    check_case_is_current("short")
-
-
-def test_band_change_case_is_current():
-    check_case_is_current("band_change")
-
-
-def test_overrun_case_is_current():
-    check_case_is_current("overrun")
-
-
 # Release 1.1: the band filter after a restart
 
-CASES_1_1 = os.path.join(CASES, "release_1_1")
 RESTART_CASES = ("restart_band0", "restart_band4", "restart_band_event")
 
 
-def test_release_1_0_is_the_default():
+def test_release_1_1_is_the_default():
     v = [7000 * n - 90000 for n in range(30)]
-    assert model.band_filter(v, 3, 9) == model.band_filter(v, 3, 9, release="1.0")
-    assert model.band_filter(v, 3, 9) != model.band_filter(v, 3, 9, release="1.1")
-    assert model.Channel().release == "1.0"
+    assert model.band_filter(v, 3, 9) == model.band_filter(v, 3, 9, release="1.1")
+    assert model.band_filter(v, 3, 9) != model.band_filter(v, 3, 9, release="1.0")
+    assert model.Channel().release == "1.1"
     for call in (lambda: model.band_filter(v, 3, 9, release="1.2"), lambda: model.Channel(release="1")):
         try:
             call()
@@ -472,7 +449,7 @@ def test_restart_cases_keep_the_release_1_1_rules():
     for name in RESTART_CASES:
         for channel in (0, 1):
             stream, machine = restart_channel(name, channel)
-            samples = read_samples(os.path.join(CASES_1_1, name, "samples%d.hex" % channel))
+            samples = read_samples(os.path.join(CASES, name, "samples%d.hex" % channel))
             assert [sample.w for sample in samples[:7]] == machine.v[:7], (name, channel)
             assert all(sample.j == 0 for sample in samples[:7])
             settle = stream["settle"]
@@ -482,16 +459,6 @@ def test_restart_cases_keep_the_release_1_1_rules():
             assert settle < model.settle_default(machine.band_events[-1][1] if machine.band_events else stream["band"])
             flags = [sample.settled for sample in samples[:settle + 7]]
             assert flags == [0] * (5 + settle) + [1, 1], (name, channel, flags)
-
-
-def test_band_change_case_of_release_1_1_keeps_the_band_event_rules():
-    case = gen_cases.all_cases()["band_change"]
-    for channel in (0, 1):
-        stream = case["streams"][channel]
-        machine = model.Channel(stream["band"], case["line_scale"], case["frame_scale"], stream["settle"], release="1.1")
-        machine.run(gen_cases.make_beats(stream), stream["events"])
-        samples = read_samples(os.path.join(CASES_1_1, "band_change", "samples%d.hex" % channel))
-        check_band_events(samples, machine.v, machine.band_events)
 
 
 def raster_sums(updates, start_field, bin_field, first_beat, count):
@@ -537,7 +504,7 @@ def test_band_writes_on_either_side_of_v6():
     for name in ("restart_write_112", "restart_write_113"):
         for channel in (0, 1):
             stream, machine = restart_channel(name, channel)
-            samples = read_samples(os.path.join(CASES_1_1, name, "samples%d.hex" % channel))
+            samples = read_samples(os.path.join(CASES, name, "samples%d.hex" % channel))
             event = stream["events"][0]
             loads = {112: 7, 113: 8}[event.position]
             assert [sample.w for sample in samples[:loads]] == machine.v[:loads], (name, channel)
@@ -546,7 +513,7 @@ def test_band_writes_on_either_side_of_v6():
             flags = [sample.settled for sample in samples[:loads + event.settle]]
             assert flags == [0] * (loads - 2 + event.settle) + [1, 1], (name, channel, flags)
             outcomes.setdefault(channel, {})[event.position] = samples
-            stimulus = open(os.path.join(CASES_1_1, name, "stimulus%d.hex" % channel)).read()
+            stimulus = open(os.path.join(CASES, name, "stimulus%d.hex" % channel)).read()
             assert outcomes[channel].setdefault("stimulus", stimulus) == stimulus, "%s channel %d has other beats" % (name, channel)
     for channel in (0, 1):
         assert outcomes[channel][112][7] != outcomes[channel][113][7]
@@ -667,18 +634,31 @@ def test_enable_gap_after_a_restart():
     assert error == 0
 
 
-def test_release_1_1_cases_are_current():
+# Committed cases
+# Every folder of tests/cases that the generator wrote must be one of its
+# current cases, so no case of another release is left behind.
+
+def generated_folders():
+    names = []
+    for name in sorted(os.listdir(CASES)):
+        stimulus = os.path.join(CASES, name, "stimulus0.hex")
+        if os.path.isfile(stimulus) and open(stimulus).readline() == gen_cases.HEADER:
+            names.append(name)
+    return names
+
+
+def test_cases_are_current():
     cases = gen_cases.release_1_1_cases()
-    assert sorted(os.listdir(CASES_1_1)) == sorted(cases), "tests/cases/release_1_1 holds other cases"
+    assert generated_folders() == sorted(cases), "tests/cases holds other generated cases"
     with tempfile.TemporaryDirectory() as folder:
         for name in cases:
-            gen_cases.write_case(folder, name, cases[name], "1.1")
+            gen_cases.write_case(folder, name, cases[name])
             written = sorted(os.listdir(os.path.join(folder, name)))
-            assert written == sorted(os.listdir(os.path.join(CASES_1_1, name))), "release_1_1/%s has other files" % name
+            assert written == sorted(os.listdir(os.path.join(CASES, name))), "tests/cases/%s has other files" % name
             for file_name in written:
                 fresh = open(os.path.join(folder, name, file_name)).read()
-                committed = open(os.path.join(CASES_1_1, name, file_name)).read()
-                assert fresh == committed, "tests/cases/release_1_1/%s/%s differs from the generator" % (name, file_name)
+                committed = open(os.path.join(CASES, name, file_name)).read()
+                assert fresh == committed, "tests/cases/%s/%s differs from the generator" % (name, file_name)
 
 
 def run_all():

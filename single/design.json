@@ -1,7 +1,7 @@
 {
   "top": "jse_single",
   "files": [
-    "build/eco1/src/rtl/*.sv",
+    "rtl/*.sv",
     "rtl/single/jse_single.sv"
   ],
   "inc": [],
@@ -48,18 +48,18 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=tests/cases/release_1_1",
-      "+test=fullrate +cases=tests/cases/release_1_1",
-      "+test=hd +cases=tests/cases/release_1_1",
-      "+test=bands +cases=tests/cases/release_1_1",
-      "+test=band_change +cases=tests/cases/release_1_1",
-      "+test=resets +cases=tests/cases/release_1_1",
-      "+test=host_errors +cases=tests/cases/release_1_1",
-      "+test=read_clear_start +cases=tests/cases/release_1_1",
-      "+test=live_reads +cases=tests/cases/release_1_1",
-      "+test=clear_restart +cases=tests/cases/release_1_1",
-      "+test=overrun +cases=tests/cases/release_1_1",
-      "+test=restart_settle +cases=tests/cases/release_1_1"
+      "+test=workload",
+      "+test=fullrate",
+      "+test=hd",
+      "+test=bands",
+      "+test=band_change",
+      "+test=resets",
+      "+test=host_errors",
+      "+test=read_clear_start",
+      "+test=live_reads",
+      "+test=clear_restart",
+      "+test=overrun",
+      "+test=restart_settle"
     ]
   },
   "spec": "doc/specification.rst",

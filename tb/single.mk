@@ -1,42 +1,44 @@
-# Testbench of the single-channel derivative jse_single, on release 1.1's sources
+# Testbench of the single-channel derivative jse_single
 
 PYTHON ?= python3
 BENCH_SINGLE_DIR ?= build/bench_single
 BENCH_SINGLE_JOBS ?= 4
 SINGLE_CASES := tests/cases/single
-SINGLE_RELEASE_CASES := tests/cases/release_1_1
 SINGLE_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SINGLE_RUN_ARGS := +seed=1 +period_ns=10.0
 
 .PHONY: bench-single
 
 # The committed cases are first held to the model: the derivative's own case
-# and the release 1.1 cases that the sign-off runs read. The workload run must
+# and the block's cases that the sign-off runs read. The workload run must
 # then pass on the sign-off case and on the derivative's own, and fail on the
 # tampered copy of the latter, whose one expected spectrum word is wrong.
 # Simulation runs on one thread with a fixed seed, so every run repeats.
 # MAKEFLAGS is cleared for the make that the simulator starts, which would
 # otherwise take this make's options and variables.
-bench-single: eco1-sources
+bench-single:
 	@test -d "$(SINGLE_CELL_MODELS)" || { echo "bench-single: no cell models in $(SINGLE_CELL_MODELS)"; exit 1; }
 	rm -rf $(BENCH_SINGLE_DIR)
 	mkdir -p $(BENCH_SINGLE_DIR)
-	$(PYTHON) model/gen_size1_case.py --release 1.1 --out $(BENCH_SINGLE_DIR)/cases > $(BENCH_SINGLE_DIR)/cases.log
+	$(PYTHON) model/gen_size1_case.py --out $(BENCH_SINGLE_DIR)/cases > $(BENCH_SINGLE_DIR)/cases.log
 	diff -r $(SINGLE_CASES) $(BENCH_SINGLE_DIR)/cases > $(BENCH_SINGLE_DIR)/cases.diff || \
 	    { echo "bench-single: $(SINGLE_CASES) differs from the model, see $(BENCH_SINGLE_DIR)/cases.diff"; exit 1; }
-	$(PYTHON) model/gen_cases.py --release 1.1 --out $(BENCH_SINGLE_DIR)/release_1_1 > $(BENCH_SINGLE_DIR)/release_1_1.log
-	diff -r $(SINGLE_RELEASE_CASES) $(BENCH_SINGLE_DIR)/release_1_1 > $(BENCH_SINGLE_DIR)/release_1_1.diff || \
-	    { echo "bench-single: $(SINGLE_RELEASE_CASES) differs from the model, see $(BENCH_SINGLE_DIR)/release_1_1.diff"; exit 1; }
+	$(PYTHON) model/gen_cases.py --out $(BENCH_SINGLE_DIR)/block > $(BENCH_SINGLE_DIR)/block.log
+	@test -n "$$(ls $(BENCH_SINGLE_DIR)/block)" || { echo "bench-single: the model wrote no block case"; exit 1; }
+	for case in $$(ls $(BENCH_SINGLE_DIR)/block); do \
+	    diff -r tests/cases/$$case $(BENCH_SINGLE_DIR)/block/$$case >> $(BENCH_SINGLE_DIR)/block.diff 2>&1 || \
+	        { echo "bench-single: tests/cases/$$case differs from the model, see $(BENCH_SINGLE_DIR)/block.diff"; exit 1; }; \
+	done
 	MAKEFLAGS= $(SIM_VERILATE) --binary --timing --threads 1 -j $(BENCH_SINGLE_JOBS) --assert -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -Itb --top-module jse_single_tb -Mdir $(BENCH_SINGLE_DIR)/obj \
-	    tb/jse_tb_lane.sv tb/jse_single_tb.sv $(ECO_RTL) rtl/single/jse_single.sv $(sort $(wildcard tb/models/*.v)) \
+	    tb/jse_tb_lane.sv tb/jse_single_tb.sv $(sort $(wildcard rtl/*.sv)) rtl/single/jse_single.sv $(sort $(wildcard tb/models/*.v)) \
 	    -v $(SINGLE_CELL_MODELS)/primitives.v -v $(SINGLE_CELL_MODELS)/sky130_fd_sc_hd.v \
 	    > $(BENCH_SINGLE_DIR)/build.log 2>&1 || { tail -30 $(BENCH_SINGLE_DIR)/build.log; exit 1; }
 	@status=0; \
-	for run in release_1_1 single tampered; do \
+	for run in block single tampered; do \
 	    log=$(BENCH_SINGLE_DIR)/workload_$$run.log; \
 	    case $$run in \
-	        release_1_1) cases="+cases=$(SINGLE_RELEASE_CASES)";; \
+	        block) cases="+cases=tests/cases";; \
 	        single) cases="+cases=$(SINGLE_CASES)";; \
 	        tampered) cases="+cases=$(SINGLE_CASES) +case=tampered";; \
 	    esac; \

@@ -1,10 +1,11 @@
 #!/bin/sh
-# Builds and runs the spectrum engine unit testbench in Verilator.
+# Builds and runs the spectrum engine unit testbench in the simulator.
 # With --bad, the engine is first patched with the defect in
 # tests/cases/spectrum_short_drain.patch, and the run must fail.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/spectrum_unit
+work=${WORK:-$root/build/spectrum_unit}
+[ -n "$SIM_VERILATE" ] || { echo "SIM_VERILATE is not set: run from make, which takes it from tools/tools.mk"; exit 1; }
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$work"
 rm -rf "$work/rtl" "$work/obj_dir"
@@ -17,7 +18,7 @@ if [ "$1" = "--bad" ]; then
     patch -d "$work/rtl" -p1 < "$root/tests/cases/spectrum_short_drain.patch"
 fi
 cd "$work"
-verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
+MAKEFLAGS= $SIM_VERILATE --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module jse_spectrum_tb \
     "$root/tests/unit/jse_spectrum_tb.sv" rtl/*.sv "$root"/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" > build.log 2>&1 || { tail -30 build.log; exit 1; }

@@ -1,91 +1,0 @@
-{
-  "top": "jse",
-  "files": [
-    "build/eco1/src/rtl/*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "rx0_clk",
-      "period_ns": 13.468,
-      "target_ns": 13.468
-    },
-    {
-      "port": "rx1_clk",
-      "period_ns": 13.468,
-      "target_ns": 13.468
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rx0_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rx1_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
-  "bench": {
-    "top": "jse_tb",
-    "files": [
-      "build/eco1/src/tb/jse_tb_lane.sv",
-      "build/eco1/src/tb/jse_tb.sv"
-    ],
-    "inc": [
-      "build/eco1/src/tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 15,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +cases=tests/cases/release_1_1",
-      "+test=fullrate +cases=tests/cases/release_1_1",
-      "+test=hd +cases=tests/cases/release_1_1",
-      "+test=bands +cases=tests/cases/release_1_1",
-      "+test=band_change +cases=tests/cases/release_1_1",
-      "+test=resets +cases=tests/cases/release_1_1",
-      "+test=host_errors +cases=tests/cases/release_1_1",
-      "+test=read_clear_start +cases=tests/cases/release_1_1",
-      "+test=live_reads +cases=tests/cases/release_1_1",
-      "+test=clear_restart +cases=tests/cases/release_1_1",
-      "+test=overrun +cases=tests/cases/release_1_1",
-      "+test=restart_settle +cases=tests/cases/release_1_1"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/jse_model.py",
-  "platform": "sky130hd",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/jse.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_segment_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,109 +1,0 @@
-# Sign-off configuration of release 1.1: the band filter's load after a
-# restart, brought into release 1.0's final database as a functional ECO
-include = ["signoff/jse.limits.toml", "signoff/jse-eco1.frozen.toml"]
-name = "jse-eco1"
-design = "eco/design.json"
-patience = 3
-
-[files]
-synth = "build/eco1/synth/jse.v"
-def = "build/eco1/final/jse.def"
-gds = "build/eco1/final/jse.gds"
-
-# ECO bounds
-# From the patched cones as synthesized (build/eco1/cones.json): 250 cone
-# cells, 6 new flops, 250 cone nets, 62 leaf nets and 56 registers whose
-# data pins change. Every cone cell and flop is added, and repair
-# buffers and the fill that closes the gaps around them may at most
-# double that. Every cone, leaf and data-pin net is rerouted, and the
-# router may rip up as many neighbours again three times over.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 768
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1472
-
-[[mode]]
-name = "func"
-sdc = ["constraints/jse.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jse.sdc"]
-
-# SRAM macros, simulated by our own zero-delay models. The layout uses a
-# run-time copy of each LEF with ANTENNAGATEAREA on its inputs, so that the
-# antenna check sees the nets into them.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
-
-# The SRAM views set a 0.04 ns slew limit on address and mask pins that no
-# cell of the kit can drive; those pins are held to the SDC's limit instead.
-[[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the macro's 0.04 ns input slew limit is below what any kit cell drives; the SDC's max_transition applies"
-
-# Chroma words are not used; only luma carries timing reference codes
-[[allow]]
-what = "unread_input"
-names = ["rx0_video0[0]", "rx0_video0[1]", "rx0_video0[2]", "rx0_video0[3]", "rx0_video0[4]",
-         "rx0_video0[5]", "rx0_video0[6]", "rx0_video0[7]", "rx0_video0[8]", "rx0_video0[9]",
-         "rx0_video1[0]", "rx0_video1[1]", "rx0_video1[2]", "rx0_video1[3]", "rx0_video1[4]",
-         "rx0_video1[5]", "rx0_video1[6]", "rx0_video1[7]", "rx0_video1[8]", "rx0_video1[9]",
-         "rx1_video0[0]", "rx1_video0[1]", "rx1_video0[2]", "rx1_video0[3]", "rx1_video0[4]",
-         "rx1_video0[5]", "rx1_video0[6]", "rx1_video0[7]", "rx1_video0[8]", "rx1_video0[9]",
-         "rx1_video1[0]", "rx1_video1[1]", "rx1_video1[2]", "rx1_video1[3]", "rx1_video1[4]",
-         "rx1_video1[5]", "rx1_video1[6]", "rx1_video1[7]", "rx1_video1[8]", "rx1_video1[9]"]
-reason = "bits 9:0 of each video word are chroma; the front end reads only the luma word to find timing reference codes"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_channel0.u_fifo.write_gray", "u_channel0.u_fifo.read_gray", "u_channel0.u_fifo.drop_gray",
-        "g_channel1.u_channel1.u_fifo.write_gray", "g_channel1.u_channel1.u_fifo.read_gray", "g_channel1.u_channel1.u_fifo.drop_gray"]
-reason = "FIFO pointers and the dropped-beat count cross as Gray codes, one bit changing per step"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_channel0.u_fifo.g_entry[*].entry_q", "g_channel1.u_channel1.u_fifo.g_entry[*].entry_q"]
-reason = "FIFO words are read only once the synchronized write pointer shows them written, and are not written again before the synchronized read pointer frees them"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "the core reset is released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx0_rst_n"]
-reason = "the receive reset is released through a reset synchronizer in rx0_clk and reaches clk only through a synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx1_rst_n"]
-reason = "the receive reset is released through a reset synchronizer in rx1_clk and reaches clk only through a synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_channel0.u_rx_reset.u_restart_sync.stage2_q", "g_channel1.u_channel1.u_rx_reset.u_restart_sync.stage2_q"]
-reason = "the core side's view of the receive reset returns to the receive clock through a synchronizer and holds the FIFO write side in reset"
