@@ -180,7 +180,18 @@ ci-layout: final
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit test-unit ci-layout own-checks bench-single ci-single
+ci: model-test ci-function unit test-unit wander-latency test-wander-latency ci-layout own-checks bench-single ci-single
+
+# Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
+# the specification's 45 cycles. The check must fail with the limit set
+# below the measured L.
+WANDER_LATENCY = SIM_VERILATE="$(SIM_VERILATE)" sh tests/latency/run_latency.sh
+.PHONY: wander-latency test-wander-latency
+wander-latency:
+	set -o pipefail; WORK=$(CURDIR)/build/latency $(WANDER_LATENCY) tests/cases/workload | tee build/latency.rpt
+
+test-wander-latency:
+	$(call expect_failure,WORK=$(CURDIR)/build/latency_cases/limit $(WANDER_LATENCY) --period 10 --limit 30 tests/cases/workload,is over the limit of 30 cycles)
 
 # The single-channel derivative, in a make of its own configuration
 .PHONY: single-final single-signoff ci-single

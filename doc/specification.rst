@@ -379,6 +379,14 @@ never comes faster than one per core cycle, so L cycles are never more than L
 beats.  An assertion in the RTL checks that w[n + 1] is available whenever a
 beat leaves.
 
+Release 1.1's RTL has L = 31 cycles for every n, at one beat per core cycle,
+at a 10 ns and at an 8 ns core period alike (run r18, ``make
+wander-latency``).  The pair sum and CIC take 7 cycles of it, the halfband 8,
+the band filter 15 and the write into the interpolator's buffer 1, so 14
+cycles of the 45 are left.  A faster grade may add stages to the wander path
+only within those 14.  In the same runs every beat left the delay line at
+least 16 cycles after the w[n + 1] that it needs.
+
 The delay line holds, for every beat, x, the tag valid bit, the line and frame
 bins and the start-of-line and start-of-frame bits.  The tag leaves with its
 own beat, so whatever the beat rate, every h carries the tag of its own beat.
