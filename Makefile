@@ -180,7 +180,7 @@ ci-layout: final
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit test-unit wander-latency test-wander-latency ci-layout own-checks bench-single ci-single
+ci: model-test ci-function unit test-unit wander-latency test-wander-latency ci-layout own-checks bench-single ci-single ci-fast
 
 # Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
 # the specification's 45 cycles. The check must fail with the limit set
@@ -192,6 +192,14 @@ wander-latency:
 
 test-wander-latency:
 	$(call expect_failure,WORK=$(CURDIR)/build/latency_cases/limit $(WANDER_LATENCY) --period 10 --limit 30 tests/cases/workload,is over the limit of 30 cycles)
+
+# The speed grade, level jse-fast: its function group with the core at 8 ns,
+# and its constraints held to its limits on jse's placed database
+FAST_SIGNOFF_CONFIG := signoff/jse-fast.toml
+.PHONY: ci-fast
+ci-fast: place
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/fast_ci_function
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --early build/jse/detail_place/jse.def --out $(SIGNOFF_OUT)/fast_ci_early
 
 # The single-channel derivative, in a make of its own configuration
 .PHONY: single-final single-signoff ci-single
@@ -209,11 +217,14 @@ ci-single:
 	$(SIGNOFF) run signoff/jse-single.toml --early build/single/detail_place/jse_single.def --out $(SIGNOFF_OUT)/single_ci_early
 	$(MAKE) CONFIG=single ci-function
 
-# A whole sign-off from the sources: jse to GDS and signed off, the
-# single-channel derivative to GDS and signed off, then the project's own
-# checks on both layouts
+# A whole sign-off from the sources: jse to GDS and signed off at 100 MHz,
+# the same database judged at 125 MHz as level jse-fast, the single-channel
+# derivative to GDS and signed off, then the project's own checks on both
+# layouts. Until the speed grade's layout exists, jse-fast ends open on the
+# misses listed in signoff/pending.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse-fast
 	$(MAKE) single-final
 	$(SIGNOFF) run signoff/jse-single.toml --out $(SIGNOFF_OUT)/single
 	$(MAKE) own-checks

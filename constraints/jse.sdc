@@ -1,4 +1,4 @@
-# Charmeuse-JSE constraints, modes func and shift (SIGNOFF_MODE)
+# Charmeuse-JSE constraints, modes func and shift (SIGNOFF_MODE), any core period
 
 set in_signoff 1
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -14,8 +14,18 @@ if {$jse_mode ni {func shift}} {
 }
 
 # Clocks
+# A level may set the functional core period as the mode variable
+# CORE_PERIOD_NS (8.0 for the speed grade). Every other figure follows it.
 if {$jse_mode eq "func"} {
     set core_period 10.0
+    if {[info exists ::env(CORE_PERIOD_NS)]} {
+        set core_period $::env(CORE_PERIOD_NS)
+    } elseif {[info exists ::CORE_PERIOD_NS]} {
+        set core_period $::CORE_PERIOD_NS
+    }
+    if {![string is double -strict $core_period] || $core_period <= 0} {
+        error "jse.sdc: core period $core_period is no positive number"
+    }
     set rx_period 13.468
 } else {
     set core_period 40.0
