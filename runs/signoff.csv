@@ -2,35 +2,35 @@ name,figure,value
 jse,bench_fullrate_beats_per_cycle,1
 jse,bench_rx_dropped_beats,0
 jse,bench_segment_cycles,1621
-jse,cell_area_um2,1.00516e+06
+jse,cell_area_um2,992259
 jse,core_area_um2,7.42204e+06
 jse,die_area_um2,7.45488e+06
-jse,excepted_endpoints,8448
+jse,excepted_endpoints,8466
 jse,exceptions,10
-jse,hold_slack_ns,0.087009
+jse,hold_slack_ns,0.09277
 jse,max_delays_ns,50
 jse,period_ns,10
-jse,power_mw,266.746
-jse,setup_slack_ns,0.482496
-jse,synth_cells,55697
-jse,timed_endpoints,94873
-jse,wire_length_um,4.45543e+06
-jse-eco1,bench_fullrate_beats_per_cycle,1
-jse-eco1,bench_rx_dropped_beats,0
-jse-eco1,bench_segment_cycles,1621
-jse-eco1,cell_area_um2,1.0067e+06
-jse-eco1,core_area_um2,7.42204e+06
-jse-eco1,die_area_um2,7.45488e+06
-jse-eco1,excepted_endpoints,8462
-jse-eco1,exceptions,10
-jse-eco1,hold_slack_ns,0.088014
-jse-eco1,max_delays_ns,50
-jse-eco1,period_ns,10
-jse-eco1,power_mw,266.827
-jse-eco1,setup_slack_ns,0.48005
-jse-eco1,synth_cells,55543
-jse-eco1,timed_endpoints,94910
-jse-eco1,wire_length_um,4.47894e+06
+jse,power_mw,263.321
+jse,setup_slack_ns,0.884292
+jse,synth_cells,55543
+jse,timed_endpoints,94912
+jse,wire_length_um,4.38299e+06
+jse-fast,bench_fullrate_beats_per_cycle,1
+jse-fast,bench_rx_dropped_beats,0
+jse-fast,bench_segment_cycles,1621
+jse-fast,cell_area_um2,992259
+jse-fast,core_area_um2,7.42204e+06
+jse-fast,die_area_um2,7.45488e+06
+jse-fast,excepted_endpoints,8466
+jse-fast,exceptions,10
+jse-fast,hold_slack_ns,0.09277
+jse-fast,max_delays_ns,48
+jse-fast,period_ns,8
+jse-fast,power_mw,297.161
+jse-fast,setup_slack_ns,-1.11571
+jse-fast,synth_cells,55543
+jse-fast,timed_endpoints,94912
+jse-fast,wire_length_um,4.38299e+06
 jse-single,bench_fullrate_beats_per_cycle,1
 jse-single,bench_rx_dropped_beats,0
 jse-single,bench_segment_cycles,1621
