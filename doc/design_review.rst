@@ -233,12 +233,12 @@ Results are recorded in runs/ and are not claimed here.
        event.  Release 1.1 loads S from every sample up to v[6] after a
        restart and starts the settle count there (specification, "Band
        filter and settling").
-     - model self-checks, ``bands``; in release 1.1, ``restart_settle``
-       (fails on the frozen RTL, ``make eco1-bench-first``), the release 1.1
-       model self-checks and ``make unit-1-1``
-     - fixed in release 1.1 (patch eco/band_filter_load.patch), signed off
-       in run r12 and in the release run r13 from a fresh clone; release 1.0
-       keeps it
+     - model self-checks, ``bands``; from release 1.1, ``restart_settle``
+       (it failed on release 1.0's RTL, run r12), the model self-checks and
+       the receive-path unit testbench (``make unit``)
+     - fixed in release 1.1 (at its release, a patch on release 1.0's RTL),
+       signed off in run r12 and in the release run r13 from a fresh clone;
+       release 1.0 keeps it.  Main's RTL carries the fix from run r18
    * - W2
      - moderate
      - Release 1.1, band 4, SETTLE_4 = 1 and a constant pair sum of 1,000.
@@ -316,7 +316,7 @@ Results are recorded in runs/ and are not claimed here.
        falls before v[n] for t <= c + 11 and after it for t >= c + 12.  While
        beats flow the host cannot know c, so the order is free, and a known
        order needs the stream held still (interface, "Registers").
-     - the release 1.1 receive-path unit testbench (``make unit-1-1``), which
+     - the receive-path unit testbench of release 1.1 (``make unit``), which
        sweeps the band write across v[6] and holds each outcome to the
        model's write before v[6] or before v[7]
      - fixed in the text
@@ -355,7 +355,7 @@ Results are recorded in runs/ and are not claimed here.
        sources with the release 1.1 cases and receive resets at beats 50 and
        111.
      - ``restart_settle`` (its pass on case ``restart_write_112``: channel 0
-       writes at beat 112, channel 1 at 113), and ``make unit-1-1`` with
+       writes at beat 112, channel 1 at 113), and ``make unit`` with
        receive resets at beats 50 and 111
      - fixed
    * - W8
@@ -572,3 +572,85 @@ with an asynchronous reset and never on a first stage.  The top's 20 ports
 order of faults, and the crossings are the two-channel block's for channel
 0.  The outline has a notch of 24.5%, the ``rx0_*`` pins on the notch's top
 edge, the host streams on the right edge and 2.886 mm2 of area.
+
+Release 2.0: the 125 MHz speed grade
+------------------------------------
+
+Release 2.0 closes the two-channel block at 8 ns in the same outline, with
+the same pins and abstract, and signs one final database off at 125 MHz
+(level ``jse-fast``) and at 100 MHz (level ``jse``).  Its plan was reviewed
+before the work started, and G1 to G4 came from that review.  The first
+step, which folds release 1.1 into main, makes the bench run at the period
+that it is given and adds level ``jse-fast``, changes no timing and no
+function, and the covering runs named below are that step's (run r18).
+The speed work itself has not started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - id
+     - severity
+     - failing case
+     - fix, and where it is settled
+     - covered by
+     - status
+   * - G1
+     - serious
+     - The speed grade's budget kept D = 112 with a wander path latency L of
+       up to 45 cycles, while an earlier figure of the plan gave D of about
+       145 and L of about 30.  Read with those figures, a beat at one beat
+       per core cycle leaves the delay line before its w exists once the
+       halfband product gains a stage, h is wrong in the 100 kHz band, and
+       the per-band runs fail.
+     - The specification's derivation governs (D >= 67 + L, D = 112, L at
+       most 45, an RTL assertion at every beat).  Release 1.1's L is
+       measured at one beat per core cycle, and every added stage of the
+       wander path counts against the remainder (specification, "Beat-rate
+       high-pass and delay").
+     - ``make wander-latency``: L = 31 cycles at 10 and 8 ns, 14 left,
+       headroom of 16 cycles in the delay line (run r18).  ``bands``,
+       ``restart_settle`` and ``fullrate`` at one beat per core cycle with
+       the assertion compiled in, at 8 ns in jse-fast's function group
+     - measured; the speed work must keep L at 45 or less
+   * - G2
+     - moderate
+     - A trial that ends at placed slack within 5% of the period, with
+       ideal clocks, leaves out the 5% derate on the unshared clock paths.
+       With a 7.5 ns tree a path from the host corner into channel 1 loses
+       about 0.7 ns more at sign-off, so -0.4 ns placed becomes about
+       -1.1 ns after the tree.
+     - The trial is judged after the clock tree, with propagated clocks and
+       the derate in, and the register budget subtracts the clock derate.
+     - the speed work's trial record (setup at ss after the tree, with the
+       worst paths and their clock-path split)
+     - open, with the speed work.  jse's database at 8 ns misses by
+       1.116 ns at ss (run r18), listed in signoff/pending
+   * - G3
+     - minor
+     - Registering ``host_out_ready`` alone loses a word when ready falls and
+       repeats one when it rises, because the block learns of a transfer a
+       cycle late.
+     - The response stream ends in a register slice beside the pins, whose
+       enables and skid select alone take ``host_out_ready``.
+     - bench runs under ``host_out`` back-pressure (``read_clear_start``,
+       ``host_errors``, ``live_reads``) at 8 ns, which pass on release 1.1's
+       RTL in jse-fast's function group (run r18); the port budget in
+       sign-off
+     - open, with the speed work
+   * - G4
+     - serious
+     - Several bench runs set the receive clocks to a fixed 10 ns where they
+       mean the core period.  At an 8 ns core ``fullrate`` drives 0.8 beats a
+       cycle and fails its 0.99 check, and ``bands``, ``restart_settle`` and
+       ``overrun`` would test the wander path at 0.8 beats a cycle.  Once the
+       bench is frozen it could not be mended.
+     - Every such run takes the core period from ``+period_ns``, runs that
+       mean the PHY keep 13.468 ns, and the overrun burst runs at a tenth of
+       the core period.  At 10 ns the runs' figures stay as they were.
+       One full-rate stream in each bench runs 2 ps a period slower than the
+       core, so that its crossing is tried at every phase.
+     - ``signoff run signoff/jse-fast.toml --only
+       lock,design,bench,coverage,mutants`` on release 1.1's RTL passes; at
+       10 ns jse's and jse-single's figures equal run r17's (run r18)
+     - fixed

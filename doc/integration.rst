@@ -22,6 +22,12 @@ of slack or less, as the README's targets table shows.  Figures on paths
 through an SRAM are estimates, because the SRAMs have typical timing views
 only.
 
+These views, and release 1.2's, are built from the release commit 17477a9,
+and the make targets that these notes name are that commit's (the
+Charmeuse-JSE releases document, section "Building releases 1.0 to 1.2").
+Main now carries release 1.1's function as the base of release 2.0, a
+125 MHz speed grade in the same outline, and has no hand-off of its own yet.
+
 Placement and keep-outs
 -----------------------
 

@@ -7,8 +7,11 @@ two-channel block as it was first signed off.  Release 1.1 is release 1.0's
 routed layout with one functional ECO in the band filter, and the
 two-channel hand-off views are built from it.  Release 1.2 is the
 single-channel derivative ``jse-single``, which takes release 1.1's function
-to one channel in its own outline.  The last section lists what stays open,
-with the reasons.
+to one channel in its own outline.  All three are built from the release
+commit 17477a9, and the files and make targets that their sections name are
+that commit's.  Main has since moved on to release 2.0, a 125 MHz speed
+grade of the two-channel block, and carries release 1.1's function as its
+base.  The last section lists what stays open, with the reasons.
 
 Release 1.0
 -----------
@@ -223,19 +226,81 @@ slew at ss that no limit covers (227.1 ps at an SRAM clock pin); 260 of
 see; W8 and the model and bench gaps; the SRAM estimates; the PHY black box
 without supplies and the abutment trial without merged DRC, LVS or timing.
 
+Building releases 1.0 to 1.2
+----------------------------
+
+Releases 1.0, 1.1 and 1.2 are built from commit 17477a9, the release of 1.2,
+which still holds release 1.0's RTL, release 1.1's patches and ECO, and the
+derivative.  Run r17 did the following from a fresh clone of it, with the
+specification's locked limits beside the clone and an empty HOME::
+
+    git checkout 17477a9
+    make signoff                                    # all three, about 76 minutes
+    signoff run signoff/jse-single.toml --release   # release 1.2
+    make CONFIG=single handoff abutment-trial       # release 1.2's hand-off
+
+``make signoff`` ended in SIGNOFF PASS for all three, and every figure and
+final DEF checksum equalled run r16's.  Releases 1.0 and 1.1 are released
+with ``signoff run signoff/jse.toml --release`` and ``signoff run
+signoff/jse-eco1.toml --release`` (runs r09 and r13), and their hand-offs
+are built by ``make handoff`` and ``make eco1-handoff`` (runs r13 and r16),
+after ``make signoff`` in the same checkout.
+
+Main: the base of release 2.0
+-----------------------------
+
+Release 2.0 closes the two-channel block at 125 MHz in the same outline,
+with the same pins and abstract, and signs one final database off as level
+``jse-fast`` (core clock at 8 ns) and as level ``jse`` (100 MHz).  Its first
+step, run r18, changes no timing and no function:
+
+* Release 1.1's patches are folded into rtl/, the testbench and the unit
+  testbenches, and its cases and model behaviour are the default.  eco/ and
+  the configuration of release 1.1's ECO are gone.  jse is built from the
+  folded RTL in a full flow, and jse-single from the same RTL with its own
+  top, byte for byte the sources that release 1.2 was built from.
+* The testbench runs at the core period that it is given (design review,
+  G4), so that the speed grade can be judged by it.
+* Level ``jse-fast`` (signoff/jse-fast.toml, with the locked limits of the
+  speed grade) judges jse's final database with the core clock at 8 ns.
+  Its function group passes at 8 ns on release 1.1's RTL.  Its setup at ss
+  misses, since the layout is release 1.1's function closed at 10 ns, and
+  that miss stands in signoff/pending with its figure.
+* The wander path latency of release 1.1 is measured, L = 31 cycles at 10
+  and 8 ns, 14 cycles inside the specification's 45 (design review, G1).
+
+In run r18 jse's fresh layout signed off at 100 MHz with setup +0.884 ns at
+ss (release 1.1 had +0.480 ns), hold +0.093 ns, 263.3 mW and 0.90% of IR
+drop, and its own checks passed.  jse-fast on the same database passed
+every check but setup at ss (-1.116 ns; hold +0.093 ns, 297.2 mW and 1.01%
+of IR drop at 8 ns), so it ended in SIGNOFF OPEN.  jse-single's final DEF
+has release 1.2's checksum.  The run's record compares each figure with
+release 1.1's.
+
 Open items
 ----------
 
-None of these is a sign-off item: every configuration passes its whole
-sign-off with its pending list empty.  Each stays open for the reason given,
-in the configurations named.  The Charmeuse-JSE design review gives W8 and
-D1 in full, and the runs' records give the figures.
+Only the first is a sign-off item: jse and jse-single pass their whole
+sign-off, as releases 1.0 to 1.2 did with their pending list empty, and
+signoff/pending holds jse-fast's setup miss alone.  Each item stays open for
+the reason given, in the configurations named ("all" means releases 1.0 to
+1.2 and main's jse and jse-single).  The Charmeuse-JSE design review gives
+W8, D1 and G1 to G4 in full, and the runs' records give the figures.
 
-* W8 (all three): BAND's coefficient reaches the band filter a cycle before
+* jse-fast's setup at ss (main): jse's final database misses by 1.116 ns
+  with the core at 8 ns (run r18).  The speed grade's pipeline stages,
+  clock tree and layout close it; G2 and G3 stay open with them.
+* The full-rate streams that drift 2 ps a period against the core try the
+  receive crossing at every phase, but no fault was found that they catch
+  and a fixed phase misses: an RTL copy whose FIFO sees the read pointer
+  four cycles late fails both alike (run r18).  Sign-off allows 12 bench
+  runs, so the drift rides in ``fullrate`` and in the derivative's ``hd``.
+
+* W8 (all): BAND's coefficient reaches the band filter a cycle before
   its band event, so a write that meets a decimated sample within two cycles
   filters that one sample with the new band.  The interface states it; no
   test reaches it.
-* Model and bench gaps (all three): the reference model takes band events,
+* Model and bench gaps (all): the reference model takes band events,
   ENABLE and beats lost at the receive FIFO, and the bench runs
   ``band_change`` and ``overrun`` compare with it bin for bin, but each
   places its events at known beats.  A band event or ENABLE change while
@@ -257,19 +322,19 @@ D1 in full, and the runs' records give the figures.
   jse-single (r15) by 20,000 random cycles rather than by proof.  The
   project's own equivalence check proves each final netlist equal to its
   RTL.
-* Clock slew at ss (all three): the constraints set no clock-path slew
+* Clock slew at ss (all): the constraints set no clock-path slew
   limit, so the project's clock slew check holds sign-off's 150 ps rule at
   tt alone.  At ss the worst clock pin reaches 232.7 ps in jse (the core
   tree's root buffer) and 227.1 ps in jse-single (an SRAM clock pin), which
   no limit covers.
-* D1 (all three): the scan stitcher keeps a synchronizer's first stage next
+* D1 (all): the scan stitcher keeps a synchronizer's first stage next
   to its second for single-bit synchronizers only, so bus synchronizers'
   first stages may lead to other flops.  No chain ends on a first stage.
   Matching them would reorder release 1.0's chains.
-* SRAM estimates (all three): the SRAMs have typical views only, so their
+* SRAM estimates (all): the SRAMs have typical views only, so their
   timing and power are estimates, and sign-off counts each SRAM at its
   Liberty power plus 8 mW, not at 8 mW.
-* The PHY black box (all three) stands in for the PHY's abstract: no supply
+* The PHY black box (all) stands in for the PHY's abstract: no supply
   pins, a full obstruction.  The abutment trial routes it against each
   configuration's views but runs no DRC or LVS on a merged GDS and no timing
   across the boundary.

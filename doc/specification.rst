@@ -663,7 +663,9 @@ derives: a bounding box of 2,790 by 2,672 um (7.455 mm2) with a notch of
 1,200 by 1,440 um at the lower left, an L of 5.727 mm2, and 55,697
 synthesized cells.  The outline never grows after this.  A later RTL change
 needs a reason from a report, a review or a failing test, given in its
-commit and in runs/.
+commit and in runs/.  Release 1.1's band filter change (W1 of the design
+review) is such a change, and main's RTL carries it from run r18 on, as the
+base of release 2.0 (55,543 synthesized cells).
 
 Single-channel derivative
 -------------------------
@@ -694,8 +696,8 @@ below ``u_jse`` (channel 0's FIFO is ``u_jse.u_channel0.u_fifo``).  The
 Charmeuse-JSE interface document, section "Single-channel derivative", lists
 the ports and what a host sees of the missing channel.
 
-The derivative's sources are the frozen RTL with release 1.1's patches
-applied, and ``jse_single`` beside them.  After a channel restart its band
+The derivative's sources are the block's RTL, which carries release 1.1's
+function, and ``jse_single`` beside them.  After a channel restart its band
 filter therefore loads S from v[0] to v[6] and counts SETTLE from v[6], as
 "Release 1.1" gives it.
 
