@@ -22,11 +22,11 @@ The test command
 installs what it uses and passes with an empty HOME.
 
 * jse: the model's self-checks, the function group of sign-off (lock,
-  design, bench, coverage, mutants), the unit testbenches with the receive
-  path's failure run, the wander path latency at 10 and 8 ns, the layout
-  flow at full size through detailed routing, the flow's ECO stage and
-  extraction, early sign-off on the placed database, sign-off's layout and
-  timing groups, and the project's own checks.
+  design, bench, coverage, mutants), the unit testbenches and each one's
+  failure run, the wander path latency at 10 and 8 ns and its failure run,
+  the layout flow at full size through detailed routing, the flow's ECO
+  stage and extraction, early sign-off on the placed database, sign-off's
+  layout and timing groups, and the project's own checks.
 * jse-single: its testbench with the tampered case (``make bench-single``),
   its flow through detailed routing, early sign-off on its placed database
   and its function group (``make ci-single``).
