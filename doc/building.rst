@@ -33,10 +33,11 @@ installs what it uses and passes with an empty HOME.
 * jse-fast: its function group with the core at 8 ns, and early sign-off of
   the 8 ns constraints on jse's placed database (``make ci-fast``).
 
-``.ci/run`` for this set of steps has not yet been timed from a fresh
-clone; run r18's record gives the time once it has.  Left out of CI for
-time, and run by ``make signoff``: the whole sign-offs, jse-single's layout
-sign-off beyond the early run, its own checks and the hand-offs.
+``.ci/run`` passed in 24 minutes 43 seconds from a fresh clone of commit
+3a7ce30 with an empty HOME (run r18's record, section "CI trial").  Left
+out of CI for time, and run by ``make signoff``: the whole sign-offs,
+jse-single's layout sign-off beyond the early run, its own checks and the
+hand-offs.
 
 Sign-off
 --------

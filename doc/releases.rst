@@ -312,21 +312,23 @@ W8, D1 and G1 to G4 in full, and the runs' records give the figures.
   covered by the model's self-checks).  The bench checks no STATUS F or V
   bit (F is 0 in every case) and reaches no raster or accumulator saturation
   and no full response buffer.
-* Mutants that no run can see: three in each two-channel release, two lost
-  resets on flops that the reset clears again within its first clock edge
-  and one equivalent status decode (run r07's record); four in jse-single,
-  of the same kinds (run r15's record).
+* Mutants that no run can see: three in each two-channel release and in
+  main's jse (run r18), two lost resets on flops that the reset clears again
+  within its first clock edge and one equivalent status decode (run r07's
+  record); four in jse-single, of the same kinds (run r15's record).
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
   check settles about 520 of its 63,000 compare points in jse (halfband
-  partial sums of channel 1; 514 in r11, 520 in r12) and 260 of 32,491 in
+  partial sums of channel 1; 514 in r11, 520 in r12, 517 of 63,463 in
+  main's full-flow layout in r18) and 260 of 32,491 in
   jse-single (r15) by 20,000 random cycles rather than by proof.  The
   project's own equivalence check proves each final netlist equal to its
   RTL.
 * Clock slew at ss (all): the constraints set no clock-path slew
   limit, so the project's clock slew check holds sign-off's 150 ps rule at
-  tt alone.  At ss the worst clock pin reaches 232.7 ps in jse (the core
-  tree's root buffer) and 227.1 ps in jse-single (an SRAM clock pin), which
-  no limit covers.
+  tt alone.  At ss the worst clock pin reaches 232.7 ps in releases 1.0 and
+  1.1 (the core tree's root buffer), 222.4 ps in main's jse (an SRAM clock
+  pin, run r18) and 227.1 ps in jse-single (an SRAM clock pin), which no
+  limit covers.  The speed grade sets the limit and checks it.
 * D1 (all): the scan stitcher keeps a synchronizer's first stage next
   to its second for single-bit synchronizers only, so bus synchronizers'
   first stages may lead to other flops.  No chain ends on a first stage.

@@ -180,3 +180,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r18 main on release 1.1's function, jse-fast, fresh clone
+     - fc2ef87
+     - make signoff: jse SIGNOFF PASS, jse-fast SIGNOFF OPEN (setup at 8 ns listed), jse-single SIGNOFF PASS, own checks; bench at any period; wander path latency L = 31
+     - +0.884 (jse), -1.116 (jse-fast, 8 ns), +0.306
+     - 0 at 10 ns; 706.9 at 8 ns
+     - +0.093, +0.093, +0.121
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886

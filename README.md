@@ -28,11 +28,12 @@ jse (left, 2,790 x 2,672 um) and jse-single (right, 2,450 x 1,560 um), at
 
 Each level is judged by the `signoff` command with the specification's
 locked limits compared. The figures are from run r18, in which `make
-signoff` rebuilt both layouts from a fresh clone and judged all three
-levels: SIGNOFF PASS for jse and jse-single, and SIGNOFF OPEN for jse-fast
-with its setup miss alone listed. jse-single's final DEF is release 1.2's,
-byte for byte. jse is a fresh layout of release 1.1's function; its
-figures stand beside release 1.1's in the run's record.
+signoff` rebuilt both layouts from a fresh clone of commit fc2ef87 and
+judged all three levels: SIGNOFF PASS for jse and jse-single, and SIGNOFF
+OPEN for jse-fast with its setup miss alone listed. jse-single's final DEF
+is release 1.2's, byte for byte. jse is a fresh layout of release 1.1's
+function; its figures stand beside release 1.1's in the run's record
+(runs/r18_main_on_release_1_1.rst).
 
 | target (the specification's) | jse, 100 MHz (r18) | jse-fast, 125 MHz (r18) | jse-single, 100 MHz (r18) |
 |---|---|---|---|
@@ -79,10 +80,10 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`; its measured time is in the build and test document).
-`make signoff` rebuilds jse and jse-single from the sources and runs the
-whole sign-off of jse, jse-fast and jse-single and the own checks of both
-layouts (about 90 minutes, 30 GB). The Charmeuse-JSE build and test
+The test command is `make ci` (CI runs it through `.ci/run`, in about 25
+minutes). `make signoff` rebuilds jse and jse-single from the sources and
+runs the whole sign-off of jse, jse-fast and jse-single and the own checks
+of both layouts (85 minutes in run r18, 30 GB). The Charmeuse-JSE build and test
 document describes what CI covers and every other target (layout stages,
 hand-off views, own checks, abutment trial). Build results go to build/,
 which is not committed.
