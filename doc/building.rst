@@ -12,7 +12,7 @@ database with the core clock at 8 ns; the single-channel derivative
 any flow or check target for it, in build/single).  All three are built
 from rtl/, which holds release 1.1's function.
 
-Releases 1.0, 1.1 and 1.2 are built from their release commit, 17477a9, as
+Releases 1.0, 1.1 and 1.2 are built from commit 17477a9, release 1.2's, as
 the Charmeuse-JSE releases document describes.
 
 The test command

@@ -22,7 +22,7 @@ of slack or less, as the README's targets table shows.  Figures on paths
 through an SRAM are estimates, because the SRAMs have typical timing views
 only.
 
-These views, and release 1.2's, are built from the release commit 17477a9,
+These views, and release 1.2's, are built from commit 17477a9, release 1.2's,
 and the make targets that these notes name are that commit's (the
 Charmeuse-JSE releases document, section "Building releases 1.0 to 1.2").
 Main now carries release 1.1's function as the base of release 2.0, a

@@ -7,9 +7,9 @@ two-channel block as it was first signed off.  Release 1.1 is release 1.0's
 routed layout with one functional ECO in the band filter, and the
 two-channel hand-off views are built from it.  Release 1.2 is the
 single-channel derivative ``jse-single``, which takes release 1.1's function
-to one channel in its own outline.  All three are built from the release
-commit 17477a9, and the files and make targets that their sections name are
-that commit's.  Main has since moved on to release 2.0, a 125 MHz speed
+to one channel in its own outline.  All three are built from commit
+17477a9, release 1.2's release commit, and the files and make targets that
+their sections name are that commit's.  Main has since moved on to release 2.0, a 125 MHz speed
 grade of the two-channel block, and carries release 1.1's function as its
 base.  The last section lists what stays open, with the reasons.
 

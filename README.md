@@ -11,8 +11,8 @@ sky130hd at 100 MHz on an approved cell list, with 14 SRAM macros in an
 L-shaped outline.
 
 Releases 1.0, 1.1 and 1.2 (the single-channel derivative `jse-single`) are
-signed off and built from their release commit, 17477a9, as the
-Charmeuse-JSE releases document describes. Main now carries release 1.1's
+signed off, and all three are built from commit 17477a9, release 1.2's, as
+the Charmeuse-JSE releases document describes. Main now carries release 1.1's
 function as the base of release 2.0, a 125 MHz speed grade in the same
 outline: level `jse` is built from the folded RTL at 100 MHz, level
 `jse-fast` judges the same final database with the core clock at 8 ns, and
@@ -62,7 +62,7 @@ drop (Charmeuse-JSE releases, section "Power of both releases").
 
 Closed:
 
-- Releases 1.0, 1.1 and 1.2 (jse-single), each signed off and released from commit 17477a9 (runs r09, r13, r17); their hand-offs built and checked (runs r13, r16, r17).
+- Releases 1.0 (41a3c42), 1.1 (ccdee3a) and 1.2 (jse-single, 17477a9), each signed off and released (runs r09, r13, r17), all three rebuilt from 17477a9 in run r17; their hand-offs built and checked (runs r13, r16, r17).
 - Main on release 1.1's function: jse rebuilt in a full flow and signed off, jse-single rebuilt to its released DEF and signed off (run r18).
 - The testbench runs at the core period that it is given, and passes at 8 ns on release 1.1's RTL (design review, G4; run r18).
 - Wander path latency of release 1.1: L = 31 cycles at 10 and 8 ns, 14 inside the specification's 45 (G1; run r18).
