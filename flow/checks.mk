@@ -32,7 +32,7 @@ CELL_LIBRARY_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_h
 SRAM_MODELS := $(sort $(wildcard tb/models/*.v))
 OPENROAD ?= openroad
 
-.PHONY: check-scan check-xcheck check-equiv
+.PHONY: check-scan test-scan-chains check-xcheck check-equiv
 
 # Last netlist of the flow
 # Until the flow writes its final netlist, one is written from the placed
@@ -47,8 +47,10 @@ $(PLACED_NETLIST): $(BUILD_DIR)/detail_place/$(CHECK_TOP).odb
 	    $(OPENROAD) -exit -no_init scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
 # Scan shift
-# Chains are traced in the netlist and held to the stitch report, then a
-# pattern longer than the longest chain is shifted through all 16 at 40 ns.
+# Chains are traced in the netlist and held to the stitch report, their
+# clocks, balance and ends, and the order of each synchronizer's stages,
+# then a pattern longer than the longest chain is shifted through all 16 at
+# 40 ns.
 # To see it fail on a cut chain:
 #   python3 tests/cases/scan/cut_chain.py build/checks/placed/jse.v build/checks/scan_cut/jse.v
 #   make check-scan SCAN_NETLIST=build/checks/scan_cut/jse.v
@@ -69,6 +71,24 @@ check-scan: $(SCAN_NETLIST)
 	grep -E '^(chain|SCAN)' $(CHECK_DIR)/scan/sim.log; \
 	grep -q '^SCAN PASS' $(CHECK_DIR)/scan/sim.log || status=1; \
 	exit $$status
+
+# The tracer must pass on the netlist and fail on copies that break one rule
+# each: a first stage behind its own second stage, a chain that ends on a
+# first stage, a last flop without a reset, and a core chain 4% short
+SCAN_TRACE = $(PYTHON) scripts/scan_chains.py --top $(CHECK_TOP) --report $(SCAN_REPORT) --channels $(SCAN_CHANNELS)
+SCAN_CASES = $(CHECK_DIR)/scan_cases
+scan_case = $(SCAN_TRACE) --netlist $(SCAN_CASES)/$(1).v --plusargs $(SCAN_CASES)/$(1).txt
+
+test-scan-chains: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_CASES)
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --plusargs $(SCAN_CASES)/lengths.txt
+	for case in swap end reset short; do \
+	    $(PYTHON) tests/cases/scan/bad_chains.py --top $(CHECK_TOP) $$case $(SCAN_NETLIST) $(SCAN_CASES)/$$case.v || exit 1; \
+	done
+	$(call expect_failure,$(call scan_case,swap),not by its own second stage)
+	$(call expect_failure,$(call scan_case,end),ends on the first stage)
+	$(call expect_failure,$(call scan_case,reset),which has no asynchronous reset)
+	$(call expect_failure,$(call scan_case,short),are unbalanced)
 
 # Known control outputs after reset
 # The same bench runs on the RTL and on a netlist. To see it fail, run it

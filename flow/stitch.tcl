@@ -58,23 +58,33 @@ proc output_net {inst} {
 }
 
 # Synchronizer stages
-# Each first stage of a single-bit synchronizer is followed in its chain by
-# the stage that it feeds. The name test misses a bus bit's escaped bracket,
-# so a bus synchronizer's first stages may lead to other flops; that changes
-# no function in shift, and the chain-end rule below does allow for them.
-# Matching bus bits here would reorder release 1.0's chains.
+# A bus bit's name holds an escaped bracket (stage1_q\[3\]).
+proc is_stage {inst {stages 12}} {
+    regexp [string map [list STAGES $stages] {(^|/)stage[STAGES]_q(\\?\[|\$|$)}] [$inst getName]
+}
+
+# Every first stage, a bus bit's too, is followed in its chain by the second
+# stage that it feeds, so that in shift as in func a first stage drives no
+# flop but its own second stage.
+proc second_stage {inst chain} {
+    set seconds {}
+    foreach iterm [[output_net $inst] getITerms] {
+        set reader [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [is_stage $reader 2] && [lsearch -exact $chain $reader] >= 0} {
+            lappend seconds $reader
+        }
+    }
+    if {[llength $seconds] != 1} {
+        error "stitch: [$inst getName] feeds [llength $seconds] second stages in its chain, not one"
+    }
+    return [lindex $seconds 0]
+}
+
 proc keep_stages_together {chain} {
     set followers [dict create]
     foreach inst $chain {
-        if {![regexp {(^|/)stage1_q(\[|\$|$)} [$inst getName]]} continue
-        foreach iterm [[output_net $inst] getITerms] {
-            set reader [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $chain $reader] >= 0} {
-                dict set followers $inst $reader
-            }
-        }
-        if {![dict exists $followers $inst]} {
-            error "stitch: [$inst getName] feeds no second stage in its chain"
+        if {[is_stage $inst 1]} {
+            dict set followers $inst [second_stage $inst $chain]
         }
     }
     dict for {first second} $followers {
@@ -146,8 +156,7 @@ proc stitch_chain {index chain} {
 }
 
 # Chains
-# A core chain never ends between a first stage of a single-bit synchronizer
-# and the stage that it feeds.
+# A core chain never ends between a first stage and the stage that it feeds.
 # With CHANNELS at 1 there are no rx1_clk flops, and chain 1 takes a share of
 # the core flops, so that all 16 chains still carry flops.
 set chains [dict create]
@@ -164,7 +173,7 @@ set total [llength $core]
 set first 0
 for {set part 0} {$part < $core_chains} {incr part} {
     set last [expr {($part + 1) * $total / $core_chains - 1}]
-    while {$last < $total - 1 && [regexp {(^|/)stage1_q(\[|\$|$)} [[lindex $core $last] getName]]} {
+    while {$last < $total - 1 && [is_stage [lindex $core $last] 1]} {
         incr last
     }
     dict set chains [expr {$part + $first_core_chain}] [lrange $core $first $last]
@@ -177,10 +186,6 @@ for {set part 0} {$part < $core_chains} {incr part} {
 # synchronizer stage moves to the end of its chain.
 proc has_reset {inst} {
     expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
-}
-# A bus bit's name holds an escaped bracket (stage1_q\[3\]).
-proc is_stage {inst {stages 12}} {
-    regexp [string map [list STAGES $stages] {(^|/)stage[STAGES]_q(\\?\[|\$|$)}] [$inst getName]
 }
 proc end_positions {chain} {
     set positions {}

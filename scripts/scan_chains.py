@@ -15,6 +15,13 @@ CLOCK_GATE_CELLS = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)_\d+$")
 SCAN_FLOP_CELLS = re.compile(r"sky130_fd_sc_hd__s(e)?df\w*_\d+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "COUT", "SUM"}
 
+# Synchronizer stages of jse_sync and jse_reset_sync. A bus bit may keep the
+# escaped bracket of the layout database (stage1_q\[3\]).
+FIRST_STAGE = re.compile(r"^(?P<path>(?:.*/)?)stage1_q(?P<bit>\\?\[\d+\\?\])?(?=\$|$)")
+# The core chains of a domain may differ by a few flops where a chain takes
+# a flop with a reset to end on.
+BALANCE_RATIO = 1.01
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -197,6 +204,36 @@ def trace_chain(netlist, index):
     return flops[::-1], None
 
 
+def stage_name(name):
+    """(path, bit) of a synchronizer's first stage, else None; the bit is '' for a single-bit one."""
+    match = FIRST_STAGE.match(name)
+    if match is None:
+        return None
+    return match.group("path"), (match.group("bit") or "").replace("\\", "")
+
+
+def is_own_second_stage(netlist, first, candidate):
+    """The candidate is named as the first stage's second stage and its D comes from the first stage's Q."""
+    path, bit = stage_name(first)
+    name = candidate.replace("\\", "")
+    expected = "%sstage2_q%s" % (path, bit)
+    if not (name == expected or name.startswith(expected + "$")):
+        return False
+    net = resolve(netlist, netlist.pins[candidate].get("D"))
+    while net in netlist.driver:
+        instance, pin = netlist.driver[net]
+        if instance == first:
+            return pin == "Q"
+        if not BUFFER_CELLS.match(netlist.cells[instance]):
+            return False
+        net = resolve(netlist, netlist.pins[instance].get("A"))
+    return False
+
+
+def has_reset(netlist, flop):
+    return any(netlist.pins[flop].get(pin) for pin in ("RESET_B", "SET_B"))
+
+
 def read_report(path):
     """Chain lengths from the stitch report lines: 'chain N DOMAIN LENGTH flops'."""
     lengths = {}
@@ -228,6 +265,9 @@ def main():
 
     faults = 0
     lengths = []
+    traced = {}
+    first_stages = []
+    out_of_order = []
     clock_cache = {}
     on_chain = set()
     for index in range(CHAINS):
@@ -259,7 +299,44 @@ def main():
             if source != expected_clock:
                 print("chain %2d: %s is clocked from %s, not %s" % (index, flop, source, expected_clock))
                 faults += 1
+        traced[index] = len(flops)
+
+        # Synchronizer stages and chain ends
+        for position, flop in enumerate(flops):
+            stage = stage_name(flop)
+            if stage is None:
+                continue
+            first_stages.append(stage)
+            if position + 1 == len(flops):
+                print("chain %2d: ends on the first stage %s" % (index, flop))
+                out_of_order.append(stage)
+                faults += 1
+            elif not is_own_second_stage(netlist, flop, flops[position + 1]):
+                print("chain %2d: the first stage %s is followed by %s, not by its own second stage"
+                      % (index, flop, flops[position + 1]))
+                out_of_order.append(stage)
+                faults += 1
+        if flops and not has_reset(netlist, flops[-1]):
+            print("chain %2d: ends on %s, which has no asynchronous reset" % (index, flops[-1]))
+            faults += 1
         print("chain %2d: %5d flops on %s" % (index, len(flops), expected_clock))
+
+    # First stages in order
+    bus_bits = [stage for stage in first_stages if stage[1]]
+    if not first_stages:
+        print("no synchronizer first stage (stage1_q) was found on a chain")
+        faults += 1
+    else:
+        print("synchronizer first stages: %d of %d not followed by their own second stage (bus bits: %d of %d)"
+              % (len(out_of_order), len(first_stages), len([stage for stage in out_of_order if stage[1]]),
+                 len(bus_bits)))
+
+    # Balance within each domain
+    for clock in sorted(set(chain_clocks)):
+        sizes = {index: size for index, size in traced.items() if chain_clocks[index] == clock}
+        if len(sizes) > 1 and max(sizes.values()) > min(sizes.values()) * BALANCE_RATIO:
+            print("chains on %s are unbalanced: %d to %d flops" % (clock, min(sizes.values()), max(sizes.values())))
+            faults += 1
 
     # Every scan flop must be on a chain
     left_out = sorted(name for name, master in netlist.cells.items()
