@@ -157,6 +157,7 @@ unit:
 	$(UNIT_ENV) sh tests/unit/run_spectrum.sh
 	$(UNIT_ENV) sh tests/unit/run_averager.sh
 	$(UNIT_ENV) sh tests/unit/run_host.sh
+	$(UNIT_ENV) sh tests/unit/run_response.sh
 
 # Each unit testbench must fail on its unit patched with the defect in
 # tests/cases
@@ -165,6 +166,7 @@ test-unit:
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/spectrum_bad sh tests/unit/run_spectrum.sh --bad,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/averager_bad sh tests/unit/run_averager.sh --bad,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/host_bad sh tests/unit/run_host.sh --bad,BENCH FAIL)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/response_bad sh tests/unit/run_response.sh --bad,BENCH FAIL)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)ci_function

@@ -1,4 +1,11 @@
-// Response buffer in front of host_out, with the output registers at the pins
+// Response queue in front of host_out, ending in a register slice at the pins
+//
+// Words wait in the queue and leave through the slice's output registers,
+// which drive the pins. Only those registers take host_out_ready. The pop
+// depends on registers alone, among them a registered copy of the ready, so
+// the queue can pop a word in a cycle where the host stalls. We keep that
+// word in the skid register, and the queue waits until the output registers
+// have taken it.
 
 module jse_response_fifo #(
     parameter int DEPTH_BITS = 3
@@ -17,18 +24,18 @@ module jse_response_fifo #(
 
     localparam int DEPTH = 1 << DEPTH_BITS;
 
+    // Queue
     logic [31:0]         entries [DEPTH];
     logic [DEPTH_BITS:0] write_pointer;
     logic [DEPTH_BITS:0] read_pointer;
     logic                empty;
-    logic                load;
+    logic                pop;
+    logic [31:0]         head;
 
     assign empty = (write_pointer == read_pointer);
     assign has_space = (write_pointer[DEPTH_BITS] == read_pointer[DEPTH_BITS])
                      | (write_pointer[DEPTH_BITS-1:0] != read_pointer[DEPTH_BITS-1:0]);
-
-    // The output registers reload whenever they are empty or being taken
-    assign load = ~empty & (~out_valid | out_ready);
+    assign head = entries[read_pointer[DEPTH_BITS-1:0]];
 
     always_ff @(posedge clk) begin
         if (push) begin
@@ -40,14 +47,56 @@ module jse_response_fifo #(
         if (!rst_n) begin
             write_pointer <= '0;
             read_pointer <= '0;
-            out_valid <= 1'b0;
         end else begin
             if (push) begin
                 write_pointer <= write_pointer + 1'b1;
             end
-            if (load) begin
+            if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
+        end
+    end
+
+    // Skid register
+    // A word popped while the output registers are full is copied here. It
+    // is still owed to them unless the host was ready in that cycle, in which
+    // case the output registers took it, and ready_q tells us so one cycle
+    // later.
+    logic        ready_q;
+    logic        skid_pending;
+    logic        skid_valid;
+    logic [31:0] skid_data;
+
+    assign skid_valid = skid_pending & ~ready_q;
+    assign pop = ~empty & ~skid_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+            skid_pending <= 1'b0;
+        end else begin
+            ready_q <= out_ready;
+            skid_pending <= (pop & out_valid) | skid_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop && out_valid) begin
+            skid_data <= head;
+        end
+    end
+
+    // Output registers
+    // They reload whenever they are empty or being taken, from the skid
+    // register first.
+    logic load;
+
+    assign load = (skid_valid | pop) & (~out_valid | out_ready);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else begin
             if (load) begin
                 out_valid <= 1'b1;
             end else if (out_ready) begin
@@ -60,10 +109,12 @@ module jse_response_fifo #(
         if (!rst_n) begin
             out_data <= '0;
         end else if (load) begin
-            out_data <= entries[read_pointer[DEPTH_BITS-1:0]];
+            out_data <= skid_valid ? skid_data : head;
         end
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) push |-> has_space);
+    assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> out_valid);
+    assert property (@(posedge clk) disable iff (!rst_n) out_valid & ~out_ready |=> out_valid);
 
 endmodule
