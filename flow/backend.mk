@@ -10,7 +10,7 @@ TIMER ?= sta
 
 FINAL_DIR := $(BUILD_DIR)/final
 VIEWS_DIR := $(BUILD_DIR)/views
-BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl $(wildcard tools/layout_hooks.tcl)
+BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl $(wildcard tools/layout_hooks.tcl) scripts/path_classes.tcl
 SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: cts route final gds picture views eco check-clock-slew clock-tree test-clock-checks test-route-overflow test-antenna-nets

@@ -289,6 +289,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports/setup.r
 report_checks -path_delay min -group_path_count 5 -format end > $reports/hold.rpt
 report_checks -path_delay max -fields {slew cap fanout} >> $reports/setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+source scripts/path_classes.tcl
+report_path_classes $reports/classes.rpt 0.3
 report_design_area
 
 save_stage cts

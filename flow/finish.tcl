@@ -55,6 +55,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $final_dir/setup
 report_checks -path_delay min -group_path_count 5 -format end > $final_dir/hold.rpt
 report_checks -path_delay max -fields {slew cap fanout} >> $final_dir/setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final_dir/limits.rpt
+source scripts/path_classes.tcl
+report_path_classes $final_dir/classes.rpt 0.3
 foreach corner $repair_corners {
     report_clock_latency -scenes $corner > $final_dir/latency_$corner.rpt
 }

@@ -12,6 +12,10 @@ set typical_libs [list $kit_dir/sky130_fd_sc_hd__tt_025C_1v80.lib]
 set fast_libs [list $kit_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set macro_libs [lmap master $macro_masters { string cat $kit_dir/${master}_TT_1p8V_25C.lib }]
 set sdc_file constraints/jse.sdc
+# The layout is built with the core clock at 8 ns, so that one database
+# signs off at 125 MHz (level jse-fast) and at 100 MHz (level jse). The SDC
+# reads this in every stage, synthesis included.
+set ::CORE_PERIOD_NS 8.0
 
 # Cells kept out of synthesis and repair
 # The approved list already lacks the barred families. These are kept out
