@@ -206,7 +206,6 @@ module jse_host #(
     // Payload counting
     logic [11:0] accept_remaining;
     logic [11:0] process_remaining;
-    logic        payload_more;
     logic        last_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -227,14 +226,6 @@ module jse_host #(
     end
 
     assign last_word = (process_remaining == 12'd1) & in_valid_q;
-
-    always_comb begin
-        if (state == S_DECODE) begin
-            payload_more = (payload_length != 12'd0);
-        end else begin
-            payload_more = (accept_remaining > 12'd1) | ((accept_remaining == 12'd1) & ~accept);
-        end
-    end
 
     // Register writes
     logic [4:0]  write_index;
@@ -644,15 +635,35 @@ module jse_host #(
 
     // host_in_ready is a register, so it is computed from the next state
     // and drops in the cycle after the word that fills the command.
+    // host_in_valid arrives late in the cycle, so both outcomes are worked
+    // out from registers and accept only picks one of them.
+    logic ready_taken;
+    logic ready_waiting;
     logic ready_next;
 
     always_comb begin
         case (state_next)
-            S_IDLE:    ready_next = init_all & ~((state == S_IDLE) & accept);
-            S_PAYLOAD: ready_next = payload_more;
-            default:   ready_next = 1'b0;
+            S_IDLE: begin
+                ready_taken = init_all & (state != S_IDLE);
+                ready_waiting = init_all;
+            end
+            S_PAYLOAD: begin
+                if (state == S_DECODE) begin
+                    ready_taken = (payload_length != 12'd0);
+                    ready_waiting = (payload_length != 12'd0);
+                end else begin
+                    ready_taken = (accept_remaining > 12'd1);
+                    ready_waiting = (accept_remaining != 12'd0);
+                end
+            end
+            default: begin
+                ready_taken = 1'b0;
+                ready_waiting = 1'b0;
+            end
         endcase
     end
+
+    assign ready_next = accept ? ready_taken : ready_waiting;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
