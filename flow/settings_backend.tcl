@@ -25,8 +25,9 @@ set corner_rc_rules [dict create \
 set estimate_corner ss_100C_1v60
 
 # Clock tree
-# The tree is built to the sign-off clock-pin slew of 150 ps at the slow
-# corner, so that typical keeps a margin.
+# Register clock pins aim at 150 ps at the slow corner, the sign-off
+# clock-pin slew at typical, so that typical keeps a margin. The trunks
+# follow the SDC's clock-path limit.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # The root buffer's input is the one tree pin that the port's driver and
 # load in the SDC set, and behind a clkbuf_16 it reached 150.2 ps at
