@@ -162,6 +162,38 @@ test-handoff-checks: $(VIEWS_DIR)/handoff_sdc.rpt $(VIEWS_DIR)/liberty.rpt
 	$(call expect_failure,$(CHECK_LIBERTY) --corner $(firstword $(SIGNOFF_CORNERS)) --model $(HANDOFF_CASES)/edited.lib \
 	    $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/edited,over: host_in_valid setup rise)
 
+# Abstract against the released one
+# Release 2.0 must drop in where release 1.1 stands, and jse-single stays
+# release 1.2's, so the abstract must equal the released one in size,
+# class, every pin's direction, use and port shapes, and the obstructions.
+# The reference is a summary written by the same script from the released
+# LEF. Antenna figures follow the routing and are not compared.
+ABSTRACT_REFERENCE ?= tests/cases/abstract/$(if $(filter single,$(CONFIG)),release_1_2,release_1_1).txt
+ABSTRACT_CASES ?= $(BUILD_DIR)/abstract_cases
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --macro $(DESIGN)
+
+.PHONY: check-abstract test-abstract
+check-abstract: $(VIEWS_DIR)/$(DESIGN).lef
+	$(CHECK_ABSTRACT) --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(ABSTRACT_REFERENCE)
+
+# The check must fail on a copy with one pin moved, against a summary of
+# the unmoved abstract and against the release's, and on a missing file,
+# a missing MACRO, an unparsed line and a cut-off summary.
+test-abstract: $(VIEWS_DIR)/$(DESIGN).lef
+	rm -rf $(ABSTRACT_CASES)
+	mkdir -p $(ABSTRACT_CASES)
+	$(CHECK_ABSTRACT) --lef $(VIEWS_DIR)/$(DESIGN).lef --write-reference $(ABSTRACT_CASES)/unmoved.txt --source "$(VIEWS_DIR)/$(DESIGN).lef"
+	$(CHECK_ABSTRACT) --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(ABSTRACT_CASES)/unmoved.txt
+	$(PYTHON) tests/cases/abstract/shift_pin.py --lef $(VIEWS_DIR)/$(DESIGN).lef --pin rx0_valid --dx 4.6 --out $(ABSTRACT_CASES)/moved.lef
+	$(call expect_failure,$(CHECK_ABSTRACT) --lef $(ABSTRACT_CASES)/moved.lef --reference $(ABSTRACT_CASES)/unmoved.txt,FAIL: pin rx0_valid: ports differ)
+	$(call expect_failure,$(CHECK_ABSTRACT) --lef $(ABSTRACT_CASES)/moved.lef --reference $(ABSTRACT_REFERENCE),FAIL: pin rx0_valid: ports differ)
+	$(call expect_failure,$(CHECK_ABSTRACT) --lef $(ABSTRACT_CASES)/missing.lef --reference $(ABSTRACT_CASES)/unmoved.txt,missing.lef: no such file)
+	$(call expect_failure,$(CHECK_ABSTRACT) --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(ABSTRACT_CASES)/unmoved.txt --macro no_such_block,no MACRO no_such_block)
+	sed '/^  PIN rx0_valid$$/a\    PROPERTY placed_by hand ;' $(VIEWS_DIR)/$(DESIGN).lef > $(ABSTRACT_CASES)/unparsed.lef
+	$(call expect_failure,$(CHECK_ABSTRACT) --lef $(ABSTRACT_CASES)/unparsed.lef --reference $(ABSTRACT_CASES)/unmoved.txt,unparsed line: PROPERTY placed_by hand ;)
+	head -n -1 $(ABSTRACT_CASES)/unmoved.txt > $(ABSTRACT_CASES)/cut.txt
+	$(call expect_failure,$(CHECK_ABSTRACT) --lef $(VIEWS_DIR)/$(DESIGN).lef --reference $(ABSTRACT_CASES)/cut.txt,has no closing line)
+
 views: $(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/$(DESIGN).v
 
 # Clock checks on the final layout
