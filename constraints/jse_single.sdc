@@ -64,6 +64,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # Slew
 set_max_transition 1.0 [current_design]
+# Every clock tree pin is held to 250 ps at every corner. The limit binds
+# at ss, where slews run about 1.6 times those at typical (Charmeuse-JSE
+# clocks and resets, section "Clock tree").
+set_max_transition -clock_path 0.250 [all_clocks]
 
 # Budgets count from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -197,9 +197,9 @@ test-abstract: $(VIEWS_DIR)/$(DESIGN).lef
 views: $(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/$(DESIGN).v
 
 # Clock checks on the final layout
-# The reports go where flow/checks.mk puts them for the configuration. To
-# see the slew check fail on the saved report with a tightened limit:
-#   python3 scripts/check_clock_slew.py --report build/single/checks/clock_slew.rpt --limit 0.1
+# The reports go where flow/checks.mk puts them for the configuration. The
+# slew check reads each corner's parasitics and each mode's SDC, and fails
+# on any clock tree pin over the SDC's clock-path limit.
 check-clock-slew: $(FINAL_DIR)/$(DESIGN).v
 	@mkdir -p $(dir $(CLOCK_SLEW_REPORT))
 	$(PYTHON) scripts/check_clock_slew.py --timer $(TIMER) --save $(CLOCK_SLEW_REPORT)
@@ -209,15 +209,36 @@ clock-tree: $(FINAL_DIR)/$(DESIGN).v
 	set -o pipefail; $(TIMER) -no_init -exit scripts/check_clock_tree.tcl | tee $(CLOCK_TREE_REPORT)
 
 # The clock checks on inputs kept under tests/cases: the complete slew
-# report passes, and the checks fail with a tightened limit, pins over the
-# rule, a missing section, an unparsed line and a layout without parasitics.
-test-clock-checks:
-	$(PYTHON) scripts/check_clock_slew.py --report tests/cases/clock_slew/complete.rpt
-	! $(PYTHON) scripts/check_clock_slew.py --report tests/cases/clock_slew/complete.rpt --limit 0.05
-	! $(PYTHON) scripts/check_clock_slew.py --report tests/cases/clock_slew/over_limit.rpt
-	! $(PYTHON) scripts/check_clock_slew.py --report tests/cases/clock_slew/missing_section.rpt
-	! $(PYTHON) scripts/check_clock_slew.py --report tests/cases/clock_slew/unparsed_line.rpt
+# report passes, and the slew check fails on pins over the limit, a missing
+# section, corner or mode, a clock without a limit, an unparsed line, no or
+# too few clock pins, a clock net without parasitics and a layout without
+# any. On the final layout it
+# must fail with the leaf buffer that has the most loads swapped to a
+# clkbuf_1 by tests/cases/clock_slew/downsize_buffer.py, naming every load
+# of that buffer.
+CLOCK_SLEW = $(PYTHON) scripts/check_clock_slew.py
+CLOCK_SLEW_CASES ?= $(BUILD_DIR)/clock_slew_cases
+test-clock-checks: $(FINAL_DIR)/$(DESIGN).v
+	$(CLOCK_SLEW) --report tests/cases/clock_slew/complete.rpt
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/over_limit.rpt,pins over the limit at ss_100C_1v60 func)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/missing_section.rpt,no section for ff_n40C_1v95 shift)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/missing_corner.rpt,no section for tt_025C_1v80 func)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/missing_mode.rpt,no section for tt_025C_1v80 shift)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/no_limit.rpt,the SDC of shift sets no clock-path slew limit on rx1_clk)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/unparsed_line.rpt,does not parse)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/few_pins.rpt,lists 1 of 2 clock pins in the netlist)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/no_pins.rpt,tt_025C_1v80 shift counts no clock pins)
+	$(call expect_failure,$(CLOCK_SLEW) --report tests/cases/clock_slew/unannotated.rpt,the parasitics leave out the clock net that clkbuf_0_clk/X)
+	$(call expect_failure,env FINAL_DIR=tests/cases/clock_tree $(CLOCK_SLEW) --timer $(TIMER),the session for ss_100C_1v60 stopped)
 	! env FINAL_DIR=tests/cases/clock_tree $(TIMER) -no_init -exit scripts/check_clock_tree.tcl
+	rm -rf $(CLOCK_SLEW_CASES)
+	mkdir -p $(CLOCK_SLEW_CASES)/downsized
+	$(PYTHON) tests/cases/clock_slew/downsize_buffer.py --netlist $(FINAL_DIR)/$(DESIGN).v \
+	    --out $(CLOCK_SLEW_CASES)/downsized/$(DESIGN).v --loads $(CLOCK_SLEW_CASES)/loads.txt
+	for corner in $(SIGNOFF_CORNERS); do ln -s $(abspath $(FINAL_DIR))/$(DESIGN)_$$corner.spef $(CLOCK_SLEW_CASES)/downsized/ || exit 1; done
+	output=$$(env FINAL_DIR=$(CLOCK_SLEW_CASES)/downsized $(CLOCK_SLEW) --timer $(TIMER) --worst 0 2>&1); status=$$?; echo "$$output"; \
+	    test $$status -ne 0 && test -s $(CLOCK_SLEW_CASES)/loads.txt || exit 1; \
+	    while IFS= read -r pin; do grep -qF "over: $$pin at " <<< "$$output" || { echo "not named: $$pin"; exit 1; }; done < $(CLOCK_SLEW_CASES)/loads.txt
 
 # The route stage must stop before detailed routing when global routing
 # overflows: a scratch copy of the tree with every layer held back as
