@@ -208,18 +208,30 @@ module jse_host #(
     logic [11:0] process_remaining;
     logic        last_word;
 
+    // accept comes late from host_in_valid, so it only picks between two
+    // counts worked out from registers.
+    logic [11:0] remaining_taken;
+    logic [11:0] remaining_waiting;
+
+    always_comb begin
+        if (state == S_DECODE) begin
+            remaining_taken = payload_length;
+            remaining_waiting = payload_length;
+        end else begin
+            remaining_taken = accept_remaining - 12'd1;
+            remaining_waiting = accept_remaining;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_remaining <= '0;
             process_remaining <= '0;
-        end else if (state == S_DECODE) begin
-            accept_remaining <= payload_length;
-            process_remaining <= payload_length;
         end else begin
-            if (accept) begin
-                accept_remaining <= accept_remaining - 12'd1;
-            end
-            if (state == S_PAYLOAD && in_valid_q) begin
+            accept_remaining <= accept ? remaining_taken : remaining_waiting;
+            if (state == S_DECODE) begin
+                process_remaining <= payload_length;
+            end else if (state == S_PAYLOAD && in_valid_q) begin
                 process_remaining <= process_remaining - 12'd1;
             end
         end

@@ -88,28 +88,34 @@ module jse_response_fifo #(
 
     // Output registers
     // They reload whenever they are empty or being taken, from the skid
-    // register first.
-    logic load;
+    // register first. out_ready comes late from the pin, so both next
+    // values are worked out from registers and out_ready only picks one.
+    logic        waiting;
+    logic        load_taken;
+    logic        load_waiting;
+    logic [31:0] next_data;
+    logic        valid_taken;
+    logic        valid_waiting;
+    logic [31:0] data_taken;
+    logic [31:0] data_waiting;
 
-    assign load = (skid_valid | pop) & (~out_valid | out_ready);
+    assign waiting = skid_valid | pop;
+    assign load_taken = waiting;
+    assign load_waiting = waiting & ~out_valid;
+    assign next_data = skid_valid ? skid_data : head;
+
+    assign valid_taken = load_taken;
+    assign valid_waiting = load_waiting | out_valid;
+    assign data_taken = load_taken ? next_data : out_data;
+    assign data_waiting = load_waiting ? next_data : out_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-        end else begin
-            if (load) begin
-                out_valid <= 1'b1;
-            end else if (out_ready) begin
-                out_valid <= 1'b0;
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             out_data <= '0;
-        end else if (load) begin
-            out_data <= skid_valid ? skid_data : head;
+        end else begin
+            out_valid <= out_ready ? valid_taken : valid_waiting;
+            out_data <= out_ready ? data_taken : data_waiting;
         end
     end
 
