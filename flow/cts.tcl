@@ -69,11 +69,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 
 # Trees
-# The trunks are held to the SDC's clock-path limit and the leaves aim at
-# the tighter register slew below it. A 150 ps limit on every tree net gave
-# a tree 31 levels and 7.8 ns deep at ss, where 250 ps gives 18 levels and
-# 5.0 ns, and so 0.6 ns less clock derate between the arms.
+# The trunks aim below the SDC's clock-path limit and the leaves at the
+# tighter register slew. A 150 ps aim on every tree net gave a tree 31
+# levels and 7.8 ns deep at ss, where 250 ps gave 18 levels and 5.0 to 6.2
+# ns, but 289 ps on extracted wires. The aim set here is gone once the SDC
+# is read again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_max_transition -clock_path $clock_trunk_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
     {*}[hook_tree_options]
 

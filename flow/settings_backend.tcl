@@ -34,6 +34,9 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # typical. A clkbuf_8 has half the input capacitance.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_max_slew 0.150
+# The builder's estimate of a trunk's slew ran up to 15% under the
+# extracted one, so the trunks aim at 210 ps against the SDC's 250 ps.
+set clock_trunk_slew 0.210
 set clock_max_skew 0.200
 set clock_layers met3-met4
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
