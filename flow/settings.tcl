@@ -117,6 +117,7 @@ set place_threads 8
 # Scan
 set scan_chain_count 16
 set scan_band_height 100.0
+set scan_input_buffer sky130_fd_sc_hd__buf_4
 
 # Derivative
 # A derivative's own settings file, named by JSE_SETTINGS, is read last and

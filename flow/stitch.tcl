@@ -144,6 +144,32 @@ proc drive_output {name net} {
     }
 }
 
+# Scan inputs
+# The ports were unconnected when buffer_ports ran, and a chain starts
+# wherever the serpentine order cuts it, up to 2 mm from its pin. Each scan
+# input gets the buffer beside its pin that every other input has, so the
+# long wire hangs on a cell and not on the port (at 8 ns scan_in[13] missed
+# by 11 ps at sign-off on a 88 fF port wire).
+proc buffer_scan_input {index} {
+    set term [$::block findBTerm "scan_in\[$index\]"]
+    set port_net [$term getNet]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_input_buffer] "scan_in_buffer_$index"]
+    set net [odb::dbNet_create $::block "scan_in_buffered_$index"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set pin [[lindex [$term getBPins] 0] getBBox]
+    set core [$::block getCoreArea]
+    set inset [expr {round(10 * $::dbu)}]
+    set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 proc stitch_chain {index chain} {
     set previous [port_net "scan_in\[$index\]"]
     foreach inst $chain {
@@ -153,6 +179,7 @@ proc stitch_chain {index chain} {
         set previous [output_net $inst]
     }
     drive_output "scan_out\[$index\]" $previous
+    buffer_scan_input $index
 }
 
 # Chains
