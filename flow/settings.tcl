@@ -30,7 +30,10 @@ set dont_use_cells {
     sky130_fd_sc_hd__dlygate4sd*
     sky130_fd_sc_hd__dlymetal6s*
 }
-set hold_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+# Hold repair takes no dlygate4sd3_1: it delays 1.36 ns at ss for 0.45 ns at
+# ff, more than a host input at 8 ns can carry (in_data_q[31] missed setup
+# by 64 ps behind one).
+set hold_cells {sky130_fd_sc_hd__clkdlybuf4s50_1}
 
 # Synthesis
 set synth_threads 8
