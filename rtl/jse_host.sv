@@ -204,34 +204,26 @@ module jse_host #(
     end
 
     // Payload counting
+    // accept_count is the number of words still to be taken as it stood a
+    // cycle ago. The word taken in that cycle, if any, is in in_valid_q and
+    // comes off here, so host_in_valid reaches no counter.
+    logic [11:0] accept_count;
     logic [11:0] accept_remaining;
     logic [11:0] process_remaining;
     logic        last_word;
 
-    // accept comes late from host_in_valid, so it only picks between two
-    // counts worked out from registers.
-    logic [11:0] remaining_taken;
-    logic [11:0] remaining_waiting;
-
-    always_comb begin
-        if (state == S_DECODE) begin
-            remaining_taken = payload_length;
-            remaining_waiting = payload_length;
-        end else begin
-            remaining_taken = accept_remaining - 12'd1;
-            remaining_waiting = accept_remaining;
-        end
-    end
+    assign accept_remaining = accept_count - {11'd0, in_valid_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accept_remaining <= '0;
+            accept_count <= '0;
             process_remaining <= '0;
+        end else if (state == S_DECODE) begin
+            accept_count <= payload_length;
+            process_remaining <= payload_length;
         end else begin
-            accept_remaining <= accept ? remaining_taken : remaining_waiting;
-            if (state == S_DECODE) begin
-                process_remaining <= payload_length;
-            end else if (state == S_PAYLOAD && in_valid_q) begin
+            accept_count <= accept_remaining;
+            if (state == S_PAYLOAD && in_valid_q) begin
                 process_remaining <= process_remaining - 12'd1;
             end
         end
