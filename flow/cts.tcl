@@ -174,6 +174,53 @@ if {$macro_buffers} {
     detailed_placement
 }
 
+# Host capture registers a buffer late
+# Port budgets count from the mean clock arrival, and the 5% derates on a
+# tree 5 to 6 ns deep take about 0.6 ns from every port path at ss. The
+# registers whose inputs host_in_valid and host_out_ready reach are clocked
+# through one more buffer beside them, about 0.25 ns late, which sign-off's
+# 0.5 ns rule on port registers allows. Their own output paths had over
+# 0.7 ns to spare.
+set late_sinks [dict create]
+foreach path [find_timing_paths -from [get_ports $late_capture_ports] -path_delay max -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max 1000] {
+    set pin [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set late_sinks [$inst getName] $clock_pin
+}
+set late_nets [dict create]
+dict for {name clock_pin} $late_sinks {
+    dict lappend late_nets [[$clock_pin getNet] getName] $clock_pin
+}
+set late_buffers 0
+dict for {net_name clock_pins} $late_nets {
+    incr late_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $late_capture_buffer] "late_capture_buffer_$late_buffers"]
+    set net [odb::dbNet_create $block "late_capture_net_$late_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach clock_pin $clock_pins {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [pin_center $clock_pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
+    $buffer setPlacementStatus PLACED
+}
+puts "cts: [dict size $late_sinks] host capture registers behind $late_buffers late buffers"
+if {$late_buffers} {
+    detailed_placement
+}
+
 # Trunk rule
 # Nets whose loads are all tree cells get double spacing on met3 and met4.
 create_ndr -name $clock_ndr_name -spacing $clock_ndr_spacing

@@ -37,6 +37,10 @@ set clock_max_slew 0.150
 # The builder's estimate of a trunk's slew ran up to 15% under the
 # extracted one, so the trunks aim at 210 ps against the SDC's 250 ps.
 set clock_trunk_slew 0.210
+# Ports whose capture registers are clocked a buffer late (see the tree
+# stage)
+set late_capture_ports {host_in_valid host_out_ready}
+set late_capture_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_max_skew 0.200
 set clock_layers met3-met4
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
