@@ -118,10 +118,19 @@ set_output_delay {*}$outside -max [expr {0.5 * $rx_period}] [get_ports {scan_out
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[1]}]
 
 # Host streams and core scan ports
+# Once the tree stands, the 5% derates on its depth take about a tenth of
+# the insertion delay (0.6 ns at 8 ns) from every port path, since the
+# budgets count from the mean arrival. Until then the layout flow times with
+# ideal clocks, so it adds that much to the host budgets; sign-off and the
+# stages after the tree use the budgets alone.
+set tree_allowance 0.0
+if {!$in_signoff && $jse_mode eq "func" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set tree_allowance 0.6
+}
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max $host_max $host_inputs
+set_input_delay {*}$outside -max [expr {$host_max + $tree_allowance}] $host_inputs
 set_input_delay {*}$outside -min 0.0 $host_inputs
-set_output_delay {*}$outside -max $host_max $host_outputs
+set_output_delay {*}$outside -max [expr {$host_max + $tree_allowance}] $host_outputs
 set_output_delay {*}$outside -min 0.0 $host_outputs
 set_input_delay {*}$outside -max [expr {0.5 * $core_period}] $core_scan_inputs
 set_input_delay {*}$outside -min 0.0 $core_scan_inputs
