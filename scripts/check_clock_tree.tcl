@@ -14,12 +14,14 @@ proc corner_rows {corner} {
     foreach clock [all_clocks] {
         set registers {}
         set macros {}
+        set regions [dict create]
         foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
             set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
             if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
                 lappend macros $latency
             } else {
                 lappend registers $latency
+                dict lappend regions [lindex [split [get_full_name $pin] /] 0] $latency
             }
         }
         if {[llength $registers] == 0} {
@@ -35,6 +37,15 @@ proc corner_rows {corner} {
         }
         puts [format "clock_tree_row %s %s %d %.3f %.3f %.3f %.3f %d %s" [get_name $clock] $corner \
             [llength $registers] $low $mean $high [expr {$high - $low}] [llength $macros] $macro_offset]
+
+        # Units at the top (the host corner, each channel's arm): the mean
+        # of each against the clock's mean
+        dict for {region latencies} $regions {
+            if {[llength $latencies] < 100} continue
+            set region_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            puts [format "clock_tree_region %s %s %s %d %.3f %+.3f" [get_name $clock] $corner $region \
+                [llength $latencies] $region_mean [expr {$region_mean - $mean}]]
+        }
     }
 }
 
@@ -43,6 +54,7 @@ proc corner_rows {corner} {
 # calls itself once for each.
 proc table {} {
     set rows {}
+    set regions {}
     foreach corner $::signoff_corners {
         set ::env(CLOCK_CORNER) $corner
         if {[catch {exec sta -no_init -exit [info script] 2>@1} output]} {
@@ -51,6 +63,7 @@ proc table {} {
             exit 1
         }
         set found [regexp -all -inline -line {^clock_tree_row .*$} $output]
+        lappend regions {*}[regexp -all -inline -line {^clock_tree_region .*$} $output]
         if {[llength $found] == 0} {
             puts $output
             puts "check_clock_tree: FAIL, no rows for $corner"
@@ -64,6 +77,12 @@ proc table {} {
     foreach row $rows {
         lassign $row tag clock corner count low mean high skew macros offset
         puts [format "%-8s %-13s %6d %8.3f %8.3f %8.3f %7.3f %7d %9s" $clock $corner $count $low $mean $high $skew $macros $offset]
+    }
+    puts ""
+    puts [format "%-8s %-13s %-24s %6s %8s %9s" clock corner unit sinks "mean ns" "from mean"]
+    foreach row $regions {
+        lassign $row tag clock corner region count mean offset
+        puts [format "%-8s %-13s %-24s %6d %8.3f %9s" $clock $corner $region $count $mean $offset]
     }
 }
 
