@@ -228,7 +228,7 @@ while 1 {
 }
 file delete $eco_dir/round.def
 if {[llength $antenna_entries] > 0} {
-    puts "eco: [llength $antenna_entries] antenna violations left after $round rounds, see $eco_dir/antenna_$round.txt"
+    error "eco: [llength $antenna_entries] antenna violations left after $round rounds, see $eco_dir/antenna_$round.txt"
 }
 
 # Router DRC

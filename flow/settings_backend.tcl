@@ -96,7 +96,9 @@ if {[info exists ::env(OPENROAD_EXE)]} {
     set antenna_checker $::env(OPENROAD_EXE)
 }
 set eco_diode_margin 0.25
-set eco_diode_limit 10
+# A csb0 pin driven over 415 um of met4 needed about 30 diodes; with 10 a
+# round it was still over the limit after three rounds.
+set eco_diode_limit 30
 set eco_antenna_rounds 3
 
 # Fill
