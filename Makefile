@@ -143,7 +143,7 @@ SIGNOFF_OUT := build/signoff
 # Folders of the partial runs: jse's as they always were, the derivative's
 # beside them
 SIGNOFF_RUNS := $(SIGNOFF_OUT)/$(if $(filter single,$(CONFIG)),single_)
-OWN_CHECKS := check-cells check-floorplan check-scan check-xcheck check-equiv check-clock-slew
+OWN_CHECKS := check-cells check-floorplan check-scan check-xcheck check-equiv check-clock-slew check-abstract
 
 .PHONY: model-test unit ci ci-function ci-layout signoff own-checks
 
@@ -182,7 +182,13 @@ ci-layout: final
 
 own-checks: $(OWN_CHECKS)
 
-ci: model-test ci-function unit test-unit wander-latency test-wander-latency ci-layout own-checks bench-single ci-single ci-fast
+# The own checks' failure runs on inputs made from the layout: scan order,
+# clock slew with a buffer made weak, and the abstract with a pin moved
+.PHONY: test-own-checks
+test-own-checks: test-scan-chains test-clock-checks test-abstract
+
+ci: model-test ci-function unit test-unit wander-latency test-wander-latency ci-layout own-checks test-own-checks \
+    bench-single ci-single ci-fast
 
 # Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
 # the specification's 45 cycles. The check must fail with the limit set
@@ -196,12 +202,14 @@ test-wander-latency:
 	$(call expect_failure,WORK=$(CURDIR)/build/latency_cases/limit $(WANDER_LATENCY) --period 10 --limit 30 tests/cases/workload,is over the limit of 30 cycles)
 
 # The speed grade, level jse-fast: its function group with the core at 8 ns,
-# and its constraints held to its limits on jse's placed database
+# its constraints held to its limits on jse's placed database, and setup and
+# hold at 8 ns on jse's final database
 FAST_SIGNOFF_CONFIG := signoff/jse-fast.toml
 .PHONY: ci-fast
-ci-fast: place
+ci-fast: final
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/fast_ci_function
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --early build/jse/detail_place/jse.def --out $(SIGNOFF_OUT)/fast_ci_early
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --only slack --out $(SIGNOFF_OUT)/fast_ci_slack
 
 # The single-channel derivative, in a make of its own configuration
 .PHONY: single-final single-signoff ci-single
