@@ -24,14 +24,18 @@ installs what it uses and passes with an empty HOME.
 * jse: the model's self-checks, the function group of sign-off (lock,
   design, bench, coverage, mutants), the unit testbenches and each one's
   failure run, the wander path latency at 10 and 8 ns and its failure run,
-  the layout flow at full size through detailed routing, the flow's ECO
-  stage and extraction, early sign-off on the placed database, sign-off's
-  layout and timing groups, and the project's own checks.
+  the layout flow at full size with the core clock at 8 ns through
+  detailed routing, the flow's ECO stage and extraction, early sign-off on
+  the placed database, sign-off's layout and timing groups at 10 ns, the
+  project's own checks (cells, floorplan, scan, reset, equivalence, clock
+  slew at every corner and mode, abstract) and their failure runs (``make
+  test-own-checks``: scan order, a weakened clock buffer, a moved pin).
 * jse-single: its testbench with the tampered case (``make bench-single``),
   its flow through detailed routing, early sign-off on its placed database
   and its function group (``make ci-single``).
-* jse-fast: its function group with the core at 8 ns, and early sign-off of
-  the 8 ns constraints on jse's placed database (``make ci-fast``).
+* jse-fast: its function group with the core at 8 ns, early sign-off of
+  the 8 ns constraints on jse's placed database, and setup and hold at 8 ns
+  on jse's final database (``make ci-fast``).
 
 ``.ci/run`` passed in 24 minutes 43 seconds from a fresh clone of commit
 3a7ce30 with an empty HOME (run r18's record, section "CI trial").  Left
@@ -46,8 +50,8 @@ Sign-off
 sign-off, runs the whole sign-off of jse-fast on the same database, builds
 jse-single to GDS and signs it off, and then runs the own checks of both
 layouts.  Only a SIGNOFF PASS of the ``signoff`` command signs a level off.
-Until the speed grade's layout exists, jse-fast ends in SIGNOFF OPEN, with
-every miss listed in signoff/pending and its reason there.  A whole sign-off
+A miss that stays open is listed in signoff/pending with its figure and
+reason, and its level then ends in SIGNOFF OPEN.  A whole sign-off
 needs about 30 GB of memory and 12 to 25 minutes, and ``make signoff`` runs
 three, one after the other.  The hand-offs need the whole sign-off run of
 the same layout in build/signoff/jse and build/signoff/single.

@@ -19,7 +19,7 @@ Clocks and modes
      - shift
      - registers
    * - ``clk``
-     - 10 ns (100 MHz)
+     - 10 ns (100 MHz), 8 ns (125 MHz) in the speed grade
      - 40 ns (25 MHz)
      - FIFO read sides, front ends, filter chains, averagers, spectrum
        engines, host unit
@@ -80,12 +80,12 @@ Crossings
 A Gray pointer changes one bit at a time, so the first synchronizer stage
 takes either the old or the new value, never a mix.  That holds only while the
 bits arrive within one update interval of each other.  The write pointer
-changes at most once every 13.468 ns and the read pointer at most once every
-10 ns, so a bound of 10 ns on each bit is enough for both.  A FIFO word is
-written no later than the pointer that covers it, and that pointer needs at
-least one full ``clk`` period to pass the two stages.  With the same 10 ns
-bound on the entry registers' paths, the word has settled before the core can
-select it.
+changes at most once every 13.468 ns and the read pointer at most once a
+``clk`` period, so a bound of one ``clk`` period (10 ns, or 8 ns in the speed
+grade) on each bit is enough for both.  A FIFO word is written no later than
+the pointer that covers it, and that pointer needs at least one full ``clk``
+period to pass the two stages.  With the same bound on the entry registers'
+paths, the word has settled before the core can select it.
 
 The receive reset is the one crossing with a protocol of its own.  A receive
 reset must never clear ``clk`` registers asynchronously, because those feed
@@ -126,8 +126,8 @@ Timing exceptions
      - exception
    * - every crossing in the table above, from the launching register to
        the first synchronizer stage or to the FIFO's read registers
-     - ``set_max_delay 10 -ignore_clock_latency`` and ``set_false_path
-       -hold``
+     - ``set_max_delay`` of the ``clk`` period (10 or 8 ns)
+       ``-ignore_clock_latency`` and ``set_false_path -hold``
    * - ``rst_n`` and ``rxC_rst_n`` to the clear pins of their reset
        synchronizers, and ``rxC_rst_n`` to its ``jse_sync``
      - the same pair
@@ -266,19 +266,53 @@ be early, so the tree has to bring them to the mean.  Each receive clock
 enters at its notch edge and reaches only its channel's capture registers and
 FIFO, a small tree along the front-end strip.
 
-The slew at every clock pin must be at most 150 ps at the typical corner, the
-sign-off rule.  The tree builder is given a 150 ps slew bound on its own
-estimate; on the extracted layout that gives 141.8 ps at typical but 232.7 ps
-at the slow corner (below).  If the constraints set a clock-path slew limit
-(``set_max_transition -clock_path``), a project script reads the slew at every
-pin of each clock tree (buffers, gates and clock pins) on the final layout, at
-each corner and mode, and ``make signoff`` fails on any pin over the limit.
+Budget at 8 ns
+~~~~~~~~~~~~~~
 
-As built, the trees give the following insertion delays and spreads on the
-final layout of run r07 (``make clock-tree``: mean latency of each clock's
-register clock pins, their spread, and the SRAM clock pins against that
-mean).  The integration notes give the same table with the minimum and
-maximum at every corner.
+The block is laid out with ``clk`` at 8 ns and signed off at 8 and 10 ns
+on the same database, so the tree is built for 8 ns.  Three figures of the
+tree set the budget there.
+
+Insertion.  Every data path pays the 5% derates on the part of its launch
+and capture clock paths that the two do not share.  Inside a channel that
+part is a few levels, about 0.15 ns.  Between the host corner and an arm
+the paths split near the root, and a port path shares nothing with the
+mean arrival that its budget counts from, so both lose about a tenth of the
+insertion delay.  At 7.5 ns, release 1.1's tree, that is 0.75 ns of the
+2.7 ns that the host ports leave inside the block, and the host classes
+missed by that much at 8 ns (run r19).  The tree is therefore held to about
+6 ns at ss, and the flow adds 0.6 ns to the host budgets before the tree is
+built, so that synthesis and placement see what the derates will take.
+
+Skew.  The builder keeps the registers' own skew within 0.2 ns, and the
+host corner and both arms arrive within 15 ps of each other on average.
+Sign-off holds the port registers within 3% of the period or 500 ps of the
+mean arrival, whichever is larger, so 500 ps at 8 ns.  The 48 registers
+that ``host_in_valid`` and ``host_out_ready`` reach are clocked through one
+more buffer beside them, about 0.25 ns late, which gives their input paths
+that much back.  Their own output paths had over 0.7 ns to spare.  The
+receive port registers sit in small trees of their own and stay within
+0.04 ns of their means.
+
+Slew.  The constraints hold every pin of every clock tree to 250 ps at
+every corner and in both modes (``set_max_transition -clock_path 0.250``).
+On the extracted layout a clock pin's slew at ss is about 1.6 times its
+slew at typical, so sign-off's 150 ps at typical on register clock pins
+corresponds to about 240 ps at ss, rounded to 250 ps for the whole tree.
+The trunks are built to 210 ps and the register pins to 150 ps on the
+builder's own estimate, which ran up to 15% under the extracted slew.  A
+150 ps aim on every tree net, as at 10 ns, gave a tree 31 levels and 7.8 ns
+deep; the 250 ps limit brings it to about 20 levels and 6 ns.  A slower
+edge adds about 45 ps of clock-to-output to a flop between 150 and 250 ps,
+which the timer counts on every path.  ``make check-clock-slew`` reads the
+slew at every tree pin (buffers, gates, register and SRAM clock pins) on
+the final layout at ss, tt and ff in both modes, one timer session a
+corner, and fails on any pin over the limit that each mode's SDC sets.
+
+As built, the trees give the following figures on the final layout of run
+r19 (``make clock-tree``: mean latency of each clock's register clock pins,
+their spread, and the SRAM clock pins against that mean).  The spread of
+``clk`` includes the late host capture registers.
 
 .. list-table::
    :header-rows: 1
@@ -291,50 +325,55 @@ maximum at every corner.
      - SRAM pins against the mean (ns)
    * - ``clk``
      - ss
-     - 19,869
-     - 7.50
-     - 0.21
-     - +0.051
+     - 19,909
+     - 6.07
+     - 0.35
+     - +0.058
    * - ``clk``
      - tt
-     - 19,869
-     - 4.11
-     - 0.14
-     - +0.030
+     - 19,909
+     - 3.34
+     - 0.21
+     - +0.043
    * - ``clk``
      - ff
-     - 19,869
-     - 2.74
-     - 0.11
-     - +0.019
+     - 19,909
+     - 2.22
+     - 0.15
+     - +0.030
    * - ``rx0_clk``
      - ss
      - 499
-     - 3.77
-     - 0.08
+     - 2.79
+     - 0.09
      -
    * - ``rx1_clk``
      - ss
      - 499
-     - 3.92
-     - 0.09
+     - 2.27
+     - 0.07
      -
+
+At ss the mean arrival of ``u_host``'s registers is 13 ps before the clock's
+mean and both channels' are within 1 ps of it.  Sign-off's port skew is
+0.265 ns at ss (``u_host/in_valid_q``, one of the late registers, against
+0.5 ns).  The worst tree pin is at 249.8 ps at ss, 150.8 ps at typical and
+106.2 ps at ff, all at trunk buffer inputs; the worst register clock pin at
+typical, which sign-off judges, is at 121.4 ps.
 
 An SRAM clock pin within 100 um of a leaf buffer joins that leaf.  A farther
 one gets a buffer of its own beside the leaf's, and beyond 200 um the wire
 from that buffer ends on a second buffer beside the SRAM rather than on the
 SRAM's clock pin.  The SRAM's clock gate is small, so a long wire into it
 broke the antenna rule, and the diodes that mended it slowed the pin past
-the slew rule (run r06).  Three pins have the second buffer.
+the slew rule (run r06).
 
-The core tree is deep: it reaches about 20,000 registers and 28 SRAM pins
-over 3 mm, and each level is held to the slew limit, so its insertion delay
-at ss is most of a period.  Port budgets count from the mean arrival, so the
-insertion delay costs the ports nothing in this block, but the chip must
-allow for it where it times a path across the block's boundary.  The SDC
-sets no clock-path slew limit, so the slew check holds the sign-off rule of
-150 ps at typical; the worst of 28,822 clock pins was 141.8 ps there (232.7
-ps at ss, 105.2 ps at ff), at the input of the core tree's root buffer.
+The core tree is still most of a period deep.  Its depth comes from the
+balancing of large gated groups (the spectrum datapath gate of each channel
+clocks about 1,240 registers spread over up to 3.4 mm) against free
+branches, and it moved between 5.2 and 6.4 ns at ss between layouts of the
+same RTL.  Port budgets count from the mean arrival, so the chip must allow
+for the insertion delay where it times a path across the block's boundary.
 
 Single-channel derivative
 -------------------------

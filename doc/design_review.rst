@@ -488,10 +488,12 @@ changes the function, the timing or the outline.
      - a check of the derivative's chain report that every first stage is
        followed by its own second stage, and the release 1.0 rebuild
        checksum
-     - open.  The stitch script's comment now states the rule that it
-       applies (single-bit synchronizers); matching bus bits there would
-       reorder release 1.0's chains and move its DEF.  No check of the
-       first-stage order is written.
+     - fixed in release 2.0, whose chains are stitched afresh.  The
+       stitcher reads escaped names in both places, and the scan check
+       fails on a first stage not followed by its own second stage (``make
+       test-scan-chains``).  On release 2.0's layouts 0 of 80 bus-bit first
+       stages in jse and 0 of 40 in jse-single are out of order (run r19).
+       Releases 1.0 to 1.2, built from 17477a9, keep their chains.
    * - D2
      - minor
      - The floorplan document puts the front end and FIFO in the strip
@@ -583,7 +585,7 @@ before the work started, and G1 to G4 came from that review.  The first
 step, which folds release 1.1 into main, makes the bench run at the period
 that it is given and adds level ``jse-fast``, changes no timing and no
 function, and the covering runs named below are that step's (run r18).
-The speed work itself has not started.
+The speed work that followed is run r19.
 
 .. list-table::
    :header-rows: 1
@@ -609,10 +611,11 @@ The speed work itself has not started.
        wander path counts against the remainder (specification, "Beat-rate
        high-pass and delay").
      - ``make wander-latency``: L = 31 cycles at 10 and 8 ns, 14 left,
-       headroom of 16 cycles in the delay line (run r18).  ``bands``,
-       ``restart_settle`` and ``fullrate`` at one beat per core cycle with
-       the assertion compiled in, at 8 ns in jse-fast's function group
-     - measured; the speed work must keep L at 45 or less
+       headroom of 16 cycles in the delay line (runs r18 and r19; release
+       2.0 adds no wander-path stage).  ``bands``, ``restart_settle`` and
+       ``fullrate`` at one beat per core cycle with the assertion compiled
+       in, at 8 ns in jse-fast's function group (run r19)
+     - fixed; L stays 31
    * - G2
      - moderate
      - A trial that ends at placed slack within 5% of the period, with
@@ -622,10 +625,13 @@ The speed work itself has not started.
        -1.1 ns after the tree.
      - The trial is judged after the clock tree, with propagated clocks and
        the derate in, and the register budget subtracts the clock derate.
-     - the speed work's trial record (setup at ss after the tree, with the
-       worst paths and their clock-path split)
-     - open, with the speed work.  jse's database at 8 ns misses by
-       1.116 ns at ss (run r18), listed in signoff/pending
+     - the trial of run r19: setup at ss after the tree, by class of
+       start and end unit, with propagated clocks and the derates in.
+       Release 1.1's layout judged so at 8 ns missed by 1.919 ns; laid out
+       at 8 ns only the host ports missed, by the derate on a 7.8 ns tree,
+       which the clock tree budget (clocks and resets, "Budget at 8 ns")
+       then brought down
+     - fixed; jse-fast's sign-off gives setup +0.141 ns at ss (run r19)
    * - G3
      - minor
      - Registering ``host_out_ready`` alone loses a word when ready falls and
@@ -633,11 +639,11 @@ The speed work itself has not started.
        cycle late.
      - The response stream ends in a register slice beside the pins, whose
        enables and skid select alone take ``host_out_ready``.
-     - bench runs under ``host_out`` back-pressure (``read_clear_start``,
-       ``host_errors``, ``live_reads``) at 8 ns, which pass on release 1.1's
-       RTL in jse-fast's function group (run r18); the port budget in
-       sign-off
-     - open, with the speed work
+     - the response unit testbench (200,000 words under random stalls,
+       ready falling and rising in transfer cycles), which fails on a slice
+       without its skid register; the bench runs under ``host_out``
+       back-pressure at 8 and 10 ns; the port budget in sign-off (run r19)
+     - fixed
    * - G4
      - serious
      - Several bench runs set the receive clocks to a fixed 10 ns where they

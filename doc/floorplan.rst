@@ -534,6 +534,22 @@ adders in one cycle.  Port budgets are counted from the mean clock arrival at
 the registers, so the port registers must stay close to that mean (see the
 Charmeuse-JSE clocks and resets document, section "Clock tree").
 
+Release 2.0 at 8 ns
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is laid out with the core clock at 8 ns in release 1.1's
+outline, notch, pin positions, macro packing and power grid, and none of
+them moved: the trial's reports named no path into or out of a macro, nor a
+crowded channel, as a cause (run r19).  With the same arithmetic at 8 ns,
+register to register leaves 6.1 ns, the SRAM read 2.4 ns and the host
+inputs 2.1 ns.  The table keeps 0.1 ns for the derate on the unshared
+clock paths, but a port path and a path between the host corner and an arm
+lose up to 0.6 ns to it on a tree about 6 ns deep (clocks and resets,
+"Budget at 8 ns"), so the host port paths are the ones that bind.  Two placement details are new.  Each scan input has a buffer beside
+its pin, since a core chain starts wherever the scan order cuts it, up to
+2 mm away.  The registers that capture ``host_in_valid`` and
+``host_out_ready`` have a clock buffer of their own beside them.
+
 Single-channel derivative
 -------------------------
 

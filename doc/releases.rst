@@ -246,50 +246,63 @@ signoff/jse-eco1.toml --release`` (runs r09 and r13), and their hand-offs
 are built by ``make handoff`` and ``make eco1-handoff`` (runs r13 and r16),
 after ``make signoff`` in the same checkout.
 
-Main: the base of release 2.0
------------------------------
+Main: release 2.0 at 125 MHz
+----------------------------
 
 Release 2.0 closes the two-channel block at 125 MHz in the same outline,
 with the same pins and abstract, and signs one final database off as level
-``jse-fast`` (core clock at 8 ns) and as level ``jse`` (100 MHz).  Its first
-step, run r18, changes no timing and no function:
+``jse-fast`` (core clock at 8 ns) and as level ``jse`` (100 MHz).
+jse-single is built from the same RTL with its own top and stays at
+100 MHz.  Its first step, run r18, folded release 1.1 into main, made the
+bench run at the period that it is given and added level ``jse-fast``, and
+changed no timing and no function.  The speed work is run r19:
 
-* Release 1.1's patches are folded into rtl/, the testbench and the unit
-  testbenches, and its cases and model behaviour are the default.  eco/ and
-  the configuration of release 1.1's ECO are gone.  jse is built from the
-  folded RTL in a full flow, and jse-single from the same RTL with its own
-  top, byte for byte the sources that release 1.2 was built from.
-* The testbench runs at the core period that it is given (design review,
-  G4), so that the speed grade can be judged by it.
-* Level ``jse-fast`` (signoff/jse-fast.toml, with the locked limits of the
-  speed grade) judges jse's final database with the core clock at 8 ns.
-  Its function group passes at 8 ns on release 1.1's RTL.  Its setup at ss
-  misses, since the layout is release 1.1's function closed at 10 ns, and
-  that miss stands in signoff/pending with its figure.
-* The wander path latency of release 1.1 is measured, L = 31 cycles at 10
-  and 8 ns, 14 cycles inside the specification's 45 (design review, G1).
+* The bench, its cases and the SRAM models were locked and did not change.
+* jse is synthesized and laid out with the core clock at 8 ns.  Judged
+  after the tree at ss, the layout missed only on the host ports, by the
+  derate on a 7.8 ns tree; no pipeline stage was needed anywhere, so the
+  wander path latency (31 cycles) and the segment time (1,621 cycles) stay.
+* The host's response stream ends in a register slice, and
+  ``host_in_valid`` and ``host_out_ready`` only choose between next values
+  that registers hold (design review, G3).  The payload count and the
+  response data registers were restructured for the same paths.
+* The clock tree is built to a 250 ps clock-path slew limit that the
+  constraints set and the own check reads at every tree pin, corner and
+  mode, which took the tree from 7.8 to about 6 ns; the 48 host capture
+  registers are clocked a buffer late (G2; clocks and resets, "Budget at
+  8 ns").
+* Every scan input has a buffer beside its pin, and the chains keep each
+  synchronizer's first stage ahead of its second (D1).
+* The ECO stage puts up to 30 diodes on a pin a round and stops on an
+  antenna fault left, and hold repair keeps to clkdlybuf4s50_1.
+* The abstract is checked against release 1.1's (release 1.2's for
+  jse-single).
 
-In run r18 jse's fresh layout signed off at 100 MHz with setup +0.884 ns at
-ss (release 1.1 had +0.480 ns), hold +0.093 ns, 263.3 mW and 0.90% of IR
-drop, and its own checks passed.  jse-fast on the same database passed
-every check but setup at ss (-1.116 ns; hold +0.093 ns, 297.2 mW and 1.01%
-of IR drop at 8 ns), so it ended in SIGNOFF OPEN.  jse-single's final DEF
-has release 1.2's checksum.  The run's record compares each figure with
-release 1.1's.
+In run r19 jse-fast passed at 8 ns with setup +0.141 ns and hold +0.105 ns
+at ss, 292.2 mW and 0.98% of IR drop; jse passed on the same database at
+10 ns with setup +1.359 ns, 259.2 mW and 0.88%; jse-single passed at 10 ns
+with setup +0.884 ns, hold +0.082 ns, 135.9 mW and 0.70% of IR drop.  Release 2.0 is not
+released yet: its release run, hand-off views and abutment trial follow.
 
 Open items
 ----------
 
-Only the first is a sign-off item: jse and jse-single pass their whole
-sign-off, as releases 1.0 to 1.2 did with their pending list empty, and
-signoff/pending holds jse-fast's setup miss alone.  Each item stays open for
-the reason given, in the configurations named ("all" means releases 1.0 to
-1.2 and main's jse and jse-single).  The Charmeuse-JSE design review gives
-W8, D1 and G1 to G4 in full, and the runs' records give the figures.
+No sign-off item is open: jse-fast, jse and jse-single pass their whole
+sign-off with no pending list (run r19), as releases 1.0 to 1.2 did.  Each
+item below stays open for the reason given, in the configurations named
+("all" means releases 1.0 to 1.2 and main's jse and jse-single).  The
+Charmeuse-JSE design review gives W8 and G1 to G4 in full, and the runs'
+records give the figures.
 
-* jse-fast's setup at ss (main): jse's final database misses by 1.116 ns
-  with the core at 8 ns (run r18).  The speed grade's pipeline stages,
-  clock tree and layout close it; G2 and G3 stay open with them.
+* The speed grade's margins (main): jse-fast passes with setup +0.141 ns
+  and hold +0.105 ns at 8 ns, and the worst clock tree pin at ss is 249.8 ps
+  against the 250 ps limit.  The core tree's depth, which sets what the port
+  paths lose to the derates, moved between 5.2 and 6.4 ns between layouts
+  of the same RTL, so a change anywhere in the layout can move the host
+  port paths by about 0.1 ns (run r19).
+* The host unit's payload count was changed without a sequential proof
+  (main): a bounded check timed out, and the unit and locked benches are
+  what cover it (run r19).
 * The full-rate streams that drift 2 ps a period against the core try the
   receive crossing at every phase, but no fault was found that they catch
   and a fixed phase misses: an RTL copy whose FIFO sees the read pointer
@@ -313,30 +326,28 @@ W8, D1 and G1 to G4 in full, and the runs' records give the figures.
   bit (F is 0 in every case) and reaches no raster or accumulator saturation
   and no full response buffer.
 * Mutants that no run can see: three in each two-channel release and in
-  main's jse (run r18), two lost resets on flops that the reset clears again
-  within its first clock edge and one equivalent status decode (run r07's
-  record); four in jse-single, of the same kinds (run r15's record).
+  main's jse and jse-fast (runs r18 and r19), two lost resets on flops that
+  the reset clears again within its first clock edge and one equivalent
+  status decode (run r07's record); three in main's jse-single (run r19;
+  four in release 1.2, run r15's record), of the same kinds.  The bench is
+  locked, so they stay listed.
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
-  check settles about 520 of its 63,000 compare points in jse (halfband
-  partial sums of channel 1; 514 in r11, 520 in r12, 517 of 63,463 in
-  main's full-flow layout in r18) and 260 of 32,491 in
-  jse-single (r15) by 20,000 random cycles rather than by proof.  The
-  project's own equivalence check proves each final netlist equal to its
-  RTL.
-* Clock slew at ss (all): the constraints set no clock-path slew
-  limit, so the project's clock slew check holds sign-off's 150 ps rule at
-  tt alone.  At ss the worst clock pin reaches 232.7 ps in releases 1.0 and
-  1.1 (the core tree's root buffer), 222.4 ps in main's jse (an SRAM clock
-  pin, run r18) and 227.1 ps in jse-single (an SRAM clock pin), which no
-  limit covers.  The speed grade sets the limit and checks it.
-* D1 (all): the scan stitcher keeps a synchronizer's first stage next
-  to its second for single-bit synchronizers only, so bus synchronizers'
-  first stages may lead to other flops.  No chain ends on a first stage.
-  Matching them would reorder release 1.0's chains.
+  check settles about 520 of its compare points in jse by 20,000 random
+  cycles rather than by proof (517 of 63,463 in r18, 520 of 20,907
+  registers in r19), and about 260 in jse-single.  The project's own
+  equivalence check proves each final netlist equal to its RTL.
 * SRAM estimates (all): the SRAMs have typical views only, so their
   timing and power are estimates, and sign-off counts each SRAM at its
-  Liberty power plus 8 mW, not at 8 mW.
+  Liberty power plus 8 mW, not at 8 mW.  Their views characterize clock
+  transitions only up to 40 ps, so their timing at any real clock slew is
+  extrapolated.
 * The PHY black box (all) stands in for the PHY's abstract: no supply
   pins, a full obstruction.  The abutment trial routes it against each
   configuration's views but runs no DRC or LVS on a merged GDS and no timing
-  across the boundary.
+  across the boundary.  Release 2.0's hand-off views and abutment trial are
+  not made yet.
+* Clock slew at ss and D1 (releases 1.0 to 1.2): those releases keep their
+  trees and chains, with no clock-path slew limit (232.7 ps at ss in
+  releases 1.0 and 1.1, 227.1 ps in jse-single) and bus synchronizers'
+  first stages out of order in the chains.  Main sets and checks the limit
+  and stitches the chains afresh (run r19).

@@ -27,7 +27,7 @@ Clocks and resets
      - scan shift
      - registers
    * - ``clk``
-     - 100 MHz (10 ns)
+     - 100 MHz (10 ns), 125 MHz (8 ns) in the speed grade
      - 25 MHz
      - core: front ends from the FIFO read side on, filters, averagers, spectrum engines, host unit
    * - ``rx0_clk``
@@ -60,6 +60,45 @@ registers that feed core registers which the receive reset does not clear.
 Minimum reset lengths: the core side needs the low level for two ``clk``
 edges to pass its synchronizer, and the receive side two ``rxC_clk`` edges.
 Four cycles of the slower clock (54 ns) leaves a cycle of margin on each.
+
+Speed grade
+~~~~~~~~~~~
+
+Release 2.0 runs the same function with ``clk`` at 8 ns.  One layout serves
+both grades: it is built with the core clock at 8 ns and signed off at 8 ns
+as level ``jse-fast`` and at 10 ns as level ``jse``.  The receive clocks, the
+port budgets in nanoseconds and the pins stay as they are, so the time left
+inside the block shrinks by 2 ns on every core path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 8 ns, ss
+     - how it is met
+   * - register to register
+     - 8.0 ns less 0.3 ns uncertainty and 5% derate on data and on the
+       unshared clock paths
+     - as at 10 ns, with a shallower clock tree (about 5.3 ns of insertion
+       in place of 7.5)
+   * - SRAM read
+     - half a period from the falling edge, less the macro's delay with its
+       10% derate
+     - capture flops beside each macro, as at 10 ns
+   * - host inputs and outputs
+     - 5.0 ns outside each way leaves 2.7 ns inside, less about 10% of the
+       insertion delay that the derates take from a port path
+     - every host output comes from a flop; ``host_in_valid`` and
+       ``host_out_ready`` only pick between next values that registers
+       already hold, and the response stream ends in a register slice
+   * - receive inputs
+     - 4.7 ns of 13.468 ns
+     - unchanged
+
+The response slice holds one word in a skid register when the host stalls
+in the cycle that the queue pops, so ``host_out_ready`` reaches only the
+output registers.  A word pushed into an empty queue is still on the pins
+two cycles later, and the stream still moves one word a cycle.
 
 Numerics
 --------
@@ -381,7 +420,8 @@ beat leaves.
 
 Release 1.1's RTL has L = 31 cycles for every n, at one beat per core cycle,
 at a 10 ns and at an 8 ns core period alike (run r18, ``make
-wander-latency``).  The pair sum and CIC take 7 cycles of it, the halfband 8,
+wander-latency``).  Release 2.0 adds no stage to the wander path, and L is
+still 31 cycles at both periods (run r19).  The pair sum and CIC take 7 cycles of it, the halfband 8,
 the band filter 15 and the write into the interpolator's buffer 1, so 14
 cycles of the 45 are left.  A faster grade may add stages to the wander path
 only within those 14.  In the same runs every beat left the delay line at
@@ -469,6 +509,10 @@ accumulator write.  It must be at most 3,000.
      - about 50
    * - total
      - about 1,660
+
+The bench's workload measures 1,621 cycles (``segment_cycles``) at 10 ns and
+at 8 ns alike in release 2.0 (run r19), as in release 1.1: the speed grade
+adds no stage to the spectrum engine, so its drains are unchanged.
 
 A new segment arrives every 256 decimated samples, 4,096 beats: 5,517 core
 cycles at 74.25 MHz and 4,096 at one beat per core cycle.  The engine keeps
