@@ -110,14 +110,17 @@ def main():
     write_case(os.path.join(out, "workload"), beats, updates, samples, powers, line_scale, frame_scale, header)
 
     # The same case with one expected spectrum word raised by one, on which
-    # the bench must fail. Its other files are links to the case's own.
+    # the bench must fail. Each of its other files holds only the path of
+    # the case's own file, as the locked copy of the case has it, and the
+    # bench's make target puts the named file in its place before the run.
     folder = os.path.join(out, "tampered")
     os.makedirs(folder, exist_ok=True)
     for name in ("config.hex", "stimulus0.hex", "updates0.hex", "samples0.hex"):
-        link = os.path.join(folder, name)
-        if os.path.lexists(link):
-            os.remove(link)
-        os.symlink(os.path.join("..", "workload", name), link)
+        reference = os.path.join(folder, name)
+        if os.path.lexists(reference):
+            os.remove(reference)
+        with open(reference, "w") as handle:
+            handle.write(os.path.join("..", "workload", name))
     tampered = [list(block) for block in powers]
     tampered[TAMPERED_BLOCK][TAMPERED_BIN] += 1
     flat = [value for block in tampered for value in block]

@@ -13,6 +13,8 @@ SINGLE_RUN_ARGS := +seed=1 +period_ns=10.0
 # and the block's cases that the sign-off runs read. The workload run must
 # then pass on the sign-off case and on the derivative's own, and fail on the
 # tampered copy of the latter, whose one expected spectrum word is wrong.
+# The tampered case's other files each name the workload file that they
+# stand for, so a copy with those files in their place is what runs.
 # Simulation runs on one thread with a fixed seed, so every run repeats.
 # MAKEFLAGS is cleared for the make that the simulator starts, which would
 # otherwise take this make's options and variables.
@@ -34,13 +36,23 @@ bench-single:
 	    tb/jse_tb_lane.sv tb/jse_single_tb.sv $(sort $(wildcard rtl/*.sv)) rtl/single/jse_single.sv $(sort $(wildcard tb/models/*.v)) \
 	    -v $(SINGLE_CELL_MODELS)/primitives.v -v $(SINGLE_CELL_MODELS)/sky130_fd_sc_hd.v \
 	    > $(BENCH_SINGLE_DIR)/build.log 2>&1 || { tail -30 $(BENCH_SINGLE_DIR)/build.log; exit 1; }
+	@rm -rf $(BENCH_SINGLE_DIR)/tampered_cases
+	@mkdir -p $(BENCH_SINGLE_DIR)/tampered_cases/tampered
+	@for file in $(SINGLE_CASES)/tampered/*; do \
+	    name=$$(basename $$file); \
+	    if grep -qxE '\.\./workload/[a-z0-9_]+\.hex' $$file; then \
+	        cp $(SINGLE_CASES)/tampered/$$(cat $$file) $(BENCH_SINGLE_DIR)/tampered_cases/tampered/$$name || exit 1; \
+	    else \
+	        cp $$file $(BENCH_SINGLE_DIR)/tampered_cases/tampered/$$name; \
+	    fi; \
+	done
 	@status=0; \
 	for run in block single tampered; do \
 	    log=$(BENCH_SINGLE_DIR)/workload_$$run.log; \
 	    case $$run in \
 	        block) cases="+cases=tests/cases";; \
 	        single) cases="+cases=$(SINGLE_CASES)";; \
-	        tampered) cases="+cases=$(SINGLE_CASES) +case=tampered";; \
+	        tampered) cases="+cases=$(BENCH_SINGLE_DIR)/tampered_cases +case=tampered";; \
 	    esac; \
 	    $(BENCH_SINGLE_DIR)/obj/Vjse_single_tb +test=workload $$cases $(SINGLE_RUN_ARGS) > $$log 2>&1; code=$$?; \
 	    if [ $$run != tampered ]; then \
