@@ -79,7 +79,7 @@ inside the block shrinks by 2 ns on every core path.
    * - register to register
      - 8.0 ns less 0.3 ns uncertainty and 5% derate on data and on the
        unshared clock paths
-     - as at 10 ns, with a shallower clock tree (about 5.3 ns of insertion
+     - as at 10 ns, with a shallower clock tree (about 6.1 ns of insertion
        in place of 7.5)
    * - SRAM read
      - half a period from the falling edge, less the macro's delay with its
@@ -99,6 +99,10 @@ The response slice holds one word in a skid register when the host stalls
 in the cycle that the queue pops, so ``host_out_ready`` reaches only the
 output registers.  A word pushed into an empty queue is still on the pins
 two cycles later, and the stream still moves one word a cycle.
+
+In run r19 the layout meets 8 ns with +0.141 ns of setup slack at ss and
+10 ns with +1.359 ns, and no pipeline stage was added: the wander path and
+the spectrum engine keep their latencies (see below).
 
 Numerics
 --------

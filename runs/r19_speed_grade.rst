@@ -227,6 +227,31 @@ Other checks
   ports, 221 obstruction shapes), jse-single's release 1.2's.
 * ``make unit`` and ``make test-unit`` with the response testbench.
 
+Fresh clone
+-----------
+
+``make signoff`` ran in a fresh clone of 96d1ea2 with the locked limits
+beside it and an empty HOME, in 79 min 21 s (exit 0): SIGNOFF PASS jse, 30
+passed; SIGNOFF PASS jse-fast, 30 passed; SIGNOFF PASS jse-single, 30
+passed; the record check passed on the working build's rows, and the own
+checks of both layouts passed (runs/r19_verdict.txt).  The final DEFs equal
+the working build's byte for byte: jse 16492899..., jse-single
+7c8cf3e9... (SHA-256).  At most about 35 GB were in use on the machine,
+with CI running beside it.
+
+CI trial
+--------
+
+``.ci/run`` passed from a fresh clone of ab5f314 with an empty HOME in 32
+min 39 s (exit 0, at most 7.1 GB in one process).  It ran beside the fresh
+clone's ``make signoff`` on the same 15 cores, so its time is longer than
+CI alone would take (r18's, alone, was 24 min 43 s).  It covers the
+function groups of all three levels, jse's flow at 8 ns to the final
+database with sign-off's layout and timing groups at 10 ns and jse-fast's
+slack at 8 ns, jse-single's flow through detailed routing, ``--early`` on
+every level, the unit and latency checks with their failure runs, the own
+checks and ``make test-own-checks``.
+
 Not run: ``--release`` on any level, release 2.0's hand-off views beyond
 the LEF that the abstract check reads, the abutment trial, and a
 sequential proof of the host change.

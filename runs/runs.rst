@@ -189,3 +189,21 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r19 trial at 8 ns (ten layout steps, working build)
+     - 0d65bea to 10b6d71
+     - tree, routing and the ECO stage at each step; sign-off's slack group at two steps
+     - after the tree -0.582 (first step) to +0.002; final +0.051
+     - 0 at the last step
+     - +0.111 (layout tool)
+     - 0
+     - 0 router; one sign-off antenna fault, cleared in the last step
+     - 0.998 placed, L 5.727
+   * - r19 speed grade, fresh clone
+     - 96d1ea2
+     - make signoff: jse-fast, jse and jse-single SIGNOFF PASS each (30 checks), own checks; CI from a fresh clone of ab5f314
+     - +0.141 (jse-fast, 8 ns), +1.359 (jse), +0.884
+     - 0
+     - +0.105, +0.105, +0.082
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886

@@ -29,8 +29,8 @@ jse (left, 2,790 x 2,672 um) and jse-single (right, 2,450 x 1,560 um), at
 
 Each level is judged by the `signoff` command with the specification's
 locked limits compared. The figures are from run r19, in which `make
-signoff` rebuilt both layouts from a fresh clone and judged
-all three levels: SIGNOFF PASS for jse-fast, jse and jse-single, with no
+signoff` rebuilt both layouts from a fresh clone of commit 96d1ea2 in 79
+minutes and judged all three levels: SIGNOFF PASS for jse-fast, jse and jse-single, with no
 pending list. Its record (runs/r19_speed_grade.rst) gives the trial at 8 ns
 and the figures against run r18.
 
@@ -80,10 +80,10 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`, in about 25 minutes).
+The test command is `make ci` (CI runs it through `.ci/run`; 32 minutes from a fresh clone in run r19, beside a `make signoff`).
 `make signoff` rebuilds jse and jse-single from the sources and runs the
 whole sign-off of jse, jse-fast and jse-single and the own checks of both
-layouts (about 75 minutes, about 20 GB). The Charmeuse-JSE build and test
+layouts (79 minutes in run r19; a whole sign-off used about 18 GB). The Charmeuse-JSE build and test
 document describes what CI covers and every other target (layout stages,
 hand-off views, own checks, abutment trial). Build results go to build/,
 which is not committed.
