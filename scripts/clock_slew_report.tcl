@@ -69,7 +69,7 @@ foreach mode $modes {
     sta::set_cmd_scene [sta::find_scene $mode]
     set scene [get_scenes $mode]
 
-    # The SDC is read as before the tree, because the budget helper refuses
+    # The SDC is read as before the tree, because the budget procedures of sign-off's sdc.tcl refuse
     # a second mode's port delays once one has a reference pin. Budgets then
     # count from the ideal clock, which moves no slew.
     set ::env(SIGNOFF_MODE) $mode

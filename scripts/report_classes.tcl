@@ -1,5 +1,5 @@
 # Setup classes of a saved stage, with the tree's clocks propagated:
-# CLASS_STAGE=cts BUILD_DIR=build/jse laypnr -exit scripts/report_classes.tcl
+# CLASS_STAGE=cts BUILD_DIR=build/jse, run by the layout tool as a stage script is (tools/tools.mk)
 
 source flow/common.tcl
 source flow/settings_backend.tcl
