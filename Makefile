@@ -230,8 +230,7 @@ ci-single:
 # A whole sign-off from the sources: jse to GDS and signed off at 100 MHz,
 # the same database judged at 125 MHz as level jse-fast, the single-channel
 # derivative to GDS and signed off, then the project's own checks on both
-# layouts. Until the speed grade's layout exists, jse-fast ends open on the
-# misses listed in signoff/pending.
+# layouts. A miss listed in signoff/pending ends its level open.
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/jse-fast

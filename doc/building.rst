@@ -56,8 +56,12 @@ layouts.  Only a SIGNOFF PASS of the ``signoff`` command signs a level off.
 A miss that stays open is listed in signoff/pending with its figure and
 reason, and its level then ends in SIGNOFF OPEN.  A whole sign-off
 needs about 30 GB of memory and 12 to 25 minutes, and ``make signoff`` runs
-three, one after the other.  The hand-offs need the whole sign-off run of
-the same layout in build/signoff/jse and build/signoff/single.
+three, one after the other.  The hand-offs need the whole sign-off runs of
+the same layout that it leaves in build/signoff/jse and
+build/signoff/jse-fast (jse, whose 8 ns SDC and 8 ns IR reports come from
+jse-fast's run) and build/signoff/single; ``HANDOFF_SIGNOFF``,
+``HANDOFF_FAST_SIGNOFF``, ``IR_DIR`` and ``FAST_IR_DIR`` name other run
+folders.
 
 Targets
 -------
@@ -76,7 +80,9 @@ Targets
        flow to GDS in build/single
    * - ``make views``, ``make CONFIG=single views``
      - hand-off views: LEF, Liberty per corner (one corner a session),
-       netlist, SPEF, an SDC for each mode, pin order, PHY black box
+       netlist, SPEF, the functional SDC at each grade's period (jse at 8
+       and 10 ns, jse-single at 10 ns) and the shift SDC, pin order, PHY
+       black box
    * - ``make own-checks``, ``make CONFIG=single own-checks``
      - cell list, floorplan and pin sides, scan shift, four-state reset,
        equivalence to the RTL, clock slew
@@ -90,8 +96,9 @@ Targets
      - jse-single's testbench: the cases held to the model, the workload,
        and the tampered case that must fail
    * - ``make handoff``, ``make CONFIG=single handoff``
-     - GDS, views, timing, IR and cell-list reports, the hand-off SDC and
-       model checks
+     - GDS, views, timing, IR (each grade's) and cell-list reports, the
+       hand-off SDC check of every SDC against its level's sign-off run, and
+       the model check of every corner under each functional SDC
    * - ``make abutment-trial``, ``make CONFIG=single abutment-trial``
      - the hand-off abstract and PHY black box routed in a small top
    * - ``make signoff``

@@ -26,7 +26,7 @@ rising edge of the clock named in the table.
      - in
      - 1
      -
-     - core clock, 100 MHz
+     - core clock, 100 MHz, or 125 MHz in the speed grade
    * - ``rst_n``
      - in
      - 1
@@ -102,6 +102,9 @@ A beat is transferred on every ``rxC_clk`` edge where ``rxC_valid`` is 1.  The
 receive side cannot be stalled.  A host word is transferred on every ``clk``
 edge where valid and ready are both 1.  ``host_out_valid`` and
 ``host_out_data`` hold their values until the word is taken.
+``host_out_data`` has no meaning while ``host_out_valid`` is 0.  It is not
+reset, so it is unknown after ``rst_n`` until the first response word, where
+release 1.1 drove 0.
 
 The parameter ``CHANNELS`` (1 or 2, default 2) removes channel 1.  Its ports
 then stay and are not read, and commands to channel 1 are answered with status

@@ -67,9 +67,21 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).gds scripts/layout_picture.py
 # extraction times single endpoints up to 0.37 ns away from sign-off. The
 # SDC of each mode is the project's, resolved on those parasitics, and
 # each corner's timing model is written in a session of its own.
-HANDOFF_MODES := func shift
+# One functional SDC is written for each grade that the layout is signed
+# off at, named with its core period: jse at 8 ns (level jse-fast) and
+# 10 ns (level jse), jse-single at 10 ns. Each is compared with the
+# sign-off run of its level.
+HANDOFF_FUNC_PERIODS := $(if $(filter single,$(CONFIG)),10,8 10)
+HANDOFF_SETS := $(foreach period,$(HANDOFF_FUNC_PERIODS),func_$(period)ns) shift
+# $(call handoff_mode,SET), $(call handoff_period,SET): sign-off's mode and
+# the core period in ns (empty in shift)
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_period = $(patsubst func_%ns,%,$(filter func_%ns,$(1)))
 HANDOFF_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDCS := $(foreach set,$(HANDOFF_SETS),$(VIEWS_DIR)/$(DESIGN)_$(set).sdc)
+HANDOFF_FUNC_SDCS := $(filter %ns.sdc,$(HANDOFF_SDCS))
+# The timing models are written from the first functional SDC
+HANDOFF_MODEL_SDC := $(firstword $(HANDOFF_FUNC_SDCS))
 HANDOFF_MODELS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 # $(call timer_libs,CORNER): the Liberty files that a timer session of one corner reads
 timer_libs = $(foreach lib,$(KIT_DIR)/sky130_fd_sc_hd__$(1).lib $(foreach macro,$(MACROS),$(KIT_DIR)/$(macro)_TT_1p8V_25C.lib),--lib $(lib))
@@ -90,50 +102,52 @@ $(HANDOFF_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/inputs.sha256 $(FI
 
 $(HANDOFF_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_DIR)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/handoff_sdc.tcl
 	rm -f $@
-	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$* HANDOFF_SDC=$@ $(TIMER) -no_init -exit scripts/handoff_sdc.tcl \
+	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$(call handoff_mode,$*) $(if $(call handoff_period,$*),CORE_PERIOD_NS=$(call handoff_period,$*).0) \
+	    HANDOFF_SDC=$@ $(TIMER) -no_init -exit scripts/handoff_sdc.tcl \
 	    > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/$(DESIGN).odb flow/views.tcl $(VIEWS_DIR)/$(DESIGN)_func.sdc \
+$(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) &: $(VIEWS_DIR)/inputs.sha256 $(FINAL_DIR)/$(DESIGN).odb flow/views.tcl $(HANDOFF_MODEL_SDC) \
     $(HANDOFF_SPEFS)
 	rm -f $(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_MODELS)
 	for corner in $(SIGNOFF_CORNERS); do \
-	    VIEW_CORNER=$$corner $(call pnr_run,views); \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(HANDOFF_MODEL_SDC) $(call pnr_run,views); \
 	    mv $(BUILD_DIR)/views.log $(VIEWS_DIR)/views_$$corner.log; \
 	done
 
 # Hand-off checks
-# Each mode's SDC is timed in a fresh session at the slow and fast corners
-# and must come within 5 ps of sign-off on worst slack and 10 ps on every
+# Each SDC is timed in a fresh session at the slow and fast corners and
+# must come within 5 ps of sign-off on worst slack and 10 ps on every
 # endpoint, since one reference register serves all corners.
-# The sign-off run (HANDOFF_SIGNOFF) must be of this layout, which the
-# script checks; "signoff run $(SIGNOFF_CONFIG) --only slack --out DIR"
-# makes one. Each timing model must match the block's own port timing
-# within 10 ps on the unsafe side and 40 ps on the safe side. The layout
-# tool, which writes the models, times up to 33 ps more hold than the
-# timer on the host inputs with the longest port wires.
+# The sign-off runs must be of this layout, which the script checks: the
+# 8 ns SDC is compared with level jse-fast's run (HANDOFF_FAST_SIGNOFF),
+# the others with the level's own (HANDOFF_SIGNOFF); "signoff run CONFIG
+# --only slack --out DIR" makes one. Each timing model must match the
+# block's own port timing under each functional SDC within 10 ps on the
+# unsafe side and 40 ps on the safe side. The layout tool, which writes
+# the models, times up to 33 ps more hold than the timer on the host
+# inputs with the longest port wires.
 HANDOFF_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+HANDOFF_FAST_SIGNOFF ?= build/signoff/jse-fast
+handoff_signoff = $(if $(filter func_8ns,$(1)),$(HANDOFF_FAST_SIGNOFF),$(HANDOFF_SIGNOFF))
 HANDOFF_CHECKS := $(BUILD_DIR)/handoff_checks
 HANDOFF_SDC_CHECK = $(PYTHON) scripts/handoff_sdc_check.py --timer $(TIMER) --design $(DESIGN) --views $(VIEWS_DIR) \
-    --signoff $(HANDOFF_SIGNOFF) --layout $(FINAL_DIR)/$(DESIGN).def --constraints constraints/$(DESIGN).sdc
-CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --timer $(TIMER) --cell $(DESIGN) --views $(VIEWS_DIR) \
-    --sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc
+    --layout $(FINAL_DIR)/$(DESIGN).def --constraints constraints/$(DESIGN).sdc
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --timer $(TIMER) --cell $(DESIGN) --views $(VIEWS_DIR)
+HANDOFF_FIRST_SET := $(firstword $(HANDOFF_SETS))
 
 $(VIEWS_DIR)/handoff_sdc.rpt: $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(VIEWS_DIR)/$(DESIGN).v scripts/handoff_sdc_check.py scripts/handoff_timing.tcl
 	rm -f $@ $@.new
-	set -o pipefail; for mode in $(HANDOFF_MODES); do \
-	    for corner in $(firstword $(SIGNOFF_CORNERS)) $(lastword $(SIGNOFF_CORNERS)); do \
-	        $(HANDOFF_SDC_CHECK) --sdc $(VIEWS_DIR)/$(DESIGN)_$$mode.sdc --mode $$mode --corner $$corner \
-	            $(call timer_libs,$$corner) --work $(HANDOFF_CHECKS)/sdc_$${mode}_$$corner | tee -a $@.new || exit 1; \
-	    done; \
-	done
+	set -o pipefail; $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(firstword $(SIGNOFF_CORNERS)) $(lastword $(SIGNOFF_CORNERS)),\
+	    $(HANDOFF_SDC_CHECK) --signoff $(call handoff_signoff,$(set)) --sdc $(VIEWS_DIR)/$(DESIGN)_$(set).sdc --name $(set) \
+	        --mode $(call handoff_mode,$(set)) --corner $(corner) $(call timer_libs,$(corner)) \
+	        --work $(HANDOFF_CHECKS)/sdc_$(set)_$(corner) | tee -a $@.new && ))true
 	mv $@.new $@
 
-$(VIEWS_DIR)/liberty.rpt: $(HANDOFF_MODELS) $(VIEWS_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SPEFS) scripts/check_liberty.py scripts/check_liberty.tcl
+$(VIEWS_DIR)/liberty.rpt: $(HANDOFF_MODELS) $(HANDOFF_FUNC_SDCS) $(HANDOFF_SPEFS) scripts/check_liberty.py scripts/check_liberty.tcl
 	rm -f $@ $@.new
-	set -o pipefail; for corner in $(SIGNOFF_CORNERS); do \
-	    $(CHECK_LIBERTY) --corner $$corner --model $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(call timer_libs,$$corner) \
-	        --work $(HANDOFF_CHECKS)/liberty_$$corner | tee -a $@.new || exit 1; \
-	done
+	set -o pipefail; $(foreach sdc,$(HANDOFF_FUNC_SDCS),$(foreach corner,$(SIGNOFF_CORNERS),\
+	    $(CHECK_LIBERTY) --corner $(corner) --sdc $(sdc) --model $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(call timer_libs,$(corner)) \
+	        --work $(HANDOFF_CHECKS)/liberty_$(corner)_$(basename $(notdir $(sdc))) | tee -a $@.new && ))true
 	mv $@.new $@
 
 .PHONY: check-handoff-sdc check-liberty test-handoff-checks
@@ -150,16 +164,17 @@ test-handoff-checks: $(VIEWS_DIR)/handoff_sdc.rpt $(VIEWS_DIR)/liberty.rpt
 	rm -rf $(HANDOFF_CASES)
 	mkdir -p $(HANDOFF_CASES)
 	grep -v '^#' tests/cases/handoff/dropped_lines.txt | while IFS= read -r line; do \
-	    grep -vxF -- "$$line" $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_CASES)/dropped.sdc; \
-	    test $$(wc -l < $(HANDOFF_CASES)/dropped.sdc) -eq $$(( $$(wc -l < $(VIEWS_DIR)/$(DESIGN)_func.sdc) - 1 )) || exit 1; \
-	    output=$$($(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_CASES)/dropped.sdc --mode func --corner $(firstword $(SIGNOFF_CORNERS)) \
+	    grep -vxF -- "$$line" $(HANDOFF_MODEL_SDC) > $(HANDOFF_CASES)/dropped.sdc; \
+	    test $$(wc -l < $(HANDOFF_CASES)/dropped.sdc) -eq $$(( $$(wc -l < $(HANDOFF_MODEL_SDC)) - 1 )) || exit 1; \
+	    output=$$($(HANDOFF_SDC_CHECK) --signoff $(call handoff_signoff,$(HANDOFF_FIRST_SET)) --sdc $(HANDOFF_CASES)/dropped.sdc \
+	        --mode func --corner $(firstword $(SIGNOFF_CORNERS)) \
 	        $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/dropped 2>&1); status=$$?; \
 	    echo "without: $$line"; echo "$$output"; \
 	    test $$status -ne 0 && grep -qF 'worst setup slack differs' <<< "$$output" || exit 1; \
 	done
 	$(PYTHON) tests/cases/handoff/edit_model.py --lib $(VIEWS_DIR)/$(DESIGN)_$(firstword $(SIGNOFF_CORNERS)).lib \
 	    --pin host_in_valid --timing-type setup_rising --add -0.05 --out $(HANDOFF_CASES)/edited.lib
-	$(call expect_failure,$(CHECK_LIBERTY) --corner $(firstword $(SIGNOFF_CORNERS)) --model $(HANDOFF_CASES)/edited.lib \
+	$(call expect_failure,$(CHECK_LIBERTY) --corner $(firstword $(SIGNOFF_CORNERS)) --sdc $(HANDOFF_MODEL_SDC) --model $(HANDOFF_CASES)/edited.lib \
 	    $(call timer_libs,$(firstword $(SIGNOFF_CORNERS))) --work $(HANDOFF_CASES)/edited,over: host_in_valid setup rise)
 
 # Abstract against the released one
@@ -290,12 +305,17 @@ views: $(VIEWS_DIR)/$(DESIGN)_pins.csv $(VIEWS_DIR)/$(DESIGN)_rx_phy.lef
 
 # Hand-off folder for chip integration
 # Large files are hard links into the build. The IR reports come from the
-# last whole sign-off run (IR_DIR), which need not be of this layout, so
-# their source is written into the file list. The hand-off stops before
-# anything is built when they are missing, rather than ship without them.
+# last whole sign-off run of each grade, whose power follows that grade's
+# clock: IR_DIR at 10 ns and, for jse, FAST_IR_DIR at 8 ns. They need not
+# be of this layout, so their source is written into the file list. The
+# hand-off stops before anything is built when one is missing, rather than
+# ship without it.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-IR_DIR ?= build/signoff/$(SIGNOFF_NAME)/ir
-HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_pins.csv $(DESIGN)_rx_phy.lef $(DESIGN)_rx_phy.v \
+IR_DIR ?= $(HANDOFF_SIGNOFF)/ir
+FAST_IR_DIR ?= $(HANDOFF_FAST_SIGNOFF)/ir
+# GRADE:FOLDER pairs
+HANDOFF_IR := $(if $(filter single,$(CONFIG)),,8ns:$(FAST_IR_DIR)) 10ns:$(IR_DIR)
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(foreach set,$(HANDOFF_SETS),$(DESIGN)_$(set).sdc) $(DESIGN)_pins.csv $(DESIGN)_rx_phy.lef $(DESIGN)_rx_phy.v \
     $(foreach corner,$(SIGNOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 HANDOFF_TIMING := setup.rpt hold.rpt limits.rpt antenna.rpt \
     $(foreach corner,ss_100C_1v60 ff_n40C_1v95,checks_$(corner).rpt latency_$(corner).rpt)
@@ -303,11 +323,13 @@ HANDOFF_VIEW_REPORTS := handoff_sdc.rpt liberty.rpt
 
 .PHONY: handoff-sources
 handoff-sources:
-	@for net in VPWR VGND; do \
-	    if [ ! -s $(IR_DIR)/$$net.log ]; then \
-	        echo "handoff: FAIL: no IR report $(IR_DIR)/$$net.log; run make signoff, or set IR_DIR to the ir folder of a whole sign-off run"; \
-	        exit 1; \
-	    fi; \
+	@for pair in $(HANDOFF_IR); do \
+	    for net in VPWR VGND; do \
+	        if [ ! -s $${pair#*:}/$$net.log ]; then \
+	            echo "handoff: FAIL: no IR report $${pair#*:}/$$net.log at $${pair%%:*}; run make signoff, or set IR_DIR (FAST_IR_DIR at 8 ns) to the ir folder of a whole sign-off run"; \
+	            exit 1; \
+	        fi; \
+	    done; \
 	done
 
 .PHONY: handoff test-pin-order
@@ -320,9 +342,11 @@ handoff: handoff-sources final views $(foreach report,$(HANDOFF_VIEW_REPORTS),$(
 	cd $(VIEWS_DIR) && cp $(HANDOFF_VIEW_REPORTS) $(abspath $(HANDOFF_DIR))/reports/
 	set -o pipefail; $(CHECK_CELLS) $(FINAL_DIR)/$(DESIGN).def | tee $(HANDOFF_DIR)/reports/cells.rpt
 	cp scripts/approved_cells.py $(KIT_DIR)/approved_cells.txt $(HANDOFF_DIR)/cells/
-	for net in VPWR VGND; do \
-	    cp $(IR_DIR)/$$net.log $(HANDOFF_DIR)/reports/ir_$$net.rpt || exit 1; \
-	    echo "reports/ir_$$net.rpt from $(IR_DIR)/$$net.log" >> $(HANDOFF_DIR)/sources.txt; \
+	for pair in $(HANDOFF_IR); do \
+	    for net in VPWR VGND; do \
+	        cp $${pair#*:}/$$net.log $(HANDOFF_DIR)/reports/ir_$${pair%%:*}_$$net.rpt || exit 1; \
+	        echo "reports/ir_$${pair%%:*}_$$net.rpt from $${pair#*:}/$$net.log" >> $(HANDOFF_DIR)/sources.txt; \
+	    done; \
 	done
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 

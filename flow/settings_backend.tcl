@@ -146,8 +146,9 @@ proc connect_supplies {} {
 # stand in tools/layout_hooks.tcl (or the file that LAYOUT_HOOKS names),
 # which redefines the procedures below. Without it the stages run
 # OpenROAD's commands alone: the tree has no skew bound, wire estimates
-# come from layer values, repairs keep their defaults, and nothing is
-# repaired on extracted wires after detailed routing.
+# come from layer values, repairs keep their defaults, nothing is
+# repaired on extracted wires after detailed routing, and the timing
+# models take the timer's own delay calculation.
 proc hook_tree_options {} {
     return {}
 }
@@ -158,6 +159,7 @@ proc hook_wire_estimates {} {
 proc hook_repair_settings {} {}
 proc hook_after_detailed_route {reports} {}
 proc hook_final_checks {reports} {}
+proc hook_model_timing {} {}
 
 set hooks_file tools/layout_hooks.tcl
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -159,6 +159,7 @@ def main():
     parser.add_argument("--report", type=Path)
     args = parser.parse_args()
 
+    label = f"{args.corner} with {args.sdc.name}"
     try:
         netlist = args.views / f"{args.cell}.v"
         spef = args.views / f"{args.cell}_{args.corner}.spef"
@@ -191,10 +192,10 @@ def main():
         if not rows:
             raise CheckError("no arc to compare")
     except CheckError as error:
-        print(f"check_liberty: FAIL: {args.corner}: {error}")
+        print(f"check_liberty: FAIL: {label}: {error}")
         return 1
 
-    lines = [f"Timing model {args.model} against the routed block, corner {args.corner}",
+    lines = [f"Timing model {args.model} against the routed block, corner {args.corner}, constraints {args.sdc}",
              "Differences are the model's arc less the block's, in ps.",
              "",
              f"{'arc':28s} {'ports':>5s} {'worst ps':>9s}  port"]
@@ -219,9 +220,9 @@ def main():
     if args.report:
         args.report.write_text(text + "\n")
     if over or faults:
-        print(f"check_liberty: FAIL: {args.corner}: {len(over)} arcs beyond the bounds, {len(faults)} faults")
+        print(f"check_liberty: FAIL: {label}: {len(over)} arcs beyond the bounds, {len(faults)} faults")
         return 1
-    print(f"check_liberty: PASS: {args.corner}")
+    print(f"check_liberty: PASS: {label}")
     return 0
 
 

@@ -102,7 +102,8 @@ def main():
     parser.add_argument("--design", default="jse", help="top module, which names the netlist and parasitics")
     parser.add_argument("--views", required=True, type=Path, help="folder with DESIGN.v and DESIGN_CORNER.spef")
     parser.add_argument("--sdc", required=True, type=Path)
-    parser.add_argument("--mode", required=True)
+    parser.add_argument("--mode", required=True, help="sign-off's mode that the SDC stands for")
+    parser.add_argument("--name", help="the SDC's name in the report, the mode if not given")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--lib", action="append", required=True, help="a Liberty file of the corner, repeated")
     parser.add_argument("--signoff", required=True, type=Path, help="output folder of a sign-off run")
@@ -119,7 +120,7 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     args = parser.parse_args()
 
-    label = f"{args.mode} {args.corner}"
+    label = f"{args.name or args.mode} {args.corner}"
     if args.constraints is None:
         args.constraints = Path(f"constraints/{args.design}.sdc")
     try:
