@@ -17,3 +17,6 @@ proc hook_after_detailed_route {reports} {
 proc hook_final_checks {reports} {
     check_wiring
 }
+proc hook_model_timing {} {
+    set_joint_inputs 0
+}
