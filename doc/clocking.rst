@@ -425,6 +425,7 @@ and such a chain takes one from the nearest core chain that has one to
 spare.  The core chains therefore differ in length by a few flops.
 
 The trees are built as for the two-channel block.  On the derivative's
-final layout the insertion delay at ss is 5.3 to 6.4 ns on ``clk`` and 3.5
-to 4.0 ns on ``rx0_clk``, shorter than the two-channel block's because the
-die is smaller.
+final layout in run r19 the insertion delay at ss is 4.98 to 5.37 ns on
+``clk`` and 3.38 to 3.53 ns on ``rx0_clk`` (``make CONFIG=single
+clock-tree``), shorter than the two-channel block's because the die is
+smaller.

@@ -139,8 +139,9 @@ Sign-off counts each SRAM at its own Liberty power (3.8 to 5.5 mW, nearly
 all clock-pin energy) plus the specification's 8 mW, so 176.0 mW of release
 1.0's 266.7 mW is SRAM power.  The IR drop is therefore measured at 148.2 mA
 a rail, where 8 mW per SRAM would give 112.6 mA, and it overstates the drop
-on the specification's basis.  The Charmeuse-JSE integration notes, section
-"Power", give the split for both releases.
+on the specification's basis.  The section "Power of both releases"
+gives the split.  The integration notes in commit 17477a9 describe
+releases 1.0 to 1.2; main's describe release 2.0.
 
 Release 1.2: jse-single
 -----------------------
@@ -216,8 +217,9 @@ mode (func and shift), the pin order, the one-channel PHY black box
 ``jse_single_rx_phy`` (LEF and Verilog, 68 pins), the approved cell list,
 and timing, IR, antenna, limit, Liberty and cell-list reports.  The hand-off
 SDC check (4 of 4), the model check (3 of 3) and the abutment trial pass on
-it.  The Charmeuse-JSE integration notes, section "Single-channel
-derivative", give the outline, pins, power, clocks and scan.
+it.  The Charmeuse-JSE integration notes of commit 17477a9, section
+"Single-channel derivative", give the outline, pins, power, clocks and
+scan.
 
 Open for release 1.2, with the reasons in the next section: D1; the clock
 slew at ss that no limit covers (227.1 ps at an SRAM clock pin); 260 of
