@@ -187,8 +187,26 @@ own-checks: $(OWN_CHECKS)
 .PHONY: test-own-checks
 test-own-checks: test-scan-chains test-clock-checks test-abstract
 
-ci: model-test ci-function unit test-unit wander-latency test-wander-latency ci-layout own-checks test-own-checks \
-    bench-single ci-single ci-fast
+ci: model-test ci-function unit test-unit check-host-equivalence test-host-equivalence wander-latency test-wander-latency \
+    ci-layout own-checks test-own-checks bench-single ci-single ci-fast
+
+# The host unit against release 1.1's (HOST_BASE), both with the current
+# response queue: an induction step over every pair of signals of the same
+# name and a bounded base from reset. It needs the commit in the clone's
+# history. It must fail on the payload count patched to keep the word that
+# was taken a cycle before.
+HOST_BASE := 17477a9
+HOST_EQUIVALENCE = sh scripts/host_equivalence.sh $(HOST_BASE)
+.PHONY: check-host-equivalence test-host-equivalence
+check-host-equivalence:
+	$(HOST_EQUIVALENCE) rtl/jse_host.sv build/host_equivalence/rtl
+
+test-host-equivalence:
+	mkdir -p build/host_equivalence
+	cp rtl/jse_host.sv build/host_equivalence/patched.sv
+	patch -s build/host_equivalence/patched.sv tests/cases/host_equivalence/count_keeps_taken_word.patch
+	$(call expect_failure,$(HOST_EQUIVALENCE) build/host_equivalence/patched.sv build/host_equivalence/patched,13 signals unproven against $(HOST_BASE))
+	$(call expect_failure,$(HOST_EQUIVALENCE) build/host_equivalence/missing.sv build/host_equivalence/missing,missing.sv: no such file)
 
 # Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
 # the specification's 45 cycles. The check must fail with the limit set

@@ -23,7 +23,10 @@ installs what it uses and passes with an empty HOME.
 
 * jse: the model's self-checks, the function group of sign-off (lock,
   design, bench, coverage, mutants), the unit testbenches and each one's
-  failure run, the wander path latency at 10 and 8 ns and its failure run,
+  failure run, the host unit's equivalence to release 1.1's and its failure
+  run (``make check-host-equivalence``, ``make test-host-equivalence``; the
+  clone needs commit 17477a9 in its history), the wander path latency at
+  10 and 8 ns and its failure run,
   the layout flow at full size with the core clock at 8 ns through
   detailed routing, the flow's ECO stage and extraction, early sign-off on
   the placed database, sign-off's layout and timing groups at 10 ns, the
