@@ -166,6 +166,7 @@ test-unit:
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/spectrum_bad sh tests/unit/run_spectrum.sh --bad,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/averager_bad sh tests/unit/run_averager.sh --bad,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/host_bad sh tests/unit/run_host.sh --bad,BENCH FAIL)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/host_ready_bad sh tests/unit/run_host.sh --bad tests/cases/host_ready_decode_inverted.patch,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/response_bad sh tests/unit/run_response.sh --bad,BENCH FAIL)
 
 ci-function:

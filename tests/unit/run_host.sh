@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds and runs the host unit testbench on the whole top in the simulator.
-# With --bad, the host unit is first patched with the defect in
-# tests/cases/host_payload_write_only.patch, and the run must fail.
+# With --bad [PATCH], the host unit is first patched with the defect in
+# PATCH (tests/cases/host_payload_write_only.patch if none is given), and
+# the run must fail.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/unit_host}
@@ -11,7 +12,7 @@ rm -rf "$work"
 mkdir -p "$work/rtl"
 cp "$root"/rtl/*.sv "$work/rtl/"
 if [ "$1" = "--bad" ]; then
-    patch -d "$work/rtl" -p1 < "$root/tests/cases/host_payload_write_only.patch"
+    patch -d "$work/rtl" -p1 < "$root/${2:-tests/cases/host_payload_write_only.patch}"
 fi
 cd "$work"
 MAKEFLAGS= $SIM_VERILATE --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
