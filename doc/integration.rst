@@ -16,11 +16,12 @@ clock at 8 ns, serves two speed grades: 125 MHz, signed off as level
 ``jse-fast``, and 100 MHz, signed off on the same database as level ``jse``.
 The single-channel product ``jse_single`` has a layout of its own at 100 MHz
 (see "Single-channel derivative").  Unless a figure names another source, it
-comes from run r19, in which all three levels passed sign-off.  The release
-run rebuilds all three from a fresh clone and is expected to repeat these
-figures exactly, because the flow is deterministic: r19's own fresh-clone
-rebuild gave the same final DEF checksums.  Figures on paths through an SRAM
-are estimates, because the SRAMs have typical timing views only.
+comes from run r19, in which all three levels passed sign-off.  Release
+2.0's release run (r20) rebuilt all three from a fresh clone of the release
+commit, repeated every sign-off figure and both final DEF checksums, passed
+``--release`` on each level and built and checked both hand-offs.  Figures
+on paths through an SRAM are estimates, because the SRAMs have typical
+timing views only.
 
 Releases 1.0 to 1.2 are rebuilt from commit 17477a9, whose copy of these
 notes describes their hand-off (Charmeuse-JSE releases, section "Building
@@ -209,8 +210,9 @@ and the black box in a small top of their own, joins every receive pin to
 its PHY pin and every outer-edge signal pin to a top pin, feeds both supplies
 from a met5 ring, and routes on met1 to met4.  On release 1.0's views, whose
 abstract releases 1.1 and 2.0 share, it ended with no router DRC violation
-and every pin and supply pin shape joined (run r08).  The trial on release
-2.0's own views is part of its release run.
+and every pin and supply pin shape joined (run r08).  On release 2.0's
+views (run r20) it joined all 480 signal pins of ``jse`` and all 344 of
+``jse_single``, and every supply pin shape, with no router DRC violation.
 
 Clocks
 ------
@@ -371,6 +373,12 @@ pessimistic (``reports/liberty.rpt``).  The models are at most 4.1 ps
 optimistic (hold of ``host_in_data[29]`` at ss) and 10.1 ps pessimistic
 (clock-to-output of ``host_in_ready`` at ss), with the same figures against
 both functional SDCs.
+
+The models time the inputs of a gate that carry one signal one by one, as
+sign-off's timer does.  A timer that times such inputs as switching together
+gets a faster path from ``host_in_valid`` into ``host_in_ready`` (85 ps at
+ss), and a model written that way had hold checks on ``host_in_valid`` up to
+91 ps above the block's port timing (run r20's record).
 
 Resets
 ------
@@ -1158,8 +1166,13 @@ Known limits
 * A band write while beats flow can fall on either side of a decimated
   sample, and BAND's coefficient reaches the band filter a cycle before its
   band event (W5 and W8 in the design review, interface, "Registers").
-* The host unit's payload count was restructured for 125 MHz without a
-  sequential proof.  The unit and locked testbenches cover it (run r19).
+* The host unit is proven equal to release 1.1's with the new response
+  queue on both sides (``make check-host-equivalence``).  The queue's
+  register slice itself rests on its unit testbench and the locked bench.
+* The timing models, like sign-off, time the inputs of a gate that carry
+  one signal one by one.  A timer that times them as switching together
+  makes the hold checks of ``host_in_valid`` up to 91 ps larger at ss than
+  the models give (hold is still met inside the block, +0.079 ns at ff).
 * Every figure that rests on the SRAM views (timing through an SRAM, the
   SRAMs' Liberty power, and so the total power, the supply current and the
   IR drop) is an estimate.

@@ -1,17 +1,18 @@
 Charmeuse-JSE releases
 ======================
 
-Charmeuse-JSE has three releases, each signed off by the ``signoff``
+Charmeuse-JSE has four releases, each signed off by the ``signoff``
 command with the specification's locked limits compared.  Release 1.0 is the
 two-channel block as it was first signed off.  Release 1.1 is release 1.0's
-routed layout with one functional ECO in the band filter, and the
-two-channel hand-off views are built from it.  Release 1.2 is the
-single-channel derivative ``jse-single``, which takes release 1.1's function
-to one channel in its own outline.  All three are built from commit
-17477a9, release 1.2's release commit, and the files and make targets that
-their sections name are that commit's.  Main has since moved on to release 2.0, a 125 MHz speed
-grade of the two-channel block, and carries release 1.1's function as its
-base.  The last section lists what stays open, with the reasons.
+routed layout with one functional ECO in the band filter.  Release 1.2 is
+the single-channel derivative ``jse-single``, which takes release 1.1's
+function to one channel in its own outline.  These three are built from
+commit 17477a9, release 1.2's release commit, and the files and make
+targets that their sections name are that commit's.  Release 2.0 is the
+125 MHz speed grade of the two-channel block with release 1.1's function,
+signed off at 125 and 100 MHz on one layout, and jse-single on the same
+RTL; it is built from main.  The last section lists what stays open, with
+the reasons.
 
 Release 1.0
 -----------
@@ -248,16 +249,17 @@ signoff/jse-eco1.toml --release`` (runs r09 and r13), and their hand-offs
 are built by ``make handoff`` and ``make eco1-handoff`` (runs r13 and r16),
 after ``make signoff`` in the same checkout.
 
-Main: release 2.0 at 125 MHz
-----------------------------
+Release 2.0
+-----------
 
 Release 2.0 closes the two-channel block at 125 MHz in the same outline,
 with the same pins and abstract, and signs one final database off as level
 ``jse-fast`` (core clock at 8 ns) and as level ``jse`` (100 MHz).
 jse-single is built from the same RTL with its own top and stays at
-100 MHz.  Its first step, run r18, folded release 1.1 into main, made the
-bench run at the period that it is given and added level ``jse-fast``, and
-changed no timing and no function.  The speed work is run r19:
+100 MHz.  It carries release 1.1's function.  Its first step, run r18,
+folded release 1.1 into main, made the bench run at the period that it is
+given and added level ``jse-fast``, and changed no timing and no function.
+The speed work is run r19:
 
 * The bench, its cases and the SRAM models were locked and did not change.
 * jse is synthesized and laid out with the core clock at 8 ns.  Judged
@@ -267,7 +269,10 @@ changed no timing and no function.  The speed work is run r19:
 * The host's response stream ends in a register slice, and
   ``host_in_valid`` and ``host_out_ready`` only choose between next values
   that registers hold (design review, G3).  The payload count and the
-  response data registers were restructured for the same paths.
+  response data registers were restructured for the same paths.  The host
+  unit is proven equal to release 1.1's with the new response queue on both
+  sides (``make check-host-equivalence``); the queue itself rests on its
+  unit testbench and the locked bench.
 * The clock tree is built to a 250 ps clock-path slew limit that the
   constraints set and the own check reads at every tree pin, corner and
   mode, which took the tree from 7.8 to about 6 ns; the 48 host capture
@@ -279,32 +284,117 @@ changed no timing and no function.  The speed work is run r19:
   antenna fault left, and hold repair keeps to clkdlybuf4s50_1.
 * The abstract is checked against release 1.1's (release 1.2's for
   jse-single).
+* The hand-off holds a functional SDC for each grade, named with its period
+  (``jse_func_8ns.sdc``, ``jse_func_10ns.sdc``, ``jse_single_func_10ns.sdc``),
+  each checked against its level's sign-off run, and the IR reports of both
+  grades.  The timing models time gate inputs that carry one signal one by
+  one, as sign-off's timer does.
 
-In run r19 jse-fast passed at 8 ns with setup +0.141 ns and hold +0.105 ns
-at ss, 292.2 mW and 0.98% of IR drop; jse passed on the same database at
-10 ns with setup +1.359 ns, 259.2 mW and 0.88%; jse-single passed at 10 ns
-with setup +0.884 ns, hold +0.082 ns, 135.9 mW and 0.70% of IR drop.  Release 2.0 is not
-released yet: its release run, hand-off views and abutment trial follow.
+Release 2.0 is commit 1a02033.  A fresh clone of it with the locked
+limits beside it and an empty HOME ran the release (run r20): ``make signoff`` rebuilt both layouts and signed off jse-fast,
+jse and jse-single (SIGNOFF PASS, 30 checks each, the record among them)
+with the own checks of both layouts passing, in 76 minutes; ``signoff run
+--release`` then ended in SIGNOFF PASS with nothing open on each of the
+three levels; and ``make handoff abutment-trial`` and ``make CONFIG=single
+handoff abutment-trial`` built every hand-off view and passed their checks
+and the abutment trials.  Every figure and both final DEF checksums equal
+run r19's.  The figures, from run r20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - jse-fast, 125 MHz
+     - jse, 100 MHz
+     - jse-single, 100 MHz
+   * - setup slack at ss (ns)
+     - +0.141 at 8 ns
+     - +1.359 at 10 ns
+     - +0.884 at 10 ns
+   * - hold slack (ns)
+     - +0.105
+     - +0.105
+     - +0.082
+   * - power, IR drop ``VPWR`` / ``VGND``
+     - 292.2 mW, 0.98% / 0.89%
+     - 259.2 mW, 0.88% / 0.75%
+     - 135.9 mW, 0.65% / 0.70%
+   * - segment cycles, dropped beats
+     - 1,621, 0
+     - 1,621, 0
+     - 1,621, 0
+   * - synthesized cells
+     - 59,833
+     - 59,833
+     - 28,444
+   * - worst clock tree pin at ss (own check, limit 250 ps)
+     - 249.8 ps
+     - 249.8 ps
+     - 240.2 ps
+   * - final DEF, SHA-256
+     - 16492899...
+     - 16492899...
+     - 7c8cf3e9...
+
+Against release 1.1 (run r13) jse at 100 MHz has +0.879 ns more setup
+slack and 7.6 mW less power (the shallower tree), the same hold slack
+within 17 ps and the same IR drop within 0.01 points; jse-single against
+release 1.2 has +0.578 ns more setup slack and 2.6 mW less power.  The
+Charmeuse-JSE integration notes, section "Changes from releases 1.1 and
+1.2", list what chip integration sees change.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Run r20 did the following from a fresh clone of 1a02033, with the
+specification's locked limits beside the clone and an empty HOME::
+
+    git checkout 1a02033
+    make signoff                                       # all three levels, 76 minutes
+    signoff run signoff/jse-fast.toml --release --out build/signoff/release_jse-fast
+    signoff run signoff/jse.toml --release --out build/signoff/release_jse
+    signoff run signoff/jse-single.toml --release --out build/signoff/release_single
+    make handoff abutment-trial                        # jse, both grades
+    make CONFIG=single handoff abutment-trial          # jse-single
+
+The hand-offs take the sign-off runs that ``make signoff`` leaves in
+build/signoff/jse, build/signoff/jse-fast and build/signoff/single.  Later
+commits of main add records and documents and the host unit's
+equivalence check, and change no file that the layouts or the hand-offs
+are built from.
 
 Open items
 ----------
 
 No sign-off item is open: jse-fast, jse and jse-single pass their whole
-sign-off with no pending list (run r19), as releases 1.0 to 1.2 did.  Each
-item below stays open for the reason given, in the configurations named
-("all" means releases 1.0 to 1.2 and main's jse and jse-single).  The
+sign-off and ``--release`` with no pending list (run r20), as releases 1.0
+to 1.2 did.  Each item below stays open for the reason given, in the
+configurations named ("all" means releases 1.0 to 2.0).  The
 Charmeuse-JSE design review gives W8 and G1 to G4 in full, and the runs'
 records give the figures.
 
-* The speed grade's margins (main): jse-fast passes with setup +0.141 ns
-  and hold +0.105 ns at 8 ns, and the worst clock tree pin at ss is 249.8 ps
-  against the 250 ps limit.  The core tree's depth, which sets what the port
-  paths lose to the derates, moved between 5.2 and 6.4 ns between layouts
-  of the same RTL, so a change anywhere in the layout can move the host
-  port paths by about 0.1 ns (run r19).
-* The host unit's payload count was changed without a sequential proof
-  (main): a bounded check timed out, and the unit and locked benches are
-  what cover it (run r19).
+* The speed grade's margins (release 2.0): jse-fast passes with setup +0.141
+  ns and hold +0.105 ns at 8 ns, and the worst clock tree pin at ss is 249.8
+  ps against the 250 ps limit.  The core tree's depth, which sets what the
+  port paths lose to the derates, moved between 5.2 and 6.4 ns between layouts
+  of the same RTL, so a change anywhere in the layout can move the host port
+  paths by about 0.1 ns (run r19).
+* Gate inputs that switch together (release 2.0): sign-off's timer times the
+  inputs of a gate that carry one signal one by one, and so do the hand-off's
+  timing models.  The layout tool times them as switching together, which
+  makes the o22ai on ``host_in_valid``'s path into ``host_in_ready`` 85 ps
+  faster at ss.  Timed so by the layout tool on the hand-off parasitics at ff,
+  that hold check keeps +0.079 ns (sign-off: +0.114 ns) and no other endpoint
+  comes under +0.10 ns, so hold is met either way.  A chip timed with the
+  switching-together adjustment sees the block's hold checks on
+  ``host_in_valid`` up to 91 ps larger than the models give.
+* The response queue's register slice (release 2.0) is not proven equal to
+  release 1.1's queue: its registers differ (a skid register and a pop that no
+  longer waits for ``host_out_ready``), so the induction over signals of the
+  same name cannot pair them, and no port-level sequential proof was tried.
+  Its unit testbench and the locked bench cover it.  The host unit around it
+  is proven equal to release 1.1's, with the new queue on both sides (``make
+  check-host-equivalence``).
 * The full-rate streams that drift 2 ps a period against the core try the
   receive crossing at every phase, but no fault was found that they catch
   and a fixed phase misses: an RTL copy whose FIFO sees the read pointer
@@ -327,12 +417,18 @@ records give the figures.
   covered by the model's self-checks).  The bench checks no STATUS F or V
   bit (F is 0 in every case) and reaches no raster or accumulator saturation
   and no full response buffer.
-* Mutants that no run can see: three in each two-channel release and in
-  main's jse and jse-fast (runs r18 and r19), two lost resets on flops that
-  the reset clears again within its first clock edge and one equivalent
-  status decode (run r07's record); three in main's jse-single (run r19;
-  four in release 1.2, run r15's record), of the same kinds.  The bench is
-  locked, so they stay listed.
+* Surviving mutants (all): three in each two-channel release and in
+  release 2.0's jse and jse-fast (runs r18 to r20), two lost resets on flops
+  that the reset clears again within its first clock edge and one equivalent
+  status decode (run r07's record).  Three in release 2.0's jse-single (runs
+  r19 and r20; four in release 1.2, run r15's record): a lost reset of the
+  same kind, the interpolator's gate enable without ``wander_valid`` (run
+  r15's record), and mutant 98, ``host_in_ready``'s next value on a taken
+  word chosen as if the payload came straight from decode.  The locked bench
+  does not catch mutant 98; the host unit testbench does, and ``make
+  test-unit`` runs it on a copy with that defect
+  (tests/cases/host_ready_decode_inverted.patch).  The bench is locked, so
+  all of them stay listed.
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
   check settles about 520 of its compare points in jse by 20,000 random
   cycles rather than by proof (517 of 63,463 in r18, 520 of 20,907
@@ -346,8 +442,7 @@ records give the figures.
 * The PHY black box (all) stands in for the PHY's abstract: no supply
   pins, a full obstruction.  The abutment trial routes it against each
   configuration's views but runs no DRC or LVS on a merged GDS and no timing
-  across the boundary.  Release 2.0's hand-off views and abutment trial are
-  not made yet.
+  across the boundary.
 * Clock slew at ss and D1 (releases 1.0 to 1.2): those releases keep their
   trees and chains, with no clock-path slew limit (232.7 ps at ss in
   releases 1.0 and 1.1, 227.1 ps in jse-single) and bus synchronizers'

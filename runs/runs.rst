@@ -207,3 +207,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r20 release 2.0, fresh clone
+     - 1a02033
+     - make signoff: jse-fast, jse and jse-single SIGNOFF PASS each (30 checks), own checks; --release SIGNOFF PASS on each level; hand-offs of both grades and jse-single with their checks; abutment trials
+     - +0.141 (jse-fast, 8 ns), +1.359 (jse), +0.884
+     - 0
+     - +0.105, +0.105, +0.082
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886
