@@ -172,10 +172,12 @@ Not run
 * Releases 1.0 to 1.2, rebuilt from 17477a9 in run r17.
 * The hand-off checks' failure runs (``make test-handoff-checks``), the
   abutment trial's (``make test-abutment-trial``) and the host unit's
-  equivalence in the release clone: the first ran on run r19's final
-  databases in the working build, for jse and jse-single, with the release
-  commit's scripts; the host check (commit 7285eb1) ran in the working build
-  and in CI.
+  equivalence check in the release clone.  They ran in the working build,
+  for jse and jse-single, on run r19's final databases and their views,
+  which equal the clone's: the SDC check failed with each listed line taken
+  out, the model check on a moved arc, and the abutment trial on a moved
+  and a dropped PHY pin.  The host check (commit 7285eb1) ran in the working
+  build and in CI.
 * ``make ci`` in the release clone; CI ran from fresh clones of its own
   (below).
 * Sign-off's DRC notes that density was not checked, as in earlier runs.
