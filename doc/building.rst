@@ -40,12 +40,10 @@ installs what it uses and passes with an empty HOME.
   the 8 ns constraints on jse's placed database, and setup and hold at 8 ns
   on jse's final database (``make ci-fast``).
 
-``.ci/run`` passed in 32 minutes 39 seconds from a fresh clone of commit
-ab5f314 with an empty HOME, beside a ``make signoff`` on the same machine
-(run r19's record, section "CI trial"); alone it took 24 minutes 43
-seconds in run r18, before the own checks' failure runs and jse-fast's
-slack joined it.  Left
-out of CI for time, and run by ``make signoff``: the whole sign-offs,
+``.ci/run`` passed in 31 minutes 2 seconds from a fresh clone of commit
+1d7608e with an empty HOME, alone on the machine (run r20's record,
+section "CI"), a minute over the 30-minute aim; beside the release run it
+took 31 to 34 minutes.  Left out of CI for time, and run by ``make signoff``: the whole sign-offs,
 jse-single's layout sign-off beyond the early run, its own checks and the
 hand-offs.
 

@@ -189,5 +189,7 @@ CI
 release run, on the same 15 cores: of 1a02033 in 31 min 31 s (exit 0),
 beside ``make signoff``, and of 7285eb1, which adds the host unit's
 equivalence check to ``make ci``, in 33 min 47 s (exit 0), beside the
-``--release`` runs.  Both are longer than CI alone would take (r18's,
-alone, was 24 min 43 s).
+``--release`` runs.  After the release run, a fresh clone of 1d7608e,
+which adds the host unit testbench's run on mutant 98, ran ``.ci/run``
+alone on the machine in 31 min 2 s (exit 0), a minute over the 30-minute
+aim (r18's CI, alone and with fewer steps, took 24 min 43 s).

@@ -74,10 +74,11 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 - Model and bench gaps: events while beats flow, STATUS F and V, saturation, a full response buffer.
 - Surviving mutants, three a level; jse-single's mutant 98 is caught by the host unit testbench, not by the locked bench. About 520 (jse) and 260 (jse-single) compare points settled by random simulation.
 - SRAM timing and power are estimates; the PHY black box has no supplies; the abutment trial runs no merged DRC, LVS or timing.
+- CI takes 31 minutes alone, a minute over its 30-minute aim.
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`; 33 minutes from a fresh clone in run r20, beside the release run).
+The test command is `make ci` (CI runs it through `.ci/run`; 31 minutes alone from a fresh clone in run r20).
 `make signoff` rebuilds jse and jse-single from the sources and runs the
 whole sign-off of jse, jse-fast and jse-single and the own checks of both
 layouts (76 minutes in run r20; a whole sign-off used about 18 GB). `make handoff`
