@@ -2,12 +2,13 @@ Run r20: release 2.0
 ====================
 
 Release 2.0 is commit 1a02033.  Against run r19's commit (96d1ea2) it adds
-the hand-off of both grades and no change to the RTL, the constraints, the
-layout stages or the sign-off configurations: a functional SDC for each
-grade named with its period, each checked against its level's sign-off run,
-the IR reports of both grades in the hand-off, and the timing models written
-with gate inputs that carry one signal timed one by one, as sign-off's timer
-does.
+the hand-off of both grades: a functional SDC for each grade named with its
+period, each checked against its level's sign-off run, the IR reports of
+both grades in the hand-off, and the timing models written with gate inputs
+that carry one signal timed one by one, as sign-off's timer does.  The RTL,
+the constraints and the sign-off configurations did not change.  The layout
+settings gained only the hook procedure for the models, which no layout
+stage calls, and both layouts rebuilt to run r19's final DEFs.
 
 Hand-off models
 ---------------
