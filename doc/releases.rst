@@ -359,9 +359,10 @@ specification's locked limits beside the clone and an empty HOME::
 
 The hand-offs take the sign-off runs that ``make signoff`` leaves in
 build/signoff/jse, build/signoff/jse-fast and build/signoff/single.  Later
-commits of main add records and documents and the host unit's
-equivalence check, and change no file that the layouts or the hand-offs
-are built from.
+commits of main add records, documents, the host unit's equivalence check
+and a unit testbench failure run, and change no RTL, constraint, flow
+script, setting or sign-off configuration and no make rule of the layouts
+or hand-offs.
 
 Open items
 ----------
