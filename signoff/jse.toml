@@ -86,3 +86,9 @@ reason = "the receive reset is released through a reset synchronizer in rx1_clk 
 scheme = "reset"
 from = ["u_channel0.u_rx_reset.u_restart_sync.stage2_q", "g_channel1.u_channel1.u_rx_reset.u_restart_sync.stage2_q"]
 reason = "the core side's view of the receive reset returns to the receive clock through a synchronizer and holds the FIFO write side in reset"
+
+# Power on the locked bench's workload at 10 ns, the target of release 2.1.
+# Release 2.0 drew 259.2 mW here (run r20).
+[[goal]]
+figure = "power_mw"
+max = 215
