@@ -8,7 +8,7 @@ abutment-trial`` and ``make test-abutment-trial`` (about a second each),
 and ``make handoff IR_DIR=build/empty_ir``.  The final DEF had the same
 checksum as the one built in another checkout from the same inputs.
 
-Before this milestone the hand-off held one SDC, the functional mode as the
+Before this run the hand-off held one SDC, the functional mode as the
 flow wrote it after the tree, with ``scan_en`` free, a driving cell naming
 the slow library (so it did not load at ff), and the flow's own parasitics,
 on which single endpoints timed up to 0.37 ns away from sign-off.  The
