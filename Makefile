@@ -188,7 +188,8 @@ own-checks: $(OWN_CHECKS)
 .PHONY: test-own-checks
 test-own-checks: test-scan-chains test-clock-checks test-abstract
 
-ci: model-test ci-function unit test-unit check-host-equivalence test-host-equivalence wander-latency test-wander-latency \
+ci: model-test ci-function unit test-unit check-host-equivalence test-host-equivalence check-sram-wrappers test-sram-wrappers \
+    wander-latency test-wander-latency \
     ci-layout own-checks test-own-checks bench-single ci-single ci-fast
 
 # The host unit against release 1.1's (HOST_BASE), both with the current
@@ -208,6 +209,23 @@ test-host-equivalence:
 	patch -s build/host_equivalence/patched.sv tests/cases/host_equivalence/count_keeps_taken_word.patch
 	$(call expect_failure,$(HOST_EQUIVALENCE) build/host_equivalence/patched.sv build/host_equivalence/patched,13 signals unproven against $(HOST_BASE))
 	$(call expect_failure,$(HOST_EQUIVALENCE) build/host_equivalence/missing.sv build/host_equivalence/missing,missing.sv: no such file)
+
+# Each SRAM wrapper against release 2.0's (SRAM_BASE), with its macro cut
+# out at the pins: equal read data, and every active macro edge of the old
+# wrapper reaches the new macro with the same request. It must fail on a
+# port 0 gate without its edge after a run of writes.
+SRAM_BASE := 1a02033
+SRAM_WRAPPER_PROOF = sh scripts/sram_wrapper_proof.sh $(SRAM_BASE)
+.PHONY: check-sram-wrappers test-sram-wrappers
+check-sram-wrappers:
+	$(SRAM_WRAPPER_PROOF) rtl/jse_sram_256x32.sv build/sram_wrapper_proof/256x32
+	$(SRAM_WRAPPER_PROOF) rtl/jse_sram_512x32.sv build/sram_wrapper_proof/512x32
+
+test-sram-wrappers:
+	mkdir -p build/sram_wrapper_proof
+	cp rtl/jse_sram_256x32.sv build/sram_wrapper_proof/patched.sv
+	patch -s build/sram_wrapper_proof/patched.sv tests/cases/sram_wrapper_proof/no_extra_edge.patch
+	$(call expect_failure,$(SRAM_WRAPPER_PROOF) build/sram_wrapper_proof/patched.sv build/sram_wrapper_proof/patched,the wrappers differ)
 
 # Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
 # the specification's 45 cycles. The check must fail with the limit set

@@ -12,18 +12,71 @@ module jse_sram_512x32 (
 
     // Launch registers beside the macro
     logic        write_en_q;
-    logic [8:0]  write_addr_q;
-    logic [31:0] write_data_q;
+    logic        write_en_d;
     logic        read_en_q;
-    logic [8:0]  read_addr_q;
 
     always_ff @(posedge clk) begin
         write_en_q <= write_en;
+        write_en_d <= write_en_q;
+        read_en_q <= read_en;
+    end
+
+    // Write request, held between writes
+    logic        write_launch_clk;
+    logic [8:0]  write_addr_q;
+    logic [31:0] write_data_q;
+
+    jse_clock_gate u_write_launch_gate (
+        .clk       (clk),
+        .enable    (write_en),
+        .scan_en   (scan_en),
+        .gated_clk (write_launch_clk)
+    );
+
+    always_ff @(posedge write_launch_clk) begin
         write_addr_q <= write_addr;
         write_data_q <= write_data;
-        read_en_q <= read_en;
+    end
+
+    // Read request, held between reads
+    logic        read_launch_clk;
+    logic [8:0]  read_addr_q;
+
+    jse_clock_gate u_read_launch_gate (
+        .clk       (clk),
+        .enable    (read_en),
+        .scan_en   (scan_en),
+        .gated_clk (read_launch_clk)
+    );
+
+    always_ff @(posedge read_launch_clk) begin
         read_addr_q <= read_addr;
     end
+
+    // Macro clock gates
+    logic        write_clock_enable;
+    logic        write_clk;
+    logic        read_clk;
+
+    // Port 0 takes one more edge after every run of writes, at which the
+    // macro samples an inactive chip select. Without it the macro keeps the
+    // last write's select and address, and a later read of that word is a
+    // read-write collision.
+    assign write_clock_enable = write_en_q | write_en_d;
+
+    jse_clock_gate u_write_clock_gate (
+        .clk       (clk),
+        .enable    (write_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    jse_clock_gate u_read_clock_gate (
+        .clk       (clk),
+        .enable    (read_en_q),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
 
     // Macro
     logic        write_csb;
@@ -34,14 +87,14 @@ module jse_sram_512x32 (
     assign read_csb = ~read_en_q | scan_en;
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (write_clk),
         .csb0   (write_csb),
         .web0   (1'b0),
         .wmask0 (4'hf),
         .addr0  (write_addr_q),
         .din0   (write_data_q),
         .dout0  (),
-        .clk1   (clk),
+        .clk1   (read_clk),
         .csb1   (read_csb),
         .addr1  (read_addr_q),
         .dout1  (macro_dout1)
