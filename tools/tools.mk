@@ -8,6 +8,8 @@ EQUIV ?= eqcheck
 # The simulator's compiler that takes Verilator's options, for the benches
 # that the project runs itself
 SIM_VERILATE ?= $(SIM) verilate
+# The simulator's own four-state run, compiled and run in one call
+SIM_RUN ?= $(SIM) sim
 
 # $(call synth_run,FILE_LIST,OUT_DIR)
 define synth_run
