@@ -150,7 +150,7 @@ OWN_CHECKS := check-cells check-floorplan check-scan check-xcheck check-equiv ch
 model-test:
 	$(PYTHON) model/test_model.py
 
-UNIT_ENV = SIM_VERILATE="$(SIM_VERILATE)"
+UNIT_ENV = SIM_VERILATE="$(SIM_VERILATE)" SIM_RUN="$(SIM_RUN)"
 unit:
 	$(UNIT_ENV) sh tests/unit/run_filter.sh
 	$(UNIT_ENV) WORK=$(CURDIR)/build/unit/filter_bad sh tests/unit/run_filter.sh --bad
@@ -158,6 +158,7 @@ unit:
 	$(UNIT_ENV) sh tests/unit/run_averager.sh
 	$(UNIT_ENV) sh tests/unit/run_host.sh
 	$(UNIT_ENV) sh tests/unit/run_response.sh
+	$(UNIT_ENV) sh tests/unit/run_sram.sh
 
 # Each unit testbench must fail on its unit patched with the defect in
 # tests/cases
@@ -168,6 +169,8 @@ test-unit:
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/host_bad sh tests/unit/run_host.sh --bad,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/host_ready_bad sh tests/unit/run_host.sh --bad tests/cases/host_ready_decode_inverted.patch,BENCH FAIL)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/response_bad sh tests/unit/run_response.sh --bad,BENCH FAIL)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_open_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_gate_always_open.patch,rising edges)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_edge_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_no_extra_edge.patch,has unknown bits)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)ci_function
