@@ -136,6 +136,7 @@ clean-jse:
 
 FORCE:
 include flow/backend.mk
+include flow/power.mk
 
 # Verification and sign-off
 SIGNOFF ?= signoff

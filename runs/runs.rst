@@ -216,3 +216,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r21 power baseline of release 2.0 (run r20's sign-off folders)
+     - 1a02033
+     - power by class and unit at 8 and 10 ns and jse-single's: 292.2, 259.2 and 135.9 mW, of which SRAM clock pins 79.8, 63.8 and 31.9; clk tree 19 to 22 levels, 6.07 ns at ss
+     - as r20
+     - 0
+     - as r20
+     - 0
+     - as r20
+     - L 5.727, 5.727, 2.886

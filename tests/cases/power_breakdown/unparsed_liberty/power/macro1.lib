@@ -1,0 +1,51 @@
+library (case_sram_small_lib) {
+    time_unit : "1ns" ;
+    voltage_unit : "1V" ;
+    current_unit : "1mA" ;
+    leakage_power_unit : "1mW" ;
+    capacitive_load_unit(1, pF) ;
+    cell (case_sram_small) {
+        memory () {
+            type : ram ;
+            address_width : 8 ;
+            word_width : 32 ;
+        }
+        cell_leakage_power : 0.005 ;
+        pin(clk0) {
+            clock : true ;
+            direction : input ;
+            capacitance : 0.007 ;
+            internal_power() {
+                when : "!csb0" ;
+                rise_power(scalar) {
+                    values("five") ;
+                }
+                fall_power(scalar) {
+                    values("5.0") ;
+                }
+            }
+            internal_power() {
+                when : "csb0" ;
+                rise_power(scalar) {
+                    values("5.0") ;
+                }
+                fall_power(scalar) {
+                    values("5.0") ;
+                }
+            }
+        }
+        pin(clk1) {
+            clock : true ;
+            direction : input ;
+            capacitance : 0.007 ;
+            internal_power() {
+                rise_power(scalar) {
+                    values("5.0") ;
+                }
+                fall_power(scalar) {
+                    values("5.0") ;
+                }
+            }
+        }
+    }
+}
