@@ -33,7 +33,7 @@ $(BUILD_DIR)/$(2)/$(DESIGN).odb: $(BUILD_DIR)/$(2)/inputs.sha256 $(BUILD_DIR)/$(
 	$$(CHECK_CELLS) --quiet $(BUILD_DIR)/$(2)/$(DESIGN).def
 endef
 
-$(eval $(call backend_stage,cts,cts,detail_place))
+$(eval $(call backend_stage,cts,cts,detail_place,flow/clock_trunk.tcl))
 $(eval $(call backend_stage,route,route,cts))
 # The ECO stage works on the routed layout, and fill and the hand-off files
 # of the final stage come from its database.

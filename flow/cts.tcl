@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings_backend.tcl
+source flow/clock_trunk.tcl
 set_thread_count $backend_threads
 load_stage_corners detail_place
 
@@ -55,29 +56,306 @@ detailed_placement
 # SRAM clock pins off the tree
 # Each SRAM clock pin must see about the registers' mean arrival, which the
 # tree builder does not aim for at macro pins. The pins leave the net here
-# and join the nearest leaf of the register tree once it stands.
+# and join the nearest leaf of the register tree once it stands. A pin
+# driven by a clock gate of its own stays: the gate stands beside the pin,
+# and the builder balances the gate's branch against the registers like any
+# gated branch. Taking the gate's clock pin off the tree instead, to hang
+# it a stage above the nearest leaf, overloaded the upper tree nets that
+# several such gates shared.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![string match clk* [[$iterm getMTerm] getName]]} continue
+        set drivers [lmap pin [$net getITerms] { if {![$pin isOutputSignal]} continue { $pin getInst } }]
+        if {[llength $drivers] == 1 && [is_clock_gate [lindex $drivers 0]] && [llength [loads_of $net]] == 1} continue
         lappend macro_clock_pins [list $iterm [$net getName]]
         $iterm disconnect
     }
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 
-# Trees
-# The trunks aim below the SDC's clock-path limit and the leaves at the
-# tighter register slew. A 150 ps aim on every tree net gave a tree 31
-# levels and 7.8 ns deep at ss, where 250 ps gave 18 levels and 5.0 to 6.2
-# ns, but 289 ps on extracted wires. The aim set here is gone once the SDC
-# is read again.
+# Regions and taps
+# Every sink on the clk net goes to a tap of its region, a large buffer at
+# the middle of its sinks. A region wider than the tap span is split, so
+# that no local tree has to cross more than that. A gate that clocks more
+# registers than clock_gate_tap_sinks is fed from the trunk as a tap of its
+# own. Its tree is far deeper than the rest of its region's, and balancing
+# it inside the region would delay every other register there by the
+# difference.
+set clock_net [[$block findBTerm clk] getNet]
+set trunk_macros [layout_macros $block]
+set bounds [clock_region_bounds [layout_outline $block] $trunk_macros]
+puts "cts: clock regions [dict map {key value} $bounds { format %.1f $value }]"
+set trunk_cells {}
+set taps [dict create]
+set tap_regions [dict create]
+set members [dict create]
+foreach iterm [loads_of $clock_net] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set region [clock_region $bounds $x $y]
+    if {[is_clock_gate $inst] && [llength [tree_sinks [output_net $inst]]] > $clock_gate_tap_sinks} {
+        $iterm disconnect
+        dict set taps [$inst getName] $inst
+        dict set tap_regions [$inst getName] $region
+        puts [format "cts: tap %-60s %-12s %5d sinks" [$inst getName] $region [llength [tree_sinks [output_net $inst]]]]
+        continue
+    }
+    dict lappend members $region [list $x $y $iterm]
+}
+set groups {}
+dict for {region sinks} $members {
+    foreach group [split_sinks $sinks $clock_tap_span $clock_tap_least] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        lappend groups [list $region $x $y $group]
+    }
+}
+# A region with fewer sinks than clock_tap_least joins the nearest tap,
+# since a tap of its own would take a trunk branch and its delay buffers
+# for a handful of registers.
+set large [lmap entry $groups { if {[llength [lindex $entry 3]] < $clock_tap_least} continue { set entry } }]
+if {[llength $large] == 0} {
+    set large $groups
+}
+foreach entry $groups {
+    lassign $entry region x y group
+    if {[llength $group] >= $clock_tap_least || $entry in $large} continue
+    set nearest 0
+    set nearest_distance 1e12
+    set index 0
+    foreach other $large {
+        set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+        incr index
+    }
+    lset large $nearest 3 [concat [lindex $large $nearest 3] $group]
+}
+set parts [dict create]
+foreach entry $large {
+    lassign $entry region x y group
+    dict incr parts $region
+    set name clock_tap_${region}_[dict get $parts $region]
+    set net [trunk_cell $block $clock_tap_buffer $name $x $y NULL]
+    foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set taps $name [$block findInst $name]
+    dict set tap_regions $name $region
+    puts [format "cts: tap %-60s %-12s %5d sinks" $name $region [llength $group]]
+}
+detailed_placement
+
+# Local trees
+# While the builder runs, each tap drives a clock of its own and its input
+# is open, so that the tree below every tap is built and balanced alone,
+# gated branches included. The trunks aim below the SDC's clock-path limit
+# and the leaves at the tighter register slew. A 150 ps aim on every tree
+# net gave a tree 31 levels and 7.8 ns deep at ss, where 250 ps gave 18
+# levels and 5.0 to 6.2 ns, but 289 ps on extracted wires. The aim set here
+# is gone once the SDC is read again.
+set clock_period [get_property [get_clocks clk] period]
+set index 0
+dict for {name tap} $taps {
+    create_clock -name clock_tap_[incr index] -period $clock_period \
+        [get_pins [$tap getName]/[[[lindex [tap_pins $tap] 1] getMTerm] getName]]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_transition -clock_path $clock_trunk_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
     {*}[hook_tree_options]
+delete_clock [get_clocks clock_tap_*]
+
+# The builder puts a root buffer of its own behind each tap. A region's tap
+# takes over that buffer's loads, which saves a stage.
+dict for {name tap} $taps {
+    if {[is_clock_gate $tap]} continue
+    set tap_net [output_net $tap]
+    set loads [loads_of $tap_net]
+    if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} continue
+    set root [[lindex $loads 0] getInst]
+    set root_net [output_net $root]
+    foreach iterm [loads_of $root_net] {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+}
+
+# Trunk
+# The root buffer stays at the clk pin. The trunk runs from it down to a
+# corridor along the strip above the notch and along that corridor, with
+# buffers evenly spaced at most the trunk spacing apart (half of it behind
+# the root, a smaller cell). At each tap's x a branch leaves the corridor.
+# A tap within a quarter of the spacing of the corridor hangs on it, and
+# any other branch starts with a buffer of its own on the corridor, so that
+# the corridor's nets carry little more than their own wire.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set corridor_y [dict get $bounds corridor_y]
+set branches {}
+dict for {name tap} $taps {
+    lassign [$tap getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    lappend branches [list [expr {abs($root_y - $corridor_y) + $root_x - $x}] $x $y $name]
+}
+set branches [lsort -real -index 0 $branches]
+set spine [list [list $root_x $root_y] [list $root_x $corridor_y] [list [lindex $branches end 1] $corridor_y]]
+set length [path_length $spine]
+set first [expr {$clock_trunk_spacing / 2}]
+set count [expr {$length > $first ? int(ceil(($length - $first) / $clock_trunk_spacing)) : 0}]
+set spine_nets [list [list 0.0 [trunk_cell $block $clock_root_buffer clock_root $root_x $root_y $clock_net]]]
+for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$first + ($length - $first) * $index / $count}]
+    lappend spine_nets [list $along [trunk_cell $block $clock_trunk_buffer clock_trunk_[expr {$index + 1}] \
+        {*}[path_point $spine $along] [lindex $spine_nets end 1]]]
+}
+set node 0
+set feeds [dict create]
+foreach branch $branches {
+    lassign $branch along x y name
+    foreach spine_net $spine_nets {
+        if {[lindex $spine_net 0] <= $along} {
+            set net [lindex $spine_net 1]
+        }
+    }
+    set input [lindex [tap_pins [dict get $taps $name]] 0]
+    if {abs($y - $corridor_y) <= $clock_trunk_spacing / 4} {
+        $input connect $net
+        dict lappend feeds [$net getName] [list $name $input $x]
+        continue
+    }
+    set branch_name clock_branch_[incr node]
+    set branch_net [trunk_cell $block $clock_branch_buffer $branch_name $x $corridor_y $net]
+    $input connect [trunk_chain $block $branch_net [list [list $x $corridor_y] [list $x $y]] \
+        $clock_trunk_spacing $branch_name]
+    dict lappend feeds [$net getName] [list $name [[$block findInst $branch_name] findITerm A] $x]
+}
+detailed_placement
+
+# Tap delays
+# The latest tap without delay buffers sets the target, and every earlier
+# one gets delay buffers in front of it until its mean register arrival at
+# ss is within the tolerance of the target. A buffer goes in only where it
+# brings the tap closer to the target.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Taps fed from one trunk net that need at least two delay buffers share
+# the delay that all of them need, in a chain between that net and their
+# branches, so that neighbouring registers under different taps share most
+# of their clock path. With a chain of their own each, the pocket's delay
+# line groups and the host corner left 2,542 hold checks within the repair
+# margin, three times as many as the tree of release 2.0, and with the
+# shared chains 1,162.
+estimate_parasitics -placement
+set arrivals [dict map {name tap} $taps { tap_arrival $tap }]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set pads [dict create]
+set last_pads [dict create]
+set pad_cells [dict create]
+set group 0
+dict for {net_name members} $feeds {
+    set members [lmap member $members {
+        if {$target - [dict get $arrivals [lindex $member 0]] < 2 * $clock_pad_estimate} continue
+        set member
+    }]
+    if {[llength $members] < 2} continue
+    set shared [tcl::mathfunc::min {*}[lmap member $members { expr {$target - [dict get $arrivals [lindex $member 0]]} }]]
+    set count [expr {int($shared / $clock_pad_estimate) - 1}]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    set net [$block findNet $net_name]
+    incr group
+    for {set index 1} {$index <= $count} {incr index} {
+        set net [trunk_cell $block $clock_trunk_buffer clock_shared_${group}_$index $x $corridor_y $net]
+    }
+    foreach member $members {
+        set input [lindex $member 1]
+        $input disconnect
+        $input connect $net
+        dict set pads [lindex $member 0] 0
+    }
+    puts "cts: [llength $members] taps share $count delay buffers"
+}
+detailed_placement
+set pad_delay $clock_pad_estimate
+set added 0
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict map {name tap} $taps { tap_arrival $tap }]
+    set target [tcl::mathfunc::max {*}[dict values [dict filter $arrivals script {name arrival} { expr {![dict exists $pads $name]} }]]]
+    set added 0
+    dict for {name tap} $taps {
+        set early [expr {$target - [dict get $arrivals $name]}]
+        if {$early < $clock_region_tolerance || $early < $pad_delay / 2.0} continue
+        set input [lindex [tap_pins $tap] 0]
+        set net [$input getNet]
+        $input disconnect
+        lassign [$tap getLocation] x y
+        dict incr pads $name
+        set pad_name clock_pad_[string map {/ _ . _ [ _ ] _ \\ {}} $name]_[dict get $pads $name]
+        $input connect [trunk_cell $block $clock_pad_buffer $pad_name \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
+        dict set last_pads $name $pad_name
+        dict lappend pad_cells $name $pad_name
+        incr added
+    }
+    puts "cts: round $round, target [format %.3f $target] ns, [join [dict map {name arrival} $arrivals { format %.3f $arrival }]], $added delay buffers"
+    if {$added == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+    set pad_delay [tcl::mathfunc::min {*}[lmap {name pad_name} $last_pads {
+        set pad [$block findInst $pad_name]
+        expr {[pin_arrival [$pad findITerm X]] - [pin_arrival [$pad findITerm A]]}
+    }]]
+}
+if {$added} {
+    error "cts: the taps are still apart after $clock_pad_rounds rounds of delay buffers"
+}
+
+# A tap still outside the tolerance has its delay buffers resized one by
+# one, the last first, each to the size that brings the tap nearest to the
+# target, until it is within the tolerance. The sizes differ by about 30 ps.
+dict for {name pad_names} $pad_cells {
+    set tap [dict get $taps $name]
+    set best_error [expr {abs([tap_arrival $tap] - $target)}]
+    foreach pad_name [lreverse $pad_names] {
+        if {$best_error <= $clock_region_tolerance} break
+        set pad [$block findInst $pad_name]
+        set best [[$pad getMaster] getName]
+        foreach master $clock_pad_trims {
+            $pad swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs([tap_arrival $tap] - $target)}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $pad swapMaster [[ord::get_db] findMaster $best]
+    }
+}
+estimate_parasitics -placement
+
+# Repair leaves the trunk, the taps and their delay buffers as they are, so
+# that the balance holds.
+foreach inst $trunk_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts "cts: trunk of [llength $trunk_cells] cells, delay buffers [join [lmap {name count} $pads { string cat "$count at $name" }] {, }]"
 
 # SRAM clock pins onto the register tree
 # A leaf is a net of the free tree (reached from the clock port through
@@ -171,53 +449,6 @@ foreach entry $macro_clock_pins {
     }
 }
 if {$macro_buffers} {
-    detailed_placement
-}
-
-# Host capture registers a buffer late
-# Port budgets count from the mean clock arrival, and the 5% derates on a
-# tree 5 to 6 ns deep take about 0.6 ns from every port path at ss. The
-# registers whose inputs host_in_valid and host_out_ready reach are clocked
-# through one more buffer beside them, about 0.25 ns late, which sign-off's
-# 0.5 ns rule on port registers allows. Their own output paths had over
-# 0.7 ns to spare.
-set late_sinks [dict create]
-foreach path [find_timing_paths -from [get_ports $late_capture_ports] -path_delay max -group_path_count 10000 \
-        -endpoint_path_count 1 -slack_max 1000] {
-    set pin [get_property $path endpoint]
-    if {[get_cells -quiet -of_objects $pin] eq ""} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set late_sinks [$inst getName] $clock_pin
-}
-set late_nets [dict create]
-dict for {name clock_pin} $late_sinks {
-    dict lappend late_nets [[$clock_pin getNet] getName] $clock_pin
-}
-set late_buffers 0
-dict for {net_name clock_pins} $late_nets {
-    incr late_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $late_capture_buffer] "late_capture_buffer_$late_buffers"]
-    set net [odb::dbNet_create $block "late_capture_net_$late_buffers"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach clock_pin $clock_pins {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        lassign [pin_center $clock_pin] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $clock_pins]}] [expr {$sum_y / [llength $clock_pins]}]
-    $buffer setPlacementStatus PLACED
-}
-puts "cts: [dict size $late_sinks] host capture registers behind $late_buffers late buffers"
-if {$late_buffers} {
     detailed_placement
 }
 
@@ -340,5 +571,99 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 source scripts/path_classes.tcl
 report_path_classes $reports/classes.rpt 0.3
 report_design_area
+
+# Clock regions
+# Mean late arrival at ss of the core registers' clock pins in each region
+# and below each tap, against the clock's mean, the trunk stages in front of
+# each tap, the tree's depth and cells, the host port registers' offset from
+# the mean and the slowest edge at a clock tree pin.
+set arrivals [dict create]
+set depth [dict create]
+set slowest 0.0
+set slowest_pin ""
+set tree_cells 0
+set queue [list [list $clock_net 0]]
+while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net level
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $slowest} {
+            set slowest $slew
+            set slowest_pin [get_full_name $pin]
+        }
+        if {[is_tree_buffer $inst] || [is_clock_gate $inst]} {
+            incr tree_cells
+            lappend queue [list [output_net $inst] [expr {$level + 1}]]
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend arrivals macro [pin_arrival $iterm]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict lappend arrivals [clock_region $bounds [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] [pin_arrival $iterm]
+        dict lappend depth $level 1
+    }
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set registers [concat {*}[dict values [dict remove $arrivals macro]]]
+set clock_mean [mean $registers]
+set levels [lsort -integer [dict keys $depth]]
+set handle [open $reports/regions.rpt w]
+puts $handle [format "clk: %d registers, mean late arrival at ss %.3f ns (%.3f to %.3f), %d to %d cells deep, %d tree cells, %d of them trunk, taps and delay buffers" \
+    [llength $registers] $clock_mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+    [lindex $levels 0] [lindex $levels end] $tree_cells [llength $trunk_cells]]
+puts $handle [format "slowest clock tree pin at ss: %s %.1f ps" $slowest_pin [expr {1000 * $slowest}]]
+if {[dict exists $arrivals macro]} {
+    puts $handle [format "SRAM clock pins: %d, mean %+.3f ns from the registers' mean" \
+        [llength [dict get $arrivals macro]] [expr {[mean [dict get $arrivals macro]] - $clock_mean}]]
+}
+puts $handle ""
+puts $handle [format "%-14s %7s %9s %9s %9s %10s" region sinks "mean ns" "min ns" "max ns" "from mean"]
+dict for {region values} [dict remove $arrivals macro] {
+    set region_mean [mean $values]
+    puts $handle [format "%-14s %7d %9.3f %9.3f %9.3f %+10.3f" $region [llength $values] $region_mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$region_mean - $clock_mean}]]
+}
+puts $handle ""
+puts $handle [format "%-60s %-12s %6s %8s %7s %9s %10s" tap region sinks "tap in" stages "mean ns" "from mean"]
+dict for {name tap} $taps {
+    set input [lindex [tap_pins $tap] 0]
+    set stages 0
+    set net [$input getNet]
+    while {[$net getBTerms] eq ""} {
+        incr stages
+        set driver [lindex [lmap pin [$net getITerms] { if {![$pin isOutputSignal]} continue { $pin getInst } }] 0]
+        set net [[$driver findITerm A] getNet]
+    }
+    set tap_mean [tap_arrival $tap]
+    puts $handle [format "%-60s %-12s %6d %8.3f %7d %9.3f %+10.3f" $name [dict get $tap_regions $name] \
+        [llength [tree_sinks [[lindex [tap_pins $tap] 1] getNet]]] [pin_arrival $input] $stages $tap_mean [expr {$tap_mean - $clock_mean}]]
+}
+puts $handle ""
+set port_registers [dict create]
+foreach path [find_timing_paths -from [get_ports {host_in_* host_out_ready}] -path_delay max -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max 1000] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_pins -quiet [get_full_name $cell]/CLK] eq ""} continue
+    dict set port_registers [get_full_name $cell] [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+}
+foreach path [find_timing_paths -to [get_ports {host_in_ready host_out_valid host_out_data*}] -path_delay max -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max 1000] {
+    set pin [get_property $path startpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_pins -quiet [get_full_name $cell]/CLK] eq ""} continue
+    dict set port_registers [get_full_name $cell] [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+}
+set offsets [lmap value [dict values $port_registers] { expr {$value - $clock_mean} }]
+puts $handle [format "host port registers: %d, %+.3f to %+.3f ns from the mean" [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+close $handle
 
 save_stage cts

@@ -37,13 +37,33 @@ set clock_max_slew 0.150
 # The builder's estimate of a trunk's slew ran up to 15% under the
 # extracted one, so the trunks aim at 210 ps against the SDC's 250 ps.
 set clock_trunk_slew 0.210
-# Ports whose capture registers are clocked a buffer late (see the tree
-# stage)
-set late_capture_ports {host_in_valid host_out_ready}
-set late_capture_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_max_skew 0.200
 set clock_layers met3-met4
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+# Trunk of the core clock
+# Each region is fed through taps of clkbuf_16, one for every part of it
+# no wider than the tap span (um); a region with fewer sinks than the least
+# joins the nearest tap, and a gate over clock_gate_tap_sinks registers is
+# a tap of its own. Trunk buffers stand at most the spacing (um) apart:
+# at 500 um the corridor's nets reached 225 ps at ss on the placement
+# estimate, at 450 um 206 ps. Taps 500 um wide made the tree 0.12 ns deeper
+# than at 700, through the corridor's heavier load. A branch starts with a
+# clkbuf_8, which loads the corridor half as much as a clkbuf_16.
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_spacing 450.0
+set clock_tap_span 700.0
+set clock_tap_least 200
+set clock_gate_tap_sinks 400
+# Early taps get delay buffers until their mean register arrival is within
+# the tolerance (ns) of the latest tap's. A clkbuf_4 in front of a tap
+# delays about 0.22 ns at ss, and the trim sizes move that by about 30 ps.
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_pad_estimate 0.22
+set clock_pad_trims {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_pad_rounds 30
+set clock_region_tolerance 0.04
 # Trunk nets keep a free track on each side on met3 and met4.
 set clock_ndr_name clock_trunk
 set clock_ndr_spacing {met3:met4 *2}
