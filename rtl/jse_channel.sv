@@ -158,6 +158,7 @@ module jse_channel (
     jse_frontend u_frontend (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .restart          (restart),
         .enable           (enable),
         .line_scale       (line_scale),

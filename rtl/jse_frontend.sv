@@ -9,6 +9,7 @@
 module jse_frontend (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        restart,
     input  logic        enable,
     input  logic [23:0] line_scale,
@@ -64,6 +65,21 @@ module jse_frontend (
         in_phase1 <= fifo_data[11:0];
     end
 
+    // Decode clock
+    // The registers on it change only with a popped beat or in restart, so
+    // their blocks leave in_valid out where it is the only condition.
+    logic decode_enable;
+    logic decode_clk;
+
+    assign decode_enable = in_valid | restart;
+
+    jse_clock_gate u_decode_gate (
+        .clk       (clk),
+        .enable    (decode_enable),
+        .scan_en   (scan_en),
+        .gated_clk (decode_clk)
+    );
+
     // Timing reference codes
     // A 3G code fills two beats, so its XYZ word is always video1 of the
     // second beat. An HD code takes four beats.
@@ -82,7 +98,7 @@ module jse_frontend (
     assign code_word  = in_hd ? in_luma0 : in_luma1;
     assign eav        = code_found & code_word[6];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
             history0 <= 10'h000;
             history1 <= 10'h000;
@@ -91,11 +107,11 @@ module jse_frontend (
             history0 <= 10'h000;
             history1 <= 10'h000;
             history2 <= 10'h000;
-        end else if (in_valid && in_hd) begin
+        end else if (in_hd) begin
             history0 <= in_luma0;
             history1 <= history0;
             history2 <= history1;
-        end else if (in_valid) begin
+        end else begin
             history0 <= in_luma1;
             history1 <= in_luma0;
             history2 <= history0;
@@ -103,7 +119,7 @@ module jse_frontend (
     end
 
     // Last code flags and line format
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
             field    <= 1'b0;
             vertical <= 1'b0;
@@ -112,7 +128,7 @@ module jse_frontend (
             field    <= 1'b0;
             vertical <= 1'b0;
             hd       <= 1'b0;
-        end else if (in_valid) begin
+        end else begin
             hd <= in_hd;
             if (code_found) begin
                 field    <= code_word[8];
@@ -152,7 +168,7 @@ module jse_frontend (
 
     assign line_bin = line_sum[25] ? 9'd511 : line_sum[24:16];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
             position  <= 12'd4095;
             line_sum  <= {1'b1, 25'd0};
@@ -161,11 +177,11 @@ module jse_frontend (
             position  <= 12'd4095;
             line_sum  <= {1'b1, 25'd0};
             after_eav <= 1'b0;
-        end else if (in_valid && eav) begin
+        end else if (eav) begin
             position  <= 12'd0;
             line_sum  <= 26'd0;
             after_eav <= 1'b1;
-        end else if (in_valid) begin
+        end else begin
             position  <= position + {10'd0, position_step};
             after_eav <= 1'b0;
             if (!line_sum[25]) begin
@@ -189,17 +205,17 @@ module jse_frontend (
 
     assign release_beat = in_valid & hold_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_valid <= 1'b0;
         end else if (restart) begin
             hold_valid <= 1'b0;
-        end else if (in_valid) begin
+        end else begin
             hold_valid <= 1'b1;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decode_clk) begin
         if (in_valid) begin
             hold_keep         <= in_keep;
             hold_drop         <= in_drop;
@@ -236,7 +252,7 @@ module jse_frontend (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
             locked <= 1'b0;
         end else if (restart) begin
@@ -246,10 +262,17 @@ module jse_frontend (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (release_beat && hold_first) begin
-            line_minus_one_q <= line_minus_one;
-        end
+    logic line_clk;
+
+    jse_clock_gate u_line_gate (
+        .clk       (clk),
+        .enable    (release_beat & hold_first),
+        .scan_en   (scan_en),
+        .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+        line_minus_one_q <= line_minus_one;
     end
 
     // Released beat, two stages
@@ -335,12 +358,21 @@ module jse_frontend (
     end
 
     // Beat count
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_clk;
+
+    jse_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (stage2_valid | restart),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             beats <= 32'd0;
         end else if (restart) begin
             beats <= 32'd0;
-        end else if (stage2_valid) begin
+        end else begin
             beats <= beats + 32'd1;
         end
     end

@@ -262,6 +262,7 @@ module jse_filter_tb;
         jse_frontend u_frontend (
             .clk              (clk),
             .rst_n            (core_rst_n),
+            .scan_en          (1'b0),
             .restart          (restart),
             .enable           (1'b1),
             .line_scale       (line_scale),
