@@ -56,9 +56,20 @@ module jse_band_filter (
     // Start-up count
     // v[0] to v[5] after a restart hold the start-up transient of the CIC and
     // halfband; v[6] is the first sample formed from received beats alone.
-    assign chain_steady = (startup_count == 3'd6);
+    logic count_enable;
+    logic count_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign chain_steady = (startup_count == 3'd6);
+    assign count_enable = in_valid | restart | band_event;
+
+    jse_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (count_enable),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             startup_count <= 3'd0;
         end else if (restart) begin
@@ -68,7 +79,7 @@ module jse_band_filter (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             load_pending <= 1'b1;
         end else if (restart || band_event) begin
@@ -167,10 +178,17 @@ module jse_band_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (step[13]) begin
-            out_j <= jitter;
-        end
+    logic output_clk;
+
+    jse_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (step[13]),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        out_j <= jitter;
     end
 
     assign out_w = state[47:24];
@@ -183,7 +201,7 @@ module jse_band_filter (
 
     assign settle_limit = settle[band > 3'd4 ? 3'd4 : band];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             settle_count <= 24'd0;
         end else if (restart || band_event) begin

@@ -2,7 +2,8 @@
 //
 // A shift register that moves once per beat. A beat leaves as the beat 112
 // places behind it enters, so its wander pair has had the time the
-// specification allows. Each group of 16 stages has its own clock gate.
+// specification allows. Each half of a group of 16 stages (280 flops) has
+// its own clock gate.
 module jse_delay_line #(
     parameter int DEPTH = 112,
     parameter int WIDTH = 35
@@ -24,24 +25,35 @@ module jse_delay_line #(
     logic [WIDTH-1:0] stage [DEPTH];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        logic group_clk;
+        logic first_half_clk;
+        logic second_half_clk;
 
-        jse_clock_gate u_gate (
+        jse_clock_gate u_first_half_gate (
             .clk       (clk),
             .enable    (in_valid),
             .scan_en   (scan_en),
-            .gated_clk (group_clk)
+            .gated_clk (first_half_clk)
+        );
+
+        jse_clock_gate u_second_half_gate (
+            .clk       (clk),
+            .enable    (in_valid),
+            .scan_en   (scan_en),
+            .gated_clk (second_half_clk)
         );
 
         for (genvar i = g * GROUP; i < (g + 1) * GROUP; i++) begin : g_stage
             logic [WIDTH-1:0] stage_q;
+            logic             stage_clk;
+
+            assign stage_clk = (i < g * GROUP + GROUP / 2) ? first_half_clk : second_half_clk;
 
             if (i == 0) begin : g_first
-                always_ff @(posedge group_clk) begin
+                always_ff @(posedge stage_clk) begin
                     stage_q <= in_data;
                 end
             end else begin : g_next
-                always_ff @(posedge group_clk) begin
+                always_ff @(posedge stage_clk) begin
                     stage_q <= stage[i - 1];
                 end
             end
@@ -77,10 +89,17 @@ module jse_delay_line #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            out_data <= stage[DEPTH - 1];
-        end
+    logic output_clk;
+
+    jse_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (in_valid),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        out_data <= stage[DEPTH - 1];
     end
 
 endmodule

@@ -65,6 +65,7 @@ module jse_filter_chain (
     jse_cic u_cic (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .restart   (restart),
         .in_valid  (beat_in_valid),
         .in_x      (pair_sum),
@@ -107,12 +108,22 @@ module jse_filter_chain (
     // registered before it
     assign sample_valid = wander_valid & ~restart;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Sample count
+    logic count_clk;
+
+    jse_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (wander_valid | restart),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             samples <= 32'd0;
         end else if (restart) begin
             samples <= 32'd0;
-        end else if (wander_valid) begin
+        end else begin
             samples <= samples + 32'd1;
         end
     end

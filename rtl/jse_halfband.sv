@@ -143,15 +143,29 @@ module jse_halfband (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_v     <= 23'd0;
         end else if (restart) begin
             out_valid <= 1'b0;
-            out_v     <= 23'd0;
         end else begin
             out_valid <= busy[6];
-            if (busy[6]) begin
-                out_v <= accumulator[38:16];
-            end
+        end
+    end
+
+    logic output_clk;
+
+    jse_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (busy[6] | restart),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_v <= 23'd0;
+        end else if (restart) begin
+            out_v <= 23'd0;
+        end else begin
+            out_v <= accumulator[38:16];
         end
     end
 
