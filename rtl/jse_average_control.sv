@@ -3,6 +3,7 @@
 module jse_average_control (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        restart,
     input  logic        band_event,
     input  logic        settled,
@@ -25,10 +26,20 @@ module jse_average_control (
     output logic [31:0] first
 );
 
+    // Count clock
+    logic count_clk;
+
+    jse_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (beat_mark | start | restart),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
     // Sequence number of the marks since the last channel restart
     logic [31:0] sequence_number;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             sequence_number <= '0;
         end else if (restart) begin
@@ -67,8 +78,6 @@ module jse_average_control (
             running <= 1'b0;
             done <= 1'b0;
             aborted <= 1'b0;
-            marks_done <= '0;
-            first <= '0;
         end else begin
             if (abort) begin
                 armed <= 1'b0;
@@ -97,7 +106,14 @@ module jse_average_control (
             end else if (start_taken) begin
                 aborted <= 1'b0;
             end
+        end
+    end
 
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marks_done <= '0;
+            first <= '0;
+        end else begin
             if (start_taken) begin
                 marks_done <= '0;
             end else if (running && beat_mark && !abort) begin

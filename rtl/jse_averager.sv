@@ -95,6 +95,7 @@ module jse_averager (
     jse_average_control u_line_control (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .restart     (restart),
         .band_event  (band_event),
         .settled     (settled),
@@ -117,6 +118,7 @@ module jse_averager (
     jse_average_control u_frame_control (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .restart     (restart),
         .band_event  (band_event),
         .settled     (settled),
@@ -142,6 +144,8 @@ module jse_averager (
     logic [9:0] read_bin;
     logic       line_grant;
     logic       frame_grant;
+    logic       line_return;
+    logic       frame_return;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -153,7 +157,17 @@ module jse_averager (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Read request and data clock
+    logic read_clk;
+
+    jse_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_req | line_return | frame_return),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (read_req) begin
             read_frame <= (read_target == 2'd2);
             read_bin <= read_addr;
@@ -167,7 +181,6 @@ module jse_averager (
     logic        line_write_en;
     logic [8:0]  line_write_addr;
     logic [31:0] line_write_data;
-    logic        line_return;
     logic        line_init_done;
 
     jse_bin_updater #(
@@ -175,6 +188,7 @@ module jse_averager (
     ) u_line_updater (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .update_valid     (line_accumulate),
         .update_bin       (in_line_bin),
         .update_h         (in_h),
@@ -211,7 +225,6 @@ module jse_averager (
     logic        frame_write_en;
     logic [9:0]  frame_write_addr;
     logic [31:0] frame_write_data;
-    logic        frame_return;
     logic        frame_init_done;
     logic [31:0] frame0_read_data;
     logic [31:0] frame1_read_data;
@@ -224,6 +237,7 @@ module jse_averager (
     ) u_frame_updater (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .update_valid     (frame_accumulate),
         .update_bin       (in_frame_bin),
         .update_h         (in_h),
@@ -283,7 +297,7 @@ module jse_averager (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
         if (line_return || frame_return) begin
             read_data <= line_return ? line_read_data : frame_read_data;
         end

@@ -13,6 +13,7 @@ module jse_bin_updater #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
 
     input  logic                update_valid,
     input  logic [BIN_BITS-1:0] update_bin,
@@ -133,11 +134,18 @@ module jse_bin_updater #(
     assign overflow = wide_sum[32] ^ wide_sum[31];
     assign new_sum = overflow ? {wide_sum[32], {31{~wide_sum[32]}}} : wide_sum[31:0];
 
-    always_ff @(posedge clk) begin
-        if (s3_valid) begin
-            last_sum <= new_sum;
-            older_sum <= last_sum;
-        end
+    logic sum_clk;
+
+    jse_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (s3_valid),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        last_sum <= new_sum;
+        older_sum <= last_sum;
     end
 
     // Clear and sweep
@@ -155,7 +163,6 @@ module jse_bin_updater #(
         if (!rst_n) begin
             clear_pending <= 1'b1;
             sweep_active <= 1'b0;
-            sweep_addr <= '0;
             init_done <= 1'b0;
         end else begin
             if (sweep_begin) begin
@@ -168,12 +175,28 @@ module jse_bin_updater #(
             end else if (sweep_active && (&sweep_addr)) begin
                 sweep_active <= 1'b0;
             end
-            if (sweep_active) begin
-                sweep_addr <= sweep_addr + 1'b1;
-            end
             if (sweep_active && (&sweep_addr)) begin
                 init_done <= 1'b1;
             end
+        end
+    end
+
+    // The sweep gate also opens in reset, so that a simulation that starts
+    // with rst_n already low still clocks the reset value in.
+    logic sweep_clk;
+
+    jse_clock_gate u_sweep_gate (
+        .clk       (clk),
+        .enable    (sweep_active | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (sweep_clk)
+    );
+
+    always_ff @(posedge sweep_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_addr <= '0;
+        end else begin
+            sweep_addr <= sweep_addr + 1'b1;
         end
     end
 
