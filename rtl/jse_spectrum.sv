@@ -68,17 +68,26 @@ module jse_spectrum (
 
     assign sample_accept = sample_valid & ~restart;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sample_clk;
+
+    jse_clock_gate u_sample_gate (
+        .clk       (clk),
+        .enable    (sample_valid | restart),
+        .scan_en   (scan_en),
+        .gated_clk (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_low_q <= '0;
         end else if (restart) begin
             sample_low_q <= '0;
-        end else if (sample_valid) begin
+        end else begin
             sample_low_q <= sample_low_q + 8'd1;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             block_q <= '0;
         end else if (restart) begin
@@ -129,6 +138,21 @@ module jse_spectrum (
     assign segment_due = running_q & block_end & ~first_block_q & (segments_issued_q < welch_count) & ~abort_event;
     assign segment_accept = segment_due & engine_idle & ~sweep_active_q;
     assign last_segment = segments_done_q + 16'd1 >= welch_count;
+
+    // Segment clock, for the sequencer and the segment counts
+    // The gate also opens in reset, so that a simulation that starts with
+    // rst_n already low still clocks the reset values in.
+    logic segment_enable;
+    logic segment_clk;
+
+    assign segment_enable = ~engine_idle | segment_complete | sample_valid | welch_start | ~rst_n;
+
+    jse_clock_gate u_segment_gate (
+        .clk       (clk),
+        .enable    (segment_enable),
+        .scan_en   (scan_en),
+        .gated_clk (segment_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -185,7 +209,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk or negedge rst_n) begin
         if (!rst_n) begin
             segments_issued_q <= '0;
         end else if (begin_average) begin
@@ -207,7 +231,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk or negedge rst_n) begin
         if (!rst_n) begin
             segments_done_q <= '0;
         end else if (start_accept) begin
@@ -258,7 +282,7 @@ module jse_spectrum (
     logic [15:0] segment_timer_q;
     logic [15:0] segment_cycles_max_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment_timer_q <= '0;
         end else if (segment_accept) begin
@@ -268,7 +292,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment_cycles_max_q <= '0;
         end else if (segment_complete && segment_timer_q > segment_cycles_max_q) begin
@@ -289,7 +313,7 @@ module jse_spectrum (
 
     assign engine_idle = phase_q == PHASE_IDLE;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_q <= PHASE_IDLE;
             count_q <= '0;
@@ -349,7 +373,7 @@ module jse_spectrum (
 
     // The segment's first sample is 256 (q - 1), q being the block that the
     // due sample closes, so its ring words start at half (q - 1) mod 2
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment_parity_q <= 1'b0;
         end else if (segment_accept) begin
@@ -427,17 +451,60 @@ module jse_spectrum (
         end
     end
 
-    // Datapath clock
+    // Datapath clocks
 
     // Data registers below hold no state between segments and run only
-    // while a segment is in the engine.  Valid bits stay on clk.
-    logic datapath_clk;
+    // while a segment is in the engine.  Valid bits stay on clk.  Each
+    // section of the pipeline has its own gate with the same enable, so
+    // that no gate drives more than about 300 flops and the flops of one
+    // gate sit together.
+    logic issue_clk;
+    logic read_clk;
+    logic operand_clk;
+    logic rotator_clk;
+    logic output_clk;
+    logic power_clk;
 
-    jse_clock_gate u_datapath_gate (
+    jse_clock_gate u_datapath_gate_issue (
         .clk       (clk),
         .enable    (~engine_idle),
         .scan_en   (scan_en),
-        .gated_clk (datapath_clk)
+        .gated_clk (issue_clk)
+    );
+
+    jse_clock_gate u_datapath_gate_read (
+        .clk       (clk),
+        .enable    (~engine_idle),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    jse_clock_gate u_datapath_gate_operand (
+        .clk       (clk),
+        .enable    (~engine_idle),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+    );
+
+    jse_clock_gate u_datapath_gate_rotator (
+        .clk       (clk),
+        .enable    (~engine_idle),
+        .scan_en   (scan_en),
+        .gated_clk (rotator_clk)
+    );
+
+    jse_clock_gate u_datapath_gate_output (
+        .clk       (clk),
+        .enable    (~engine_idle),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    jse_clock_gate u_datapath_gate_power (
+        .clk       (clk),
+        .enable    (~engine_idle),
+        .scan_en   (scan_en),
+        .gated_clk (power_clk)
     );
 
     // Control pipeline across the memory read latency
@@ -494,7 +561,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge issue_clk) begin
         p1_load_q <= issue_load;
         p1_fft_q <= issue_fft;
         p1_split_q <= issue_split;
@@ -507,7 +574,7 @@ module jse_spectrum (
         p1_twiddle_q <= issue_fft ? {fft_twiddle, 1'b0} : split_bin;
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge issue_clk) begin
         p2_load_q <= p1_load_q;
         p2_fft_q <= p1_fft_q;
         p2_split_q <= p1_split_q;
@@ -544,7 +611,7 @@ module jse_spectrum (
         .odd_value  (hann_odd)
     );
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge issue_clk) begin
         p3_load_q <= p2_load_q;
         p3_fft_q <= p2_fft_q;
         p3_split_q <= p2_split_q;
@@ -676,7 +743,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge read_clk) begin
         r_load_q <= p3_load_q;
         r_fft_q <= p3_fft_q;
         r_split_q <= p3_split_q;
@@ -693,7 +760,7 @@ module jse_spectrum (
         r_word_c_q <= r_word_b_q;
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge read_clk) begin
         r_prev_split_q <= r_split_q;
         r_prev_last_q <= r_last_q;
         r_prev_self_q <= r_self_q;
@@ -759,7 +826,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge operand_clk) begin
         f_load_q <= ~split_item & r_load_q;
         f_fft_q <= ~split_item & r_fft_q;
         f_split_q <= split_item;
@@ -775,7 +842,7 @@ module jse_spectrum (
 
     // Butterfly: d0 = ar - br, d1 = ai - bi.  Split: d0 = Oi, d1 = -Or, so
     // that the same rotation gives Cs Oi - Ss Or and -Cs Or - Ss Oi.
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge operand_clk) begin
         if (split_item) begin
             f_d0_q <= first_imag + second_imag;
             f_d1_q <= second_real - first_real;
@@ -794,7 +861,7 @@ module jse_spectrum (
     logic signed [33:0] rotated_difference;
 
     jse_rotator u_rotator (
-        .clk        (datapath_clk),
+        .clk        (rotator_clk),
         .d0         (f_d0_q),
         .d1         (f_d1_q),
         .coef_a     (f_coef_a_q),
@@ -834,7 +901,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge operand_clk) begin
         m1_load_q <= f_load_q;
         m1_fft_q <= f_fft_q;
         m1_split_q <= f_split_q;
@@ -845,7 +912,7 @@ module jse_spectrum (
         m1_pass_imag_q <= f_pass_imag_q;
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge operand_clk) begin
         m2_load_q <= m1_load_q;
         m2_fft_q <= m1_fft_q;
         m2_split_q <= m1_split_q;
@@ -898,7 +965,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge output_clk) begin
         if (m2_load_q) begin
             o_bank_a_addr_q <= m2_addr0_q[6:0];
             o_bank_b_addr_q <= m2_addr0_q[6:0];
@@ -917,7 +984,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge output_clk) begin
         o_last_q <= m2_last_q;
         o_bin_q <= m2_addr0_q;
         o_real_q <= split_real_sum[18:1];
@@ -936,7 +1003,7 @@ module jse_spectrum (
     logic [31:0] bin_power;
 
     jse_power u_power (
-        .clk       (datapath_clk),
+        .clk       (power_clk),
         .real_part (o_real_q),
         .imag_part (o_imag_q),
         .power     (bin_power)
@@ -966,7 +1033,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge output_clk) begin
         q1_last_q <= o_last_q;
         q2_last_q <= q1_last_q;
         q3_last_q <= q2_last_q;
@@ -991,7 +1058,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge datapath_clk) begin
+    always_ff @(posedge output_clk) begin
         add_last_q <= q3_last_q;
         add_bin_q <= q3_bin_q;
         add_data_q <= accum_sum[32] ? 32'hffff_ffff : accum_sum[31:0];
@@ -1011,6 +1078,18 @@ module jse_spectrum (
 
     assign sweep_start = clear_pending_q & engine_idle & ~sweep_active_q;
 
+    // Accumulator address clock, for the sweep and host reads
+    // The gate also opens in reset, so that a simulation that starts with
+    // rst_n already low still clocks the reset values in.
+    logic address_clk;
+
+    jse_clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (read_req | clear_pending_q | sweep_active_q | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_pending_q <= 1'b0;
@@ -1021,7 +1100,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge address_clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active_q <= 1'b1;
             sweep_addr_q <= '0;
@@ -1082,7 +1161,7 @@ module jse_spectrum (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge address_clk or negedge rst_n) begin
         if (!rst_n) begin
             host_addr_q <= '0;
         end else if (read_req) begin
