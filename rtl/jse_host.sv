@@ -129,7 +129,19 @@ module jse_host #(
     logic [11:0] address;
     logic [11:0] count;
 
-    always_ff @(posedge clk) begin
+    logic header_enable;
+    logic header_clk;
+
+    assign header_enable = (state == S_IDLE) & in_valid_q;
+
+    jse_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable    (header_enable),
+        .scan_en   (scan_en),
+        .gated_clk (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
         if (state == S_IDLE && in_valid_q) begin
             opcode <= in_data_q[31:28];
             channel <= in_data_q[27];
@@ -197,7 +209,22 @@ module jse_host #(
 
     logic [3:0] status;
 
-    always_ff @(posedge clk) begin
+    // Command clock, for the status, the payload count and the register
+    // writes. It also opens in reset, so that a simulation that starts with
+    // rst_n already low still clocks the reset values in.
+    logic command_enable;
+    logic command_clk;
+
+    assign command_enable = (state == S_DECODE) | ((state == S_PAYLOAD) & in_valid_q) | ~rst_n;
+
+    jse_clock_gate u_command_gate (
+        .clk       (clk),
+        .enable    (command_enable),
+        .scan_en   (scan_en),
+        .gated_clk (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
         if (state == S_DECODE) begin
             status <= decoded_status;
         end
@@ -217,15 +244,20 @@ module jse_host #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_count <= '0;
-            process_remaining <= '0;
         end else if (state == S_DECODE) begin
             accept_count <= payload_length;
-            process_remaining <= payload_length;
         end else begin
             accept_count <= accept_remaining;
-            if (state == S_PAYLOAD && in_valid_q) begin
-                process_remaining <= process_remaining - 12'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            process_remaining <= '0;
+        end else if (state == S_DECODE) begin
+            process_remaining <= payload_length;
+        end else if (state == S_PAYLOAD && in_valid_q) begin
+            process_remaining <= process_remaining - 12'd1;
         end
     end
 
@@ -237,7 +269,7 @@ module jse_host #(
     logic        value_valid;
     logic        value_error;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge command_clk) begin
         if (state == S_DECODE) begin
             write_index <= address[4:0];
         end else if (state == S_PAYLOAD && in_valid_q) begin
@@ -265,7 +297,7 @@ module jse_host #(
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge command_clk) begin
         if (state == S_DECODE) begin
             value_error <= 1'b0;
         end else if (write_word && !value_valid) begin
@@ -441,14 +473,29 @@ module jse_host #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 read_req[ch] <= 1'b0;
-                read_target[ch] <= '0;
-                read_addr[ch] <= '0;
             end else begin
                 read_req[ch] <= fetch_channel & (channel_index == ch[0]);
-                if (fetch_channel && channel_index == ch[0]) begin
-                    read_target[ch] <= target[1:0];
-                    read_addr[ch] <= fetch_address[9:0];
-                end
+            end
+        end
+
+        // The gate also opens in reset, so that a simulation that starts
+        // with rst_n already low still clocks the reset values in.
+        logic read_clk;
+
+        jse_clock_gate u_read_gate (
+            .clk       (clk),
+            .enable    ((fetch_channel & (channel_index == ch[0])) | ~rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (read_clk)
+        );
+
+        always_ff @(posedge read_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_target[ch] <= '0;
+                read_addr[ch] <= '0;
+            end else if (fetch_channel && channel_index == ch[0]) begin
+                read_target[ch] <= target[1:0];
+                read_addr[ch] <= fetch_address[9:0];
             end
         end
     end
@@ -483,7 +530,19 @@ module jse_host #(
     assign fetch_channel = (state == S_FETCH_ISSUE) & response_has_space & (target != 3'd0);
     assign fetch_register = (state == S_FETCH_ISSUE) & response_has_space & (target == 3'd0);
 
-    always_ff @(posedge clk) begin
+    logic fetch_enable;
+    logic fetch_clk;
+
+    assign fetch_enable = (state == S_RESPOND) | ((state == S_FETCH_WAIT) & fetch_return);
+
+    jse_clock_gate u_fetch_gate (
+        .clk       (clk),
+        .enable    (fetch_enable),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
         if (state == S_RESPOND) begin
             fetch_address <= address;
             fetch_remaining <= count;
@@ -550,7 +609,16 @@ module jse_host #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic register_clk;
+
+    jse_clock_gate u_register_gate (
+        .clk       (clk),
+        .enable    (fetch_register),
+        .scan_en   (scan_en),
+        .gated_clk (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
         if (fetch_register) begin
             register_word <= register_value;
         end
