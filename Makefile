@@ -193,6 +193,7 @@ own-checks: $(OWN_CHECKS)
 test-own-checks: test-scan-chains test-clock-checks test-abstract
 
 ci: model-test ci-function unit test-unit check-host-equivalence test-host-equivalence check-sram-wrappers test-sram-wrappers \
+    check-unit-equivalence test-unit-equivalence \
     wander-latency test-wander-latency \
     ci-layout own-checks test-own-checks bench-single ci-single ci-fast
 
@@ -230,6 +231,23 @@ test-sram-wrappers:
 	cp rtl/jse_sram_256x32.sv build/sram_wrapper_proof/patched.sv
 	patch -s build/sram_wrapper_proof/patched.sv tests/cases/sram_wrapper_proof/no_extra_edge.patch
 	$(call expect_failure,$(SRAM_WRAPPER_PROOF) build/sram_wrapper_proof/patched.sv build/sram_wrapper_proof/patched,the wrappers differ)
+
+# Every unit of jse against release 2.0's (UNIT_BASE), the SRAM wrappers
+# being black boxes compared at their inputs: registers pair by name, clocks
+# become logic, and a gated register meets its enable-muxed copy. It must
+# fail on the front end's beat count gated a stage early.
+UNIT_BASE := 1a02033
+UNIT_SOURCES := $(filter-out rtl/jse_sram_%,$(sort $(wildcard rtl/*.sv)))
+UNIT_EQUIVALENCE = sh scripts/unit_equivalence.sh $(UNIT_BASE)
+.PHONY: check-unit-equivalence test-unit-equivalence
+check-unit-equivalence:
+	$(UNIT_EQUIVALENCE) jse build/unit_equivalence/jse $(UNIT_SOURCES)
+
+test-unit-equivalence:
+	mkdir -p build/unit_equivalence
+	cp rtl/jse_frontend.sv build/unit_equivalence/jse_frontend.sv
+	patch -s build/unit_equivalence/jse_frontend.sv tests/cases/unit_equivalence/frontend_count_gate_early.patch
+	$(call expect_failure,$(UNIT_EQUIVALENCE) jse_frontend build/unit_equivalence/frontend build/unit_equivalence/jse_frontend.sv rtl/jse_clock_gate.sv,signals not proven)
 
 # Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
 # the specification's 45 cycles. The check must fail with the limit set
