@@ -31,6 +31,44 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Gates split by location
+# Placement spreads some gated groups far apart (a spectrum output gate's
+# 191 registers over 2.6 mm, a delay line half over 2.4 mm), and the tree
+# below such a gate is several stages deeper than the rest of its tap's,
+# which the builder then pads everywhere else. A gate whose registers span
+# more than clock_gate_span gets a copy for each part of them, with the same
+# clock, enable and test enable; sign-off proves copies of gates as enables.
+set clones 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [$inst isFixed]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sinks [lmap iterm [loads_of $gated_net] {
+        lassign [pin_center $iterm] x y
+        list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
+    }]
+    set parts [split_sinks $sinks $clock_gate_span $clock_gate_least]
+    if {[llength $parts] < 2} continue
+    foreach part [lrange $parts 1 end] {
+        incr clones
+        set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part_$clones"]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated_net getName]_part_$clones"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $part {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+    }
+}
+puts "cts: $clones copies of clock gates for registers more than $clock_gate_span um apart"
+
 # Clock gates beside their registers
 # Each gate moves to the middle of the registers that it clocks, so that
 # its branch stays short and the enable check sees a clock close to theirs.

@@ -191,6 +191,35 @@ if {[info exists ::env(ECO_EDITS)]} {
 foreach {port value} $eco_case_ports {
     unset_case_analysis [get_ports $port]
 }
+# Clock-path slew
+# Slew repair leaves the tree alone, and a few long nets of the local trees
+# came out within a picosecond of the SDC's 250 ps at ss. The driver of a
+# tree cell or gate whose clock pin is slower than the aim on the extracted
+# wires takes the next size up.
+set clock_drive_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_4}
+set upsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch $clock_drive_sizes $master] < 0} continue
+    set clock_pin [expr {[string match *sdlclkp* $master] ? "CLK" : "A"}]
+    set net [[$inst findITerm $clock_pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set slew [get_property [get_pins [$inst getName]/$clock_pin] slew_max]
+    if {$slew <= $eco_clock_slew_aim} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set index [lsearch $clock_drive_sizes [[$driver getMaster] getName]]
+        if {$index < 0 || $index == 4 || $index == 7} continue
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_drive_sizes [expr {$index + 1}]]]
+        puts [format "eco: %s at %.1f ps, its driver %s resized up" [$inst getName]/$clock_pin [expr {$slew * 1000}] [$driver getName]]
+        incr upsized
+    }
+}
+puts "eco: $upsized clock drivers resized for slew"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach {port value} $eco_case_ports {
     set_case_analysis $value [get_ports $port]
