@@ -225,3 +225,12 @@ and what followed.
      - 0
      - as r20
      - L 5.727, 5.727, 2.886
+   * - r22 release 2.1 power work (working build)
+     - c8af61b
+     - SRAM and register clock gates, trunk to regional taps; jse-fast and jse-single SIGNOFF PASS whole (29 checks each), jse's figures at 10 ns with --only; power 193.1, 180.2, 95.2 mW
+     - +0.197 (jse-fast, 8 ns), +1.417 (jse), +0.517
+     - 0
+     - +0.064, +0.064, +0.080
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886
