@@ -25,7 +25,11 @@ installs what it uses and passes with an empty HOME.
   design, bench, coverage, mutants), the unit testbenches and each one's
   failure run, the host unit's equivalence to release 1.1's and its failure
   run (``make check-host-equivalence``, ``make test-host-equivalence``; the
-  clone needs commit 17477a9 in its history), the wander path latency at
+  clone needs commit 17477a9 in its history), every RTL unit's and both SRAM
+  wrappers' equivalence to release 2.0's and their failure runs (``make
+  check-unit-equivalence``, ``test-unit-equivalence``,
+  ``check-sram-wrappers``, ``test-sram-wrappers``; the clone needs commit
+  1a02033), the wander path latency at
   10 and 8 ns and its failure run,
   the layout flow at full size with the core clock at 8 ns through
   detailed routing, the flow's ECO stage and extraction, early sign-off on
@@ -87,8 +91,24 @@ Targets
    * - ``make own-checks``, ``make CONFIG=single own-checks``
      - cell list, floorplan and pin sides, scan shift, four-state reset,
        equivalence to the RTL, clock slew
-   * - ``make unit``
-     - the unit testbenches, each with a run that must fail
+   * - ``make unit``, ``make test-unit``
+     - the unit testbenches (the SRAM wrappers' among them, two-state and
+       four-state), and each one's runs on a copy with a defect, which must
+       fail
+   * - ``make check-unit-equivalence``, ``make check-sram-wrappers``
+     - every RTL unit of jse proven equal to release 2.0's by induction over
+       registers of the same name, and each SRAM wrapper proven equal to
+       release 2.0's at its read data and active macro edges; the test-
+       targets of each must fail on a patched copy
+   * - ``make power-breakdown``, ``make clock-tree-levels``, ``make
+       test-power-breakdown``
+     - sign-off's instance power of each level's run folder grouped by class
+       and unit, with every clock gate's sinks, span and enable duty; the
+       core tree's levels, buffers, insertion and region means at ss; the
+       bad inputs that both scripts must fail on
+   * - ``make clock-tree``
+     - each clock's insertion, spread and SRAM pins at ss, tt and ff on the
+       final layout, and each region's mean against the clock's
    * - ``make wander-latency``, ``make test-wander-latency``
      - the wander path latency L at one beat per core cycle, at 10 and 8 ns,
        against the specification's 45 cycles; the second must fail with the

@@ -183,17 +183,80 @@ reset and the testbench applies both resets at the same length.
 Clock gating
 ------------
 
-Wide registers with an enable are clock-gated: the FIFO entries, the
-configuration, the halfband and band-filter datapaths, the delay line and the
-spectrum pipeline.  ``jse_clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp``, which
-latches GATE or SCE while CLK is low and passes CLK while the latched value is
-1.  SCE is tied to ``scan_en``, so every gated register is clocked during
-shift.
+Every register group that holds its value in most cycles is clock-gated, and
+so is every SRAM clock pin.  ``jse_clock_gate`` wraps
+``sky130_fd_sc_hd__sdlclkp``, which latches GATE or SCE while CLK is low and
+passes CLK while the latched value is 1.  SCE is tied to ``scan_en``, so
+every gated register and every SRAM port is clocked during shift.  A gate
+is enabled by the condition under which the RTL loads its registers, so a
+gated register holds exactly when it held before, and every gate in front
+of a register with an asynchronous reset also opens while ``rst_n`` is low.
 
-Each gate is placed beside the registers that it drives.  The gate's own clock
-pin is reached earlier than those registers, so its enable check sees a
-clock a few hundred picoseconds earlier than a register would.  Enables should
-come from registers or shallow logic for that reason.
+.. list-table::
+   :header-rows: 1
+
+   * - gates (a channel, unless host)
+     - registers a gate
+     - enable
+     - enable duty in the workload at 8 ns
+   * - SRAM port 0 clock, one a macro (7)
+     - the macro's ``clk0``
+     - ``write_en_q`` or its copy a cycle later
+     - 0.016 to 0.045
+   * - SRAM port 1 clock, one a macro (7)
+     - the macro's ``clk1``
+     - ``read_en_q``
+     - 0.006 to 0.042
+   * - SRAM write and read launch (14)
+     - 41 to 44, 8 to 9
+     - ``write_en``, ``read_en``
+     - 0.006 to 0.042
+   * - SRAM capture and bypass (14)
+     - 65, 32
+     - ``read_en_q`` registered, same-address bypass
+     - below 0.042
+   * - delay line, two halves of each of the 7 groups (14)
+     - 280
+     - the group's sample valid
+     - 0.298
+   * - spectrum datapath by stage: issue, read, operand, rotator, output,
+       power (6)
+     - 146 to 268
+     - engine busy
+     - 0.059
+   * - spectrum sample, segment, address, first bin, read data (5)
+     - 17 to 83
+     - their load conditions
+     - 0.000 to 0.076
+   * - filter chain: CIC stages, halfband, band filter, counts, outputs,
+       interpolator buffers (21)
+     - 16 to 242
+     - stage valid or restart
+     - 0.002 to 0.299
+   * - front end: decode, line, count (3)
+     - 11 to 122
+     - beat valid or restart
+     - 0.004 to 0.299
+   * - averager: read, counts, sums, sweeps (7)
+     - 9 to 80
+     - their load conditions
+     - 0.000 to 0.037
+   * - host: header, command, fetch, register word (4), and the
+       configuration registers (26 in all)
+     - 1 to 32
+     - their load conditions
+     - 0.000 to 0.044
+
+No gate clocks more than 280 registers.  Each is placed beside the
+registers that it drives, and where placement spreads a gate's registers
+over more than 500 um the tree stage gives the gate one copy for each part
+of them, with the same clock, enable and test enable (77 copies on jse's
+final layout).  The gate's own clock pin is reached earlier than its
+registers, so its enable check sees a clock a few hundred picoseconds
+earlier than a register would.  Enables come from registers or shallow logic
+for that reason.  The response queue's entries, the channel status copies
+and the pipelines that load in every cycle stay free, about 2,900 registers
+(the Charmeuse-JSE releases, section "Open items").
 
 Scan
 ----
@@ -242,29 +305,62 @@ Clock tree
 ----------
 
 The ``clk`` root is at the ``clk`` pin on the right edge, in the host corner
-of the upper half.  Its sinks are the core registers, the clock gates and 28
-SRAM clock pins (``clk0`` and ``clk1`` of each of the 14 macros).  The farthest
-are about 3 mm away, at channel 0's line array in the upper-left corner and at
-channel 1's frame array at the foot of the lower arm (see the Charmeuse-JSE
-floorplan, section "Packing").
+of the upper half.  Its sinks are the core registers and the clock gates,
+among them the 28 SRAM port gates that drive the macros' ``clk0`` and
+``clk1``.  The farthest sinks are about 3 mm away, at channel 0's line array
+in the upper-left corner and at channel 1's frame array at the foot of the
+lower arm (see the Charmeuse-JSE floorplan, section "Packing").
 
-The SRAM clock pins are balanced with the mean arrival at the registers.  The
-half-cycle read budget assumes that the macro and its capture flops see the
-same edge.  A macro clocked early or late makes every path into or out of it
-pay the difference in one direction, and a spread among the 28 pins costs hold
-buffers on the late side.  The two clock pins of a macro are on different
-faces, so the tree enters two channels for every macro.  On the 512x32
-``clk0`` is on the left face and ``clk1`` near the right end of the top face.
-On the 256x32 ``clk0`` is near the left end of the bottom face and ``clk1``
-near the right end of the top face.
+The SRAM clock pins must see the registers' mean arrival.  The half-cycle
+read budget assumes that the macro and its capture flops see the same edge,
+and a macro clocked early or late makes every path into or out of it pay the
+difference in one direction.  Each SRAM pin is now driven by its port gate,
+which stands beside the macro, and the builder balances the gate's branch
+against the registers like any other gated branch, so the gate's own clock
+pin is reached earlier by the gate's delay.  On the final layout the 28 pins
+are 66 ps after the registers' mean at ss.
 
-Clock gates sit near their registers, and the tree balances gated branches
-with free ones.  Registers on port paths must arrive within 3% of the period
-or 500 ps of the mean arrival at every corner, which is the sign-off rule for
-a block with macros.  The host port registers lie next to the root and tend to
-be early, so the tree has to bring them to the mean.  Each receive clock
-enters at its notch edge and reaches only its channel's capture registers and
-FIFO, a small tree along the front-end strip.
+Distribution
+~~~~~~~~~~~~
+
+The tree is built in three steps.
+
+1. Regions.  The sinks fall into four regions found from the outline and the
+   macro boxes: the host corner (right of the second macro column in the
+   upper half), the upper arm (the rest of the upper half), the notch strip
+   (the logic strip above the notch, left of x = 1,437 um) and the lower arm.
+   Each region is cut into parts no wider than 700 um, and every part gets a
+   tap, a ``clkbuf_16`` at the middle of its sinks.  jse has nine taps: five
+   in the upper arm, two in the host corner and one each in the notch strip
+   and the lower arm.
+2. Local trees.  The builder builds the tree below each tap on its own, gated
+   branches included, with the leaves aimed at 150 ps and the upper levels
+   at 210 ps.  Below a tap a register is five to eight stages deep.
+3. Trunk.  A ``clkbuf_8`` stays at the pin, and ``clkbuf_16`` buffers run
+   from it down to a corridor at y = 1,595 um, midway between the notch's top
+   and the second macro row, and along it at most 650 um apart.  A branch
+   leaves the corridor at each tap's x.  The latest tap without delay
+   buffers sets the target, and every earlier tap gets delay buffers
+   (``clkbuf_4``, trimmed by size) until its mean register arrival at ss is
+   within 0.04 to 0.11 ns of it.  Neighbouring taps on one trunk net share
+   the delay that they all need, so that registers under different taps
+   share most of their clock path.  jse's trunk, taps, branches and delay
+   buffers are 50 cells.
+
+Each trunk or tree stage costs about 0.37 ns at ss whatever its load, so the
+insertion follows the stage count: the root, up to four trunk stages and a
+branch bring the farthest tap's input to about 2.2 ns, and its local tree
+(five stages, a gate and a leaf) adds about 3.1 ns (late, at ss, at the
+tree stage).  Taps nearer the root get up to five delay buffers each.
+
+Registers on port paths must arrive within 3% of the period or 500 ps of
+the mean arrival at every corner, which is the sign-off rule for a block
+with macros.  With every region at the target, the host port registers sit
+within 0.1 ns of the mean, and release 2.0's late host capture buffers are
+gone (at the tree stage the host input paths had +0.091 ns without them and
++0.019 ns with them).  Each receive clock enters at its notch edge and
+reaches only its channel's capture registers and FIFO, a small tree along
+the front-end strip, built as before.
 
 Budget at 8 ns
 ~~~~~~~~~~~~~~
@@ -274,45 +370,38 @@ on the same database, so the tree is built for 8 ns.  Three figures of the
 tree set the budget there.
 
 Insertion.  Every data path pays the 5% derates on the part of its launch
-and capture clock paths that the two do not share.  Inside a channel that
-part is a few levels, about 0.15 ns.  Between the host corner and an arm
-the paths split near the root, and a port path shares nothing with the
-mean arrival that its budget counts from, so both lose about a tenth of the
-insertion delay.  At 7.5 ns, release 1.1's tree, that is 0.75 ns of the
-2.7 ns that the host ports leave inside the block, and the host classes
-missed by that much at 8 ns (run r19).  The tree is therefore held to about
-6 ns at ss, and the flow adds 0.6 ns to the host budgets before the tree is
-built, so that synthesis and placement see what the derates will take.
+and capture clock paths that the two do not share.  Inside a tap that part
+is a few stages, about 0.15 ns.  Between regions the paths split at the
+trunk, and a port path shares nothing with the mean arrival that its budget
+counts from, so both lose about a tenth of the insertion delay: about 0.5
+ns at 5.15 ns, against 0.6 ns on release 2.0's 6.07 ns tree.  The flow adds
+0.6 ns to the host budgets before the tree is built, so that synthesis and
+placement see what the derates will take.
 
-Skew.  The builder keeps the registers' own skew within 0.2 ns, and the
-host corner and both arms arrive within 15 ps of each other on average.
-Sign-off holds the port registers within 3% of the period or 500 ps of the
-mean arrival, whichever is larger, so 500 ps at 8 ns.  The 48 registers
-that ``host_in_valid`` and ``host_out_ready`` reach are clocked through one
-more buffer beside them, about 0.25 ns late, which gives their input paths
-that much back.  Their own output paths had over 0.7 ns to spare.  The
-receive port registers sit in small trees of their own and stay within
-0.04 ns of their means.
+Skew.  The regions' mean arrivals are set by the trunk, and the builder
+keeps each local tree's registers within 0.2 ns.  Sign-off holds the port
+registers within 3% of the period or 500 ps of the mean arrival, whichever
+is larger, so 500 ps at 8 ns.  The receive port registers sit in small trees
+of their own and stay within 0.07 ns of their means.
 
 Slew.  The constraints hold every pin of every clock tree to 250 ps at
 every corner and in both modes (``set_max_transition -clock_path 0.250``).
 On the extracted layout a clock pin's slew at ss is about 1.6 times its
 slew at typical, so sign-off's 150 ps at typical on register clock pins
 corresponds to about 240 ps at ss, rounded to 250 ps for the whole tree.
-The trunks are built to 210 ps and the register pins to 150 ps on the
-builder's own estimate, which ran up to 15% under the extracted slew.  A
-150 ps aim on every tree net, as at 10 ns, gave a tree 31 levels and 7.8 ns
-deep; the 250 ps limit brings it to about 20 levels and 6 ns.  A slower
-edge adds about 45 ps of clock-to-output to a flop between 150 and 250 ps,
-which the timer counts on every path.  ``make check-clock-slew`` reads the
-slew at every tree pin (buffers, gates, register and SRAM clock pins) on
-the final layout at ss, tt and ff in both modes, one timer session a
-corner, and fails on any pin over the limit that each mode's SDC sets.
+The trunk and the local trees' upper levels are built to 210 ps and the
+register pins to 150 ps on the builder's estimate, which ran up to 15% under
+the extracted slew.  Slew repair leaves clock nets alone, so the ECO stage
+reads every tree cell's and gate's clock pin on the extracted wires and
+gives its driver the next size up where the pin is over 230 ps.  ``make
+check-clock-slew`` reads the slew at every tree pin (buffers, gates,
+register and SRAM clock pins) on the final layout at ss, tt and ff in both
+modes, one timer session a corner, and fails on any pin over the limit that
+each mode's SDC sets.
 
 As built, the trees give the following figures on the final layout of run
-r19 (``make clock-tree``: mean latency of each clock's register clock pins,
-their spread, and the SRAM clock pins against that mean).  The spread of
-``clk`` includes the late host capture registers.
+r22 (``make clock-tree``: mean latency of each clock's register clock pins,
+their spread, and the SRAM clock pins against that mean).
 
 .. list-table::
    :header-rows: 1
@@ -325,55 +414,72 @@ their spread, and the SRAM clock pins against that mean).  The spread of
      - SRAM pins against the mean (ns)
    * - ``clk``
      - ss
-     - 19,909
-     - 6.07
-     - 0.35
-     - +0.058
+     - 19,923
+     - 5.15
+     - 0.36
+     - +0.066
    * - ``clk``
      - tt
-     - 19,909
-     - 3.34
-     - 0.21
-     - +0.043
+     - 19,923
+     - 2.83
+     - 0.22
+     - +0.025
    * - ``clk``
      - ff
-     - 19,909
-     - 2.22
-     - 0.15
-     - +0.030
+     - 19,923
+     - 1.89
+     - 0.16
+     - +0.006
    * - ``rx0_clk``
      - ss
      - 499
-     - 2.79
-     - 0.09
+     - 2.34
+     - 0.11
      -
    * - ``rx1_clk``
      - ss
      - 499
-     - 2.27
+     - 2.21
      - 0.07
      -
 
-At ss the mean arrival of ``u_host``'s registers is 13 ps before the clock's
-mean and both channels' are within 1 ps of it.  Sign-off's port skew is
-0.265 ns at ss (``u_host/in_valid_q``, one of the late registers, against
-0.5 ns).  The worst tree pin is at 249.8 ps at ss, 150.8 ps at typical and
-106.2 ps at ff, all at trunk buffer inputs; the worst register clock pin at
-typical, which sign-off judges, is at 121.4 ps.
+.. list-table:: Each region's mean arrival against the clock's mean (ns)
+   :header-rows: 1
 
-An SRAM clock pin within 100 um of a leaf buffer joins that leaf.  A farther
-one gets a buffer of its own beside the leaf's, and beyond 200 um the wire
-from that buffer ends on a second buffer beside the SRAM rather than on the
-SRAM's clock pin.  The SRAM's clock gate is small, so a long wire into it
-broke the antenna rule, and the diodes that mended it slowed the pin past
-the slew rule (run r06).
+   * - region
+     - registers
+     - ss
+     - tt
+     - ff
+   * - host corner
+     - 4,721
+     - +0.010
+     - +0.010
+     - +0.020
+   * - upper arm
+     - 9,758
+     - -0.015
+     - -0.010
+     - -0.011
+   * - notch strip
+     - 3,731
+     - -0.020
+     - -0.009
+     - -0.008
+   * - lower arm
+     - 1,713
+     - +0.103
+     - +0.052
+     - +0.027
 
-The core tree is still most of a period deep.  Its depth comes from the
-balancing of large gated groups (the spectrum datapath gate of each channel
-clocks about 1,240 registers spread over up to 3.4 mm) against free
-branches, and it moved between 5.2 and 6.4 ns at ss between layouts of the
-same RTL.  Port budgets count from the mean arrival, so the chip must allow
-for the insertion delay where it times a path across the block's boundary.
+Release 2.0's tree was 6.07 ns deep at ss.  The plan's aim of 4.5 ns is not
+reached: it would take two stages fewer on the farthest path, and the lower
+arm ends 3 ps outside the 100 ps aim at ss (at the tree stage, on the
+placement estimate, it was 5 ps after the mean).  The worst ``clk`` tree
+pin is at 231.5 ps at ss, and the worst pin of all at 235.4 ps, the
+``rx0_clk`` root's input, which the port drives.  Port budgets count from
+the mean arrival, so the chip must allow for the insertion delay where it
+times a path across the block's boundary.
 
 Single-channel derivative
 -------------------------
@@ -424,8 +530,12 @@ asynchronous reset, so that ``scan_out`` is known after reset in ``func``,
 and such a chain takes one from the nearest core chain that has one to
 spare.  The core chains therefore differ in length by a few flops.
 
-The trees are built as for the two-channel block.  On the derivative's
-final layout in run r19 the insertion delay at ss is 4.98 to 5.37 ns on
-``clk`` and 3.38 to 3.53 ns on ``rx0_clk`` (``make CONFIG=single
-clock-tree``), shorter than the two-channel block's because the die is
-smaller.
+The trees are built as for the two-channel block.  The derivative's notch
+strip holds only 48 registers, which join the nearest tap.  On the derivative's
+final layout in run r22 the insertion delay at ss is 4.27 to 4.57 ns on
+``clk``, 4.41 ns on average, and 3.60 to 3.67 ns on ``rx0_clk`` (``make
+CONFIG=single clock-tree``), shorter than the two-channel block's because
+the die is smaller.  Every region's mean is within 95 ps of the clock's at
+ss.  The worst ``clk`` tree pin is at 227.5 ps at ss, and the ``rx0_clk``
+root's input, which the port drives, at 241.8 ps (240.2 ps in release
+2.0).

@@ -660,3 +660,56 @@ The speed work that followed is run r19.
        lock,design,bench,coverage,mutants`` on release 1.1's RTL passes; at
        10 ns jse's and jse-single's figures equal run r17's (run r18)
      - fixed
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 recovers clock and SRAM power in release 2.0's outline, with its
+pins, abstract, function and grades.  Its plan was reviewed before the work
+started, and P1 and P2 came from that review.  The baseline is run r21 and
+the power work run r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - id
+     - severity
+     - failing case
+     - fix, and where it is settled
+     - covered by
+     - status
+   * - P1
+     - serious
+     - A port 0 gate that opens only for writes leaves the macro holding the
+       last write's chip select and address, since nothing clocks in an
+       inactive one.  The SRAM model then treats every later read of that
+       word as a read-write collision and returns X: bank A's word 0x7F,
+       written by the last butterfly of stage 7, is read by the split as
+       bin 255, and the last word of a CLEAR FRAME sweep is read back in the
+       ``host_errors`` run.
+     - Port 0's gate is enabled by ``write_en_q`` or its copy a cycle later,
+       so the macro takes one more edge, with an inactive chip select, after
+       every run of writes (specification, "SRAM wrappers").
+     - the SRAM wrapper unit testbench (``make unit``), which fails on a
+       port 0 gate without its extra edge with 196 and 217 reads of unknown
+       bits (``make test-unit``); ``make check-sram-wrappers``, which fails
+       on the same defect; the locked bench's ``workload``, ``host_errors``
+       and ``live_reads`` at 8 ns (jse-fast) and 10 ns (jse) in run r22
+     - fixed
+   * - P2
+     - moderate
+     - Taps balanced with each other, each with a local tree built on its
+       own, leave the regions' mean arrivals apart: two separately built
+       trees over similar strips already differ by 0.52 ns at ss, and the
+       host corner's small tree would put the host port registers more than
+       0.5 ns before a mean set by the arms.
+     - The local trees are built first, and the trunk sets each tap's delay
+       with delay buffers until every tap's mean register arrival is within
+       0.04 to 0.11 ns of the latest tap's (clocks and resets, "Clock
+       tree").
+     - ``make clock-tree`` on the final layout of run r22: the host corner,
+       upper arm and notch strip within 20 ps of the clock's mean at ss, tt
+       and ff; the lower arm +103 ps at ss, +52 ps at tt, +27 ps at ff;
+       sign-off's port skew in run r22
+     - fixed, with the lower arm 3 ps outside the 100 ps aim at ss (open)

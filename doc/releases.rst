@@ -374,6 +374,22 @@ configurations named ("all" means releases 1.0 to 2.0).  The
 Charmeuse-JSE design review gives W8 and G1 to G4 in full, and the runs'
 records give the figures.
 
+* Release 2.1's power work (main, run r22) is not released: ``--release``,
+  the hand-off views and the abutment trials on its layouts are the next
+  step.  Its targets that are not met: the mean ``clk`` insertion is 5.15 ns
+  at ss against the plan's 4.5 ns (the farthest path has 14 stages at about
+  0.37 ns each, and 4.5 ns would take two fewer); the lower arm's mean
+  arrival is 103 ps after the clock's at ss, 3 ps outside the 100 ps aim (5
+  ps after it at the tree stage, on the placement estimate); jse-single's
+  ``rx0_clk`` root input, which the port drives through the SDC's driving
+  cell, is at 241.8 ps at ss against the 240 ps aim (240.2 ps in release
+  2.0), while its ``clk`` tree stays at 227.5 ps.
+* Free registers (main): the response queue's entries (about 1.9 mW at 8
+  ns) stay free because gated, they left three gated clock signals unproven
+  by ``make check-host-equivalence``; about 2,900 registers that load in
+  every cycle (channel status and readout copies, the interpolator and
+  bin-updater pipelines, the front end's FIFO word) stay free because a
+  gate would change what they hold in idle cycles.
 * The speed grade's margins (release 2.0): jse-fast passes with setup +0.141
   ns and hold +0.105 ns at 8 ns, and the worst clock tree pin at ss is 249.8
   ps against the 250 ps limit.  The core tree's depth, which sets what the
@@ -432,8 +448,13 @@ records give the figures.
   word chosen as if the payload came straight from decode.  The locked bench
   does not catch mutant 98; the host unit testbench does, and ``make
   test-unit`` runs it on a copy with that defect
-  (tests/cases/host_ready_decode_inverted.patch).  The bench is locked, so
-  all of them stay listed.
+  (tests/cases/host_ready_decode_inverted.patch).  On main (run r22) the
+  SRAM wrapper's edited text moved one draw of jse and jse-fast to mutant
+  18, bit 13 of the accumulator RAM wrapper's bypass data inverted, which
+  the workload cannot see because that RAM is never read in the cycle in
+  which the word is written; the SRAM wrapper unit testbench catches it,
+  and ``make test-unit`` runs it (tests/cases/sram_bypass_bit_inverted.patch).
+  The bench is locked, so all of them stay listed.
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
   check settles about 520 of its compare points in jse by 20,000 random
   cycles rather than by proof (517 of 63,463 in r18, 520 of 20,907

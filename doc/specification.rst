@@ -617,6 +617,18 @@ same edge with the same address, ``read_data`` shows the write data (masked
 bytes from the array's old word are not merged: a masked write and a read of
 the same word in one cycle is a design fault in the ring, which never does it).
 
+Each macro port is clocked only when it has work.  Port 1's clock passes
+through a gate enabled by the launched read request, so the macro sees an
+edge exactly at E + 1 of every read.  Port 0's gate is enabled by the
+launched write request or by its copy a cycle later, so the macro sees E + 1
+of every write and one more edge after the last write of every run of
+writes.  At that edge the chip select is inactive, and the macro no longer
+holds the last write's select and address: without it, a later read of that
+word would be a read-write collision, whose data the macro does not define.
+The launch registers of address, data and mask load only with a request,
+and hold otherwise.  In shift both gates are open and both chip selects
+inactive.
+
 Averager pipeline
 ~~~~~~~~~~~~~~~~~
 
@@ -702,6 +714,66 @@ of its registers in the delay line) and the spectrum engine (10,050 a
 channel) are most of it.  The planned size is therefore about 56,000 cells,
 and the floorplan was derived from that figure.  Nothing was added to reach
 the estimate, and no function was cut.
+
+Power
+-----
+
+Power is judged on the locked bench's workload at each level's period, at
+typical, by sign-off's power check.  Sign-off counts each SRAM at its
+Liberty power plus the specification's 8 mW, so 112 mW of the two-channel
+block's figure (56 mW of jse-single's) is that basis, whatever the design
+does.  The rest is dynamic and falls with the clock rate.
+
+The budget follows from the clock network.  An SRAM clock pin costs 13.81
+pJ an edge on a 512x32 and 9.59 pJ on a 256x32, with its chip select active
+or not, so each port is clocked only for its requests (see "SRAM
+wrappers"): in the workload the ports see 0.6 to 5.7 edges a microsecond,
+about 2 mW for the 28 pins at 8 ns, where clocking them in every cycle cost
+80 mW.  A register costs about 5.8 uW at 8 ns when it is clocked in every
+cycle and a fraction of that behind a gate that is mostly closed, so every
+register group that holds its value in most cycles is gated (clocks and
+resets, "Clock gating").  The tree's own power follows its buffer count
+and the activity below its gates.
+
+.. list-table:: Power by class in the workload (mW), run r22
+   :header-rows: 1
+
+   * - class
+     - jse-fast, 8 ns
+     - jse, 10 ns
+     - jse-single, 10 ns
+   * - SRAMs, sign-off's 8 mW each
+     - 112.0
+     - 112.0
+     - 56.0
+   * - SRAM clock pins and leakage, Liberty
+     - 2.2
+     - 1.9
+     - 1.3
+   * - clock tree and gates
+     - 36.1
+     - 30.0
+     - 15.4
+   * - registers, behind gates and free
+     - 38.1
+     - 32.4
+     - 20.4
+   * - logic
+     - 4.7
+     - 3.9
+     - 2.2
+   * - total
+     - 193.1
+     - 180.2
+     - 95.2
+   * - target
+     - 240
+     - 215
+     - 112
+
+Release 2.0 drew 292.2, 259.2 and 135.9 mW on the same workloads (run
+r20); the Charmeuse-JSE releases document gives its split.  The IR drop is
+computed at these figures, so it also counts the 8 mW basis.
 
 RTL freeze
 ----------

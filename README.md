@@ -14,12 +14,15 @@ Release 2.0 (commit 1a02033) is the current release. One jse layout, built
 with the core clock at 8 ns, is signed off at 125 MHz as level `jse-fast`
 and at 100 MHz as level `jse`, with the pins and abstract of release 1.1;
 the single-channel derivative `jse-single` is built from the same RTL with
-its own top and signed off at 100 MHz, with the abstract of release 1.2.
-All three levels passed `make signoff` and `signoff run --release` from a
-fresh clone of the release commit, and both hand-offs were built and
-checked there (run r20). Releases 1.0, 1.1 and 1.2 stay signed off and are
-built from commit 17477a9, as the Charmeuse-JSE releases document
-describes.
+its own top and signed off at 100 MHz, with the abstract of release 1.2
+(run r20). Releases 1.0 to 1.2 are built from commit 17477a9, release 2.0
+from 1a02033, as the Charmeuse-JSE releases document describes.
+
+Main holds release 2.1's power work, not yet released: every SRAM port and
+every register group that mostly holds is clock-gated, and the core clock
+is distributed by a trunk to taps in each region. On the same outline,
+pins, function and grades it draws 193.1 mW at 8 ns, 180.2 mW at 10 ns and
+95.2 mW in jse-single, against release 2.0's 292.2, 259.2 and 135.9 mW.
 
 ![jse (left) and jse-single (right), routed, at one scale](doc/layouts.png)
 
@@ -29,28 +32,28 @@ jse (left, 2,790 x 2,672 um) and jse-single (right, 2,450 x 1,560 um), at
 ## Targets and results
 
 Each level is judged by the `signoff` command with the specification's
-locked limits compared. The figures are from run r20, release 2.0's
-release run on commit 1a02033 (runs/r20_release_2_0.rst), and equal run
-r19's.
+locked limits compared. The figures are main's, from run r22
+(runs/r22_power_work.rst): jse-fast and jse-single whole sign-offs in the
+working build, and jse's figures at 10 ns on the same database.
 
 | target (the specification's) | jse-fast, 125 MHz | jse, 100 MHz | jse-single, 100 MHz |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup +0.141 ns at 8 ns | +1.359 ns at 10 ns, the same database | +0.884 ns at 10 ns |
-| hold at every corner, 50 ps uncertainty | hold +0.105 ns | +0.105 ns | +0.082 ns |
+| core clock at ss 1.60 V 100 C, 0.3 ns setup uncertainty, 5% OCV | setup +0.197 ns at 8 ns | +1.417 ns at 10 ns, the same database | +0.517 ns at 10 ns |
+| hold at every corner, 50 ps uncertainty | hold +0.064 ns | +0.064 ns | +0.080 ns |
 | receive clocks 74.25 MHz, asynchronous | met in both modes, crossings pass | the same | the same (one receive clock) |
 | port budgets: receive 4.7 ns, host 5.0 ns | sdc, constrained, clocks pass | the same at 10 ns | the same |
 | approved cell list at every checkpoint | no cell off the list | the same database | no cell off the list |
 | L outline, notch about a quarter, under 7 mm2 | L 5.727 mm2, box 7,454,880 um2 | the same database | L 2.886 mm2, box 3,822,000 um2 (goal) |
-| receive pins facing the notch, host opposite; release 1.1's (1.2's) abstract | checked; LEF equal to release 1.1's | the same database | checked; LEF equal to release 1.2's |
+| receive pins facing the notch, host opposite; release 1.1's (1.2's) abstract | checked | the same database | checked |
 | signals met1 to met4, supplies met4 and met5 | routing passes, 0 router DRC | the same | the same |
-| static IR drop at most 3% per rail | 0.98% / 0.89% at 292.2 mW | 0.88% / 0.75% at 259.2 mW | 0.65% / 0.70% at 135.9 mW |
-| segment within 3,000 cycles; no receive beat dropped | 1,621 cycles at 8 ns; 0 dropped | 1,621; 0 | 1,621; 0 |
-| 16 scan chains, none crossing a domain | 2 x 499 and 14 x 1,421 to 1,423 | the same database | 499 and 15 x 679 to 683 |
-| cells at most 112,000 (jse-single 57,000) | 59,833 | 59,833 | 28,444 |
-| DRC, LVS, antennas, slew, load, fanout | all pass | all pass | all pass |
-| bench, coverage, mutants, gate-level, equivalence | pass at 8 ns; mutants 29/30, 18/20 | pass; the same | pass; mutants 29/30, 18/20 |
-| clock-path slew at most 250 ps (own check, every pin, corner, mode) | 249.8 ps at ss | the same database | 240.2 ps at ss |
-| hand-off: SDC per grade and mode, models per corner, abutment trial | checks and trial pass | the same views | checks and trial pass |
+| static IR drop at most 3% per rail | 0.67% / 0.69% | 0.58% / 0.63% | 0.44% / 0.46% |
+| power on the workload (release 2.1's goals: 240, 215, 112 mW) | 193.1 mW | 180.2 mW | 95.2 mW |
+| segment within 3,000 cycles; no receive beat dropped | 1,621 cycles at 8 ns; 0 dropped | not run at 10 ns in r22 | 1,621; 0 |
+| 16 scan chains, none crossing a domain | stitched as in release 2.0 | the same database | the same |
+| cells at most 112,000 (jse-single 57,000) | 59,625 | 59,625 | 28,420 |
+| DRC, LVS, antennas, slew, load, fanout | all pass | slew, load, fanout pass | all pass |
+| bench, coverage, mutants, gate-level, equivalence | pass at 8 ns; mutants 28/30, 18/20 | not run at 10 ns in r22 | pass; mutants 29/30, 17/20 |
+| clock-path slew at most 250 ps (own check, every pin, corner, mode) | 235.4 ps at ss | the same database | 241.8 ps at ss |
 
 SRAM timing and power rest on typical views and are estimates; sign-off
 counts each SRAM at its Liberty power plus 8 mW, which overstates the IR
@@ -62,19 +65,21 @@ Closed:
 
 - Release 2.0 (1a02033): jse signed off at 125 MHz (jse-fast) and 100 MHz (jse) on one layout, and jse-single at 100 MHz, by `make signoff` and `--release` on each level from a fresh clone (run r20); hand-off views of both grades built and checked, abutment trials with the PHY black box pass.
 - Releases 1.0 (41a3c42), 1.1 (ccdee3a) and 1.2 (jse-single, 17477a9), each released (runs r09, r13, r17) and rebuilt from 17477a9 (run r17).
-- The speed work (run r19): host register slice (design review, G3), the clock tree's 250 ps clock-path slew limit checked at every pin, corner and mode (G2), wander path latency 31 cycles and segment time 1,621 cycles at both periods (G1), the bench at the period it is given (G4), scan order of synchronizers (D1).
+- Release 2.1's power work on main (runs r21 and r22): SRAM port clock gates (design review P1), register group gates, a trunk to regional taps (P2); power goals met at every level; every RTL unit proven equal to release 2.0's (`make check-unit-equivalence`, `make check-sram-wrappers`).
 - The host unit is proven equal to release 1.1's (`make check-host-equivalence`), and the abstracts equal releases 1.1's and 1.2's.
 
 Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
-- Thin margins at 8 ns: setup +0.141 ns, the worst clock tree pin 249.8 ps of 250; the tree's depth moves the host port paths by about 0.1 ns between layouts.
-- The timing models and sign-off time gate inputs that carry one signal one by one; the layout tool, timing them as switching together, finds `host_in_valid`'s hold path 85 ps faster at ss; hold is still met (+0.079 ns at ff).
+- Release 2.1 is not released: `--release`, its hand-off views and abutment trials are the next step.
+- Clock insertion 5.15 ns at ss against the plan's 4.5 ns (6.07 in release 2.0); the lower arm's mean 103 ps after the clock's, 3 ps outside the 100 ps aim; jse-single's `rx0_clk` root input at 241.8 ps against the 240 ps aim.
+- The response queue's entries and about 2,900 registers that load in every cycle stay free.
+- The timing models and sign-off time gate inputs that carry one signal one by one; the layout tool, timing them as switching together, finds `host_in_valid`'s hold path 85 ps faster at ss.
 - The response queue's slice rests on its unit testbench and the locked bench, without a proof against release 1.1's queue.
 - W8: a BAND write within two cycles of a decimated sample filters it with the new band.
 - Model and bench gaps: events while beats flow, STATUS F and V, saturation, a full response buffer.
-- Surviving mutants, three a level; jse-single's mutant 98 is caught by the host unit testbench, not by the locked bench. About 520 (jse) and 260 (jse-single) compare points settled by random simulation.
+- Surviving mutants: three a level of the earlier kind, and in jse and jse-fast a bypass data bit of the accumulator RAM's wrapper, caught by the SRAM wrapper unit testbench; jse-single's mutant 98 is caught by the host unit testbench. About 520 (jse) and 260 (jse-single) compare points settled by random simulation.
 - SRAM timing and power are estimates; the PHY black box has no supplies; the abutment trial runs no merged DRC, LVS or timing.
-- CI takes 31 minutes alone, a minute over its 30-minute aim.
+- CI took 31 minutes alone in run r20, a minute over its 30-minute aim; main adds the equivalence proofs and the SRAM wrapper testbench (measured again in run r23).
 
 ## Building and testing
 
