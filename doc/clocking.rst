@@ -199,59 +199,75 @@ of a register with an asynchronous reset also opens while ``rst_n`` is low.
      - registers a gate
      - enable
      - enable duty in the workload at 8 ns
+     - span (um), mean and largest
    * - SRAM port 0 clock, one a macro (7)
      - the macro's ``clk0``
      - ``write_en_q`` or its copy a cycle later
      - 0.016 to 0.045
+     - beside the pin
    * - SRAM port 1 clock, one a macro (7)
      - the macro's ``clk1``
      - ``read_en_q``
      - 0.006 to 0.042
+     - beside the pin
    * - SRAM write and read launch (14)
      - 41 to 44, 8 to 9
      - ``write_en``, ``read_en``
      - 0.006 to 0.042
+     - 675 and 220 (1,494)
    * - SRAM capture and bypass (14)
      - 65, 32
      - ``read_en_q`` registered, same-address bypass
      - below 0.042
+     - 418 and 279 (951)
    * - delay line, two halves of each of the 7 groups (14)
      - 280
      - the group's sample valid
      - 0.298
+     - 472 (1,099)
    * - spectrum datapath by stage: issue, read, operand, rotator, output,
        power (6)
      - 146 to 268
      - engine busy
      - 0.059
+     - 531 (1,106)
    * - spectrum sample, segment, address, first bin, read data (5)
      - 17 to 83
      - their load conditions
      - 0.000 to 0.076
+     - 128 to 612 (1,331)
    * - filter chain: CIC stages, halfband, band filter, counts, outputs,
        interpolator buffers (21)
      - 16 to 242
      - stage valid or restart
      - 0.002 to 0.299
+     - 76 to 894 (1,258)
    * - front end: decode, line, count (3)
      - 11 to 122
      - beat valid or restart
      - 0.004 to 0.299
+     - 94 to 448 (830)
    * - averager: read, counts, sums, sweeps (7)
      - 9 to 80
      - their load conditions
      - 0.000 to 0.037
+     - 64 to 387 (637)
    * - host: header, command, fetch, register word (4), and the
        configuration registers (26 in all)
      - 1 to 32
      - their load conditions
      - 0.000 to 0.044
+     - 101 to 234 (234)
 
-No gate clocks more than 280 registers.  Each is placed beside the
+The span is the width plus the height of the box around a gate's
+registers on jse's final layout in run r22, over the gate and its layout
+copies (``make power-breakdown`` lists every gate).  No gate clocks more than 280 registers.  Each is placed beside the
 registers that it drives, and where placement spreads a gate's registers
-over more than 500 um the tree stage gives the gate one copy for each part
-of them, with the same clock, enable and test enable (77 copies on jse's
-final layout).  The gate's own clock pin is reached earlier than its
+over more than 500 um in x or y (the farthest 5% at each end aside), the
+tree stage gives the gate one copy for each part of them, with the same
+clock, enable and test enable (77 copies on jse's final layout).  A part
+keeps at least 16 registers, so a few small groups still span more than
+1 mm.  The gate's own clock pin is reached earlier than its
 registers, so its enable check sees a clock a few hundred picoseconds
 earlier than a register would.  Enables come from registers or shallow logic
 for that reason.  The response queue's entries, the channel status copies

@@ -454,7 +454,11 @@ records give the figures.
   the workload cannot see because that RAM is never read in the cycle in
   which the word is written; the SRAM wrapper unit testbench catches it,
   and ``make test-unit`` runs it (tests/cases/sram_bypass_bit_inverted.patch).
-  The bench is locked, so all of them stay listed.
+  main's jse-single keeps four (run r22): the interpolator buffer's gate
+  enable, mutant 98's kind (now 96), a lost reset, and bank B's read request
+  held on (release 1.2's mutant 108), which now also opens that port's clock
+  gate and costs only power.  No unit testbench catches the two on gate
+  enables.  The bench is locked, so all of them stay listed.
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
   check settles about 520 of its compare points in jse by 20,000 random
   cycles rather than by proof (517 of 63,463 in r18, 520 of 20,907

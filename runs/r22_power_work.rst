@@ -276,14 +276,18 @@ it.  The SRAM wrapper unit testbench catches it (320 data errors), and
 a gate enable in jse or jse-fast.
 
 jse-single keeps four: mutant 29, the interpolator's gate enable without
-``wander_valid`` (as in release 2.0), mutant 96, ``host_in_ready``'s next
-value on a taken word (release 2.0's mutant 98, caught by the host unit
-testbench), mutant 105, a lost reset of the spectrum's split valid, and a
-new draw, mutant 111: bank B's read request held on in every cycle.  That
-one only clocks the macro's read port and capture registers in cycles whose
-data nothing uses, so no output changes; the spectrum unit testbench passes
-on a copy with it (tried in this run), and no test catches it.  It costs
-power and nothing else, and stays listed.
+``wander_valid`` (release 1.2's mutant 29: entry 0 is written early only
+while ``wander_ahead`` is 8, which no run reaches), mutant 96,
+``host_in_ready``'s next value on a taken word (release 2.0's mutant 98,
+caught by the host unit testbench), mutant 105, a lost reset of the
+spectrum's split valid that the reset clears again within its first edge,
+and mutant 111, bank B's read request held on in every cycle (release 1.2's
+mutant 108).  Two of them sit on gate enables: 29 on the interpolator
+buffer's gate, and 111 now also on bank B's read launch gate and port 1
+clock gate.  Mutant 111 only adds reads whose data the swap multiplexer
+never selects, so no output changes and only power does; the spectrum unit
+testbench passes on a copy with it (tried in this run).  No unit testbench
+catches 29 or 111, and both stay listed.
 
 Not run here
 ------------
