@@ -2,7 +2,7 @@
 # RTL unit against an earlier release's: unit_equivalence.sh BASE TOP WORK FILE...
 #
 # FILE... are the unit's sources. The other copy of each is the same path at
-# commit BASE, or rtl/NAME for a file outside the work tree. Registers pair
+# commit BASE, or rtl/NAME for a file outside rtl/. Registers pair
 # by name, so a pass means that the copies stay equal from any state in
 # which their registers start equal. The clock gate cell is a latch and an
 # AND, every clock becomes logic on one global step, and scan_en is held at
@@ -30,7 +30,7 @@ for file in "$@"; do
     name=$(basename "$file")
     path=$(realpath "$file")
     case $path in
-        "$root"/*) path=${path#"$root"/} ;;
+        "$root"/rtl/*) path=${path#"$root"/} ;;
         *) path=rtl/$name ;;
     esac
     cp "$file" "$work/unit/$name"
