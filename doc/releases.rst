@@ -412,10 +412,14 @@ records give the figures.
   Its unit testbench and the locked bench cover it.  The host unit around it
   is proven equal to release 1.1's, with the new queue on both sides (``make
   check-host-equivalence``).
-* CI's time (release 2.0): ``.ci/run`` took 31 min 2 s alone from a fresh
-  clone (run r20), a minute over the 30-minute aim.  Its steps run one
-  after another, jse's layout flow at full size to the final database among
-  them; how the time splits between them was not measured.
+* CI's time: ``.ci/run`` took 31 min 2 s alone from a fresh clone of
+  release 2.0's line (run r20), a minute over the 30-minute aim.  On main
+  (f647483) it took 42 min 23 s from a fresh clone beside the fresh clone's
+  ``make signoff`` (run r23), with the unit equivalence proof (about 2.5
+  min), the SRAM wrapper proofs and testbench added; it was not timed alone.
+  Its steps run one after another, jse's layout flow at full size to the
+  final database among them; how the time splits between them was not
+  measured.
 * The full-rate streams that drift 2 ps a period against the core try the
   receive crossing at every phase, but no fault was found that they catch
   and a fixed phase misses: an RTL copy whose FIFO sees the read pointer

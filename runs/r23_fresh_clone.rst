@@ -1,0 +1,85 @@
+Run r23: release 2.1's power work from a fresh clone, and CI
+=============================================================
+
+``make signoff`` ran in a fresh clone of commit 142ce34 in /work/rc21, with
+the locked limits beside it and an empty HOME, build/ a link to an empty
+folder under /var/cache.  It rebuilt both layouts from the sources and ran
+the whole sign-off of jse, jse-fast and jse-single and the own checks of
+both layouts.  The commits after 142ce34 up to this record change documents,
+records and one CI test script, nothing that the layouts or the sign-off
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - jse: synthesis and layout, then ``signoff run signoff/jse.toml``
+     - 40 min (03:36 to 04:16)
+     - SIGNOFF PASS jse, 30 passed (not applicable: frozen, rebuilt,
+       levels, faults); the record check compares with run r22's figures and
+       passes
+   * - ``signoff run signoff/jse-fast.toml``
+     - 31 min
+     - SIGNOFF PASS jse-fast, 30 passed
+   * - jse-single: layout, then ``signoff run signoff/jse-single.toml``
+     - running when this record was written
+     -
+   * - ``make own-checks``, ``make CONFIG=single own-checks``
+     - not reached when this record was written
+     -
+
+jse's final DEF equals the working build's of run r22 byte for byte
+(SHA-256 df93a90bba8f3990...).  The figures equal run r22's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - jse-fast, 8 ns
+     - jse, 10 ns
+     - jse-single, 10 ns
+   * - power (mW), goal
+     - 193.1, 240
+     - 180.2, 215
+     - r22's (not yet repeated here)
+   * - setup at ss (ns)
+     - +0.197
+     - +1.417
+     - r22's (not yet repeated here)
+   * - hold (ns)
+     - +0.064
+     - +0.064
+     - r22's (not yet repeated here)
+   * - segment time (cycles), dropped beats
+     - 1,621, 0
+     - 1,621, 0
+     - r22's (not yet repeated here)
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - r22's (not yet repeated here)
+   * - synthesized cells
+     - 59,625
+     - 59,625
+     - r22's (not yet repeated here)
+
+The bench ran whole at 10 ns in jse's run here, which run r22 left out.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of 142ce34 with an empty HOME stopped after
+443 s (exit 2) in ``test-unit-equivalence``: CI's clone keeps build/ inside
+the work tree, and the equivalence script looked for the patched front end
+at its build/ path in 1a02033.  Commit f647483 pairs a file outside rtl/
+with rtl/NAME.  From a fresh clone of f647483 with an empty HOME, ``.ci/run``
+passed (exit 0) in 42 min 23 s, beside the ``make signoff`` above, against
+the 30-minute aim; it was not timed alone.
+
+Not run
+-------
+
+``signoff run --release`` on any level, the hand-off views and the
+abutment trials of release 2.1, which come with its release.

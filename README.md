@@ -18,11 +18,12 @@ its own top and signed off at 100 MHz, with the abstract of release 1.2
 (run r20). Releases 1.0 to 1.2 are built from commit 17477a9, release 2.0
 from 1a02033, as the Charmeuse-JSE releases document describes.
 
-Main holds release 2.1's power work, not yet released: every SRAM port and
-every register group that mostly holds is clock-gated, and the core clock
-is distributed by a trunk to taps in each region. On the same outline,
-pins, function and grades it draws 193.1 mW at 8 ns, 180.2 mW at 10 ns and
-95.2 mW in jse-single, against release 2.0's 292.2, 259.2 and 135.9 mW.
+Main holds release 2.1's power work, not yet released: every SRAM port
+and most register groups that hold their value in most cycles are
+clock-gated, and the core clock is distributed by a trunk to taps in each
+region. On the same outline, pins, function and grades it draws 193.1 mW
+at 8 ns, 180.2 mW at 10 ns and 95.2 mW in jse-single, against release
+2.0's 292.2, 259.2 and 135.9 mW.
 
 ![jse (left) and jse-single (right), routed, at one scale](doc/layouts.png)
 
@@ -79,11 +80,11 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 - Model and bench gaps: events while beats flow, STATUS F and V, saturation, a full response buffer.
 - Surviving mutants: three a level of the earlier kind, and in jse and jse-fast a bypass data bit of the accumulator RAM's wrapper, caught by the SRAM wrapper unit testbench; jse-single's mutant 98 is caught by the host unit testbench. About 520 (jse) and 260 (jse-single) compare points settled by random simulation.
 - SRAM timing and power are estimates; the PHY black box has no supplies; the abutment trial runs no merged DRC, LVS or timing.
-- CI took 31 minutes alone in run r20, a minute over its 30-minute aim; main adds the equivalence proofs and the SRAM wrapper testbench (measured again in run r23).
+- CI took 42 minutes from a fresh clone of main beside a whole `make signoff` (run r23; 31 minutes alone in run r20), over its 30-minute aim.
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`; 31 minutes alone from a fresh clone in run r20).
+The test command is `make ci` (CI runs it through `.ci/run`; 42 minutes from a fresh clone beside a whole sign-off in run r23).
 `make signoff` rebuilds jse and jse-single from the sources and runs the
 whole sign-off of jse, jse-fast and jse-single and the own checks of both
 layouts (76 minutes in run r20; a whole sign-off used about 18 GB). `make handoff`
