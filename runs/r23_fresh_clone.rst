@@ -24,14 +24,17 @@ read.
      - 31 min
      - SIGNOFF PASS jse-fast, 30 passed
    * - jse-single: layout, then ``signoff run signoff/jse-single.toml``
-     - running when this record was written
-     -
+     - 20 min (04:47 to 05:07)
+     - SIGNOFF PASS jse-single, 30 passed
    * - ``make own-checks``, ``make CONFIG=single own-checks``
-     - not reached when this record was written
-     -
+     - from 05:07, not finished when this record was written (05:20)
+     - jse's cell, floorplan, scan and reset checks passed; its equivalence
+       of the final netlist to the RTL was still searching after 12 of its
+       1,800 s, and jse-single's own checks had not started
 
-jse's final DEF equals the working build's of run r22 byte for byte
-(SHA-256 df93a90bba8f3990...).  The figures equal run r22's:
+The final DEFs equal the working build's of run r22 byte for byte (SHA-256
+df93a90bba8f3990... for jse, e461e93320827630... for jse-single), and the
+figures equal run r22's:
 
 .. list-table::
    :header-rows: 1
@@ -43,27 +46,27 @@ jse's final DEF equals the working build's of run r22 byte for byte
    * - power (mW), goal
      - 193.1, 240
      - 180.2, 215
-     - r22's (not yet repeated here)
+     - 95.2, 112
    * - setup at ss (ns)
      - +0.197
      - +1.417
-     - r22's (not yet repeated here)
+     - +0.517
    * - hold (ns)
      - +0.064
      - +0.064
-     - r22's (not yet repeated here)
+     - +0.080
    * - segment time (cycles), dropped beats
      - 1,621, 0
      - 1,621, 0
-     - r22's (not yet repeated here)
+     - 1,621, 0
    * - mutants caught, all and control
      - 28 of 30, 18 of 20
      - 28 of 30, 18 of 20
-     - r22's (not yet repeated here)
+     - 29 of 30, 17 of 20
    * - synthesized cells
      - 59,625
      - 59,625
-     - r22's (not yet repeated here)
+     - 28,420
 
 The bench ran whole at 10 ns in jse's run here, which run r22 left out.
 
@@ -77,6 +80,10 @@ at its build/ path in 1a02033.  Commit f647483 pairs a file outside rtl/
 with rtl/NAME.  From a fresh clone of f647483 with an empty HOME, ``.ci/run``
 passed (exit 0) in 42 min 23 s, beside the ``make signoff`` above, against
 the 30-minute aim; it was not timed alone.
+
+CI's own checks ran the same equivalence on its placed netlist of f647483
+and found it EQUIVALENT in 19 s; the final netlist carries the tree, the 77
+gate copies and the repair cells besides.
 
 Not run
 -------

@@ -33,9 +33,10 @@ jse (left, 2,790 x 2,672 um) and jse-single (right, 2,450 x 1,560 um), at
 ## Targets and results
 
 Each level is judged by the `signoff` command with the specification's
-locked limits compared. The figures are main's, from run r22
-(runs/r22_power_work.rst): jse-fast and jse-single whole sign-offs in the
-working build, and jse's figures at 10 ns on the same database.
+locked limits compared. The figures are main's, from run r23
+(runs/r23_fresh_clone.rst): `make signoff` from a fresh clone of commit
+142ce34, whole sign-offs of all three levels, with the figures of the
+working build's run r22.
 
 | target (the specification's) | jse-fast, 125 MHz | jse, 100 MHz | jse-single, 100 MHz |
 |---|---|---|---|
@@ -49,11 +50,11 @@ working build, and jse's figures at 10 ns on the same database.
 | signals met1 to met4, supplies met4 and met5 | routing passes, 0 router DRC | the same | the same |
 | static IR drop at most 3% per rail | 0.67% / 0.69% | 0.58% / 0.63% | 0.44% / 0.46% |
 | power on the workload (release 2.1's goals: 240, 215, 112 mW) | 193.1 mW | 180.2 mW | 95.2 mW |
-| segment within 3,000 cycles; no receive beat dropped | 1,621 cycles at 8 ns; 0 dropped | not run at 10 ns in r22 | 1,621; 0 |
+| segment within 3,000 cycles; no receive beat dropped | 1,621 cycles at 8 ns; 0 dropped | 1,621; 0 | 1,621; 0 |
 | 16 scan chains, none crossing a domain | stitched as in release 2.0 | the same database | the same |
 | cells at most 112,000 (jse-single 57,000) | 59,625 | 59,625 | 28,420 |
-| DRC, LVS, antennas, slew, load, fanout | all pass | slew, load, fanout pass | all pass |
-| bench, coverage, mutants, gate-level, equivalence | pass at 8 ns; mutants 28/30, 18/20 | not run at 10 ns in r22 | pass; mutants 29/30, 17/20 |
+| DRC, LVS, antennas, slew, load, fanout | all pass | all pass | all pass |
+| bench, coverage, mutants, gate-level, equivalence | pass at 8 ns; mutants 28/30, 18/20 | pass; the same | pass; mutants 29/30, 17/20 |
 | clock-path slew at most 250 ps (own check, every pin, corner, mode) | 235.4 ps at ss | the same database | 241.8 ps at ss |
 
 SRAM timing and power rest on typical views and are estimates; sign-off
@@ -66,7 +67,7 @@ Closed:
 
 - Release 2.0 (1a02033): jse signed off at 125 MHz (jse-fast) and 100 MHz (jse) on one layout, and jse-single at 100 MHz, by `make signoff` and `--release` on each level from a fresh clone (run r20); hand-off views of both grades built and checked, abutment trials with the PHY black box pass.
 - Releases 1.0 (41a3c42), 1.1 (ccdee3a) and 1.2 (jse-single, 17477a9), each released (runs r09, r13, r17) and rebuilt from 17477a9 (run r17).
-- Release 2.1's power work on main (runs r21 and r22): SRAM port clock gates (design review P1), register group gates, a trunk to regional taps (P2); power goals met at every level; every RTL unit proven equal to release 2.0's (`make check-unit-equivalence`, `make check-sram-wrappers`).
+- Release 2.1's power work on main (runs r21 to r23), SIGNOFF PASS at every level by `make signoff` from a fresh clone: SRAM port clock gates (design review P1), register group gates, a trunk to regional taps (P2); power goals met at every level; every RTL unit proven equal to release 2.0's (`make check-unit-equivalence`, `make check-sram-wrappers`).
 - The host unit is proven equal to release 1.1's (`make check-host-equivalence`), and the abstracts equal releases 1.1's and 1.2's.
 
 Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
