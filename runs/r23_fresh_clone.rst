@@ -27,10 +27,10 @@ read.
      - 20 min (04:47 to 05:07)
      - SIGNOFF PASS jse-single, 30 passed
    * - ``make own-checks``, ``make CONFIG=single own-checks``
-     - from 05:07, not finished when this record was written (05:20)
+     - from 05:07, not finished when this record was written (05:14)
      - jse's cell, floorplan, scan and reset checks passed; its equivalence
-       of the final netlist to the RTL was still searching after 12 of its
-       1,800 s, and jse-single's own checks had not started
+       of the final netlist to the RTL was still searching after 7 of its
+       30 minutes, and jse-single's own checks had not started
 
 The final DEFs equal the working build's of run r22 byte for byte (SHA-256
 df93a90bba8f3990... for jse, e461e93320827630... for jse-single), and the
