@@ -1,5 +1,5 @@
 Run r22: release 2.1's power work, from the SRAM clock gates to sign-off
-=====================================================================
+========================================================================
 
 This run brings main from release 2.0 (commit 1a02033) to the
 power-recovered block of release 2.1 in the same outline, with the same
