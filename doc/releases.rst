@@ -384,6 +384,12 @@ records give the figures.
   ``rx0_clk`` root input, which the port drives through the SDC's driving
   cell, is at 241.8 ps at ss against the 240 ps aim (240.2 ps in release
   2.0), while its ``clk`` tree stays at 227.5 ps.
+* Own equivalence check (main, run r23): the project's check of jse's
+  final netlist against the RTL ends INCONCLUSIVE after 11 minutes (545
+  registers without a partner), so ``make signoff`` exits 2 although the
+  three sign-offs pass and sign-off's own equiv and rtl checks prove the
+  same netlist; the same check on the placed netlist passes in CI.
+  jse-single's own checks did not run after it.  The cause is not found.
 * Free registers (main): the response queue's entries (about 1.9 mW at 8
   ns) stay free because gated, they left three gated clock signals unproven
   by ``make check-host-equivalence``; about 2,900 registers that load in

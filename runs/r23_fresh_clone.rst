@@ -27,10 +27,12 @@ read.
      - 20 min (04:47 to 05:07)
      - SIGNOFF PASS jse-single, 30 passed
    * - ``make own-checks``, ``make CONFIG=single own-checks``
-     - from 05:07, not finished when this record was written (05:14)
-     - jse's cell, floorplan, scan and reset checks passed; its equivalence
-       of the final netlist to the RTL was still searching after 7 of its
-       30 minutes, and jse-single's own checks had not started
+     - 11 min (05:07 to 05:18)
+     - FAIL: jse's cell, floorplan, scan and reset checks passed, but the
+       equivalence of jse's final netlist to the RTL ended INCONCLUSIVE
+       (exit 2 after 11 min: no relation between the registers found), so
+       ``make signoff`` stopped with exit 2 after 6,159 s and jse-single's
+       own checks did not run
 
 The final DEFs equal the working build's of run r22 byte for byte (SHA-256
 df93a90bba8f3990... for jse, e461e93320827630... for jse-single), and the
@@ -81,12 +83,19 @@ with rtl/NAME.  From a fresh clone of f647483 with an empty HOME, ``.ci/run``
 passed (exit 0) in 42 min 23 s, beside the ``make signoff`` above, against
 the 30-minute aim; it was not timed alone.
 
-CI's own checks ran the same equivalence on its placed netlist of f647483
-and found it EQUIVALENT in 19 s; the final netlist carries the tree, the 77
-gate copies and the repair cells besides.
+The undecided proof counts as a failure and stays open.  CI's own checks
+ran the same equivalence on its placed netlist of f647483 and found it
+EQUIVALENT in 19 s; the final netlist adds the tree, the 77 gate copies
+that the tree stage makes and the repair cells.  Sign-off's own equiv and
+rtl checks, which compare the same final netlist, passed at every level.
+The check named 545 registers without a partner and 76 compare points that
+rest on them.  The cause was not found in this run; the gate copies and the
+new gated registers are the first suspects, since release 2.0's final
+netlist passed the same check (run r20).
 
 Not run
 -------
 
 ``signoff run --release`` on any level, the hand-off views and the
-abutment trials of release 2.1, which come with its release.
+abutment trials of release 2.1, which come with its release.  jse-single's
+own checks on the fresh clone's layout.

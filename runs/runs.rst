@@ -236,7 +236,7 @@ and what followed.
      - L 5.727, 5.727, 2.886
    * - r23 release 2.1 power work, fresh clone; CI
      - 142ce34; CI f647483
-     - make signoff: jse, jse-fast and jse-single SIGNOFF PASS (30 checks each), figures equal r22's, final DEFs equal; own checks not finished when recorded; CI passed in 42 min 23 s beside it
+     - make signoff: jse, jse-fast and jse-single SIGNOFF PASS (30 checks each), figures equal r22's, final DEFs equal; own checks FAIL: jse's final-netlist equivalence INCONCLUSIVE, make signoff exit 2; CI passed in 42 min 23 s beside it
      - +0.197 (jse-fast, 8 ns), +1.417 (jse), +0.517
      - 0
      - +0.064, +0.064, +0.080

@@ -67,12 +67,12 @@ Closed:
 
 - Release 2.0 (1a02033): jse signed off at 125 MHz (jse-fast) and 100 MHz (jse) on one layout, and jse-single at 100 MHz, by `make signoff` and `--release` on each level from a fresh clone (run r20); hand-off views of both grades built and checked, abutment trials with the PHY black box pass.
 - Releases 1.0 (41a3c42), 1.1 (ccdee3a) and 1.2 (jse-single, 17477a9), each released (runs r09, r13, r17) and rebuilt from 17477a9 (run r17).
-- Release 2.1's power work on main (runs r21 to r23), SIGNOFF PASS at every level by `make signoff` from a fresh clone: SRAM port clock gates (design review P1), register group gates, a trunk to regional taps (P2); power goals met at every level; every RTL unit proven equal to release 2.0's (`make check-unit-equivalence`, `make check-sram-wrappers`).
+- Release 2.1's power work on main (runs r21 to r23), SIGNOFF PASS at every level from a fresh clone (own checks open, below): SRAM port clock gates (design review P1), register group gates, a trunk to regional taps (P2); power goals met at every level; every RTL unit proven equal to release 2.0's (`make check-unit-equivalence`, `make check-sram-wrappers`).
 - The host unit is proven equal to release 1.1's (`make check-host-equivalence`), and the abstracts equal releases 1.1's and 1.2's.
 
 Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
-- Release 2.1 is not released: `--release`, its hand-off views and abutment trials are the next step.
+- Release 2.1 is not released: `--release`, its hand-off views and abutment trials are the next step. `make signoff` from a fresh clone ends with exit 2: all three sign-offs pass, but the project's own equivalence check of jse's final netlist to the RTL ends INCONCLUSIVE (545 registers without a partner; run r23), and jse-single's own checks did not run.
 - Clock insertion 5.15 ns at ss against the plan's 4.5 ns (6.07 in release 2.0); the lower arm's mean 103 ps after the clock's, 3 ps outside the 100 ps aim; jse-single's `rx0_clk` root input at 241.8 ps against the 240 ps aim.
 - The response queue's entries and about 2,900 registers that load in every cycle stay free.
 - The timing models and sign-off time gate inputs that carry one signal one by one; the layout tool, timing them as switching together, finds `host_in_valid`'s hold path 85 ps faster at ss.
