@@ -173,6 +173,7 @@ test-unit:
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_open_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_gate_always_open.patch,rising edges)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_edge_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_no_extra_edge.patch,has unknown bits)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_bypass_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_bypass_bit_inverted.patch,data errors)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/filter_line_scale_bad sh tests/unit/run_filter.sh --bad tests/cases/frontend_line_scale_running_sum.patch,expected line bin)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)ci_function

@@ -163,6 +163,11 @@ have no tag and are never accumulated.  An EAV with line number 0 drops lock,
 so the beat at position 0 after it is untagged and counts as neither a start
 of line nor a start of frame.
 
+The front end takes LINE_SCALE at each EAV, so a write of LINE_SCALE applies
+from the next line and every beat of a line is binned with one scale.  A write
+of FRAME_SCALE applies from the next beat taken from the receive FIFO, and the
+beats already in the front end may be tagged with either value.
+
 While ENABLE is 0, received beats are still decoded, so lock and position stay
 right, but they are neither numbered nor passed on.  ENABLE is judged when
 the front end takes a beat from the receive FIFO, so beats that wait in the

@@ -5,7 +5,8 @@
 // held until the next one has been decoded, because in HD the LN1 word of a
 // line arrives one beat after the position 0 beat that already needs the new
 // line number. The frame bin multiply then runs in two stages beside the last
-// two beat registers, and the line bin is a running sum of LINE_SCALE.
+// two beat registers, and the line bin is a running sum of the LINE_SCALE
+// taken at the line's EAV.
 module jse_frontend (
     input  logic        clk,
     input  logic        rst_n,
@@ -137,10 +138,27 @@ module jse_frontend (
         end
     end
 
+    // Line scale of the current line
+    // LINE_SCALE is taken at each EAV, so that a write applies from the next
+    // line and a line is never binned with two scales.
+    logic        line_scale_clk;
+    logic [23:0] line_scale_held;
+
+    jse_clock_gate u_line_scale_gate (
+        .clk       (clk),
+        .enable    (in_valid & eav),
+        .scan_en   (scan_en),
+        .gated_clk (line_scale_clk)
+    );
+
+    always_ff @(posedge line_scale_clk) begin
+        line_scale_held <= line_scale;
+    end
+
     // Sample position and line bin
     // position holds the position of the next beat's first word, and
-    // line_sum holds position * LINE_SCALE. Bit 25 of line_sum is sticky,
-    // because from 2^25 on the line bin is 511 whatever is added.
+    // line_sum holds position * line_scale_held. Bit 25 of line_sum is
+    // sticky, because from 2^25 on the line bin is 511 whatever is added.
     logic [11:0] position;
     logic [25:0] line_sum;
     logic        after_eav;
@@ -160,8 +178,8 @@ module jse_frontend (
 
     always_comb begin
         case (position_step)
-            2'd1:    line_step = {1'b0, line_scale};
-            2'd2:    line_step = {line_scale, 1'b0};
+            2'd1:    line_step = {1'b0, line_scale_held};
+            2'd2:    line_step = {line_scale_held, 1'b0};
             default: line_step = 25'd0;
         endcase
     end

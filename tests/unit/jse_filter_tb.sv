@@ -12,6 +12,9 @@ module jse_filter_tb;
     localparam int STAND_CYCLES = 300;
     localparam int BAND_WRITE = 1;
     localparam int STARTUP_SAMPLES = 6;
+    localparam int SCALE_LINES = 6;
+    localparam int SCALE_LINE_WORDS = 200;
+    localparam int SCALE_WRITES = 4;
 
     string case_dir;
     string expect_dir;
@@ -21,6 +24,7 @@ module jse_filter_tb;
     int    sweep_beat;
     int    sweep_delay;
     bit    sweep;
+    bit    scale_writes;
 
     // Case folder, expected files, receive period and resets
     // +rx_reset_at=K,K,... pulls both receive resets for 60 ns after beat K
@@ -31,6 +35,9 @@ module jse_filter_tb;
     // +sweep_beat=B +sweep_delay=D makes the case's band write D core cycles
     // after the front end passes beat B on, with the stream running, in
     // place of the write with the stream standing at its position.
+    // +line_scale_writes runs no case. Channel 0 takes a 3G stream and
+    // channel 1 an HD stream of short lines, LINE_SCALE is written inside
+    // some lines, and the line bin of every tagged beat is checked.
     initial begin
         string list;
         int    value;
@@ -60,6 +67,8 @@ module jse_filter_tb;
         end
         sweep = $value$plusargs("sweep_beat=%d", sweep_beat) && $value$plusargs("sweep_delay=%d", sweep_delay);
         if (sweep && resets.size() > 0) $fatal(1, "a sweep runs without receive resets");
+        scale_writes = $test$plusargs("line_scale_writes");
+        if (scale_writes && (sweep || resets.size() > 0)) $fatal(1, "line scale writes run without a sweep or resets");
     end
 
     // Core clock and reset
@@ -105,8 +114,17 @@ module jse_filter_tb;
         int          event_count;
 
         initial begin
-            int file;
             #0;
+            if (scale_writes) begin
+                scale_stream(c == 1);
+                configure();
+            end else begin
+                read_case();
+            end
+        end
+
+        task automatic read_case();
+            int file;
             $readmemh({case_dir, c == 0 ? "/config.hex" : "/config1.hex"}, config_words);
             $readmemh({case_dir, $sformatf("/stimulus%0d.hex", c)}, stimulus);
             $readmemh({expect_dir, $sformatf("/updates%0d.hex", c)}, updates);
@@ -142,7 +160,81 @@ module jse_filter_tb;
             end
             if (sweep && event_count != 1) $fatal(1, "channel %0d: a sweep needs one band write in %s", c, case_dir);
             configure();
-        end
+        endtask
+
+        // Stream for the LINE_SCALE writes
+        // Every line holds SCALE_LINE_WORDS words, LN0 and LN1 at positions 0
+        // and 1 and the EAV that ends it at the last four. Phase 0 of a beat
+        // carries the position of its first word and phase 1 its line
+        // number, so that the check below can tell every beat apart. A short
+        // line leads in, and the line after the last one is begun.
+        localparam int SCALE_START = 342393;
+
+        int scale_of_line [SCALE_LINES + 2];
+        int write_line [SCALE_WRITES] = '{2, 3, 4, 5};
+        int write_position [SCALE_WRITES] = '{74, 40, 120, 60};
+        int write_value [SCALE_WRITES] = '{0, 167772, 342393, 100000};
+
+        task automatic scale_stream(input bit is_hd);
+            logic [9:0] words [$];
+            int         lines [$];
+            int         positions [$];
+            int         step;
+
+            config_words[0] = 32'd4;
+            config_words[1] = SCALE_START;
+            config_words[2] = 32'd59652;
+            config_words[6] = 32'd1;
+            update_count = 0;
+            sample_count = 0;
+            event_count = 0;
+
+            for (int position = 0; position < 40; position++) begin
+                words.push_back(position < 36 ? 10'h040 : position == 36 ? 10'h3ff : position == 39 ? 10'h274 : 10'h000);
+                lines.push_back(0);
+                positions.push_back(0);
+            end
+            for (int line = 1; line <= SCALE_LINES + 1; line++) begin
+                for (int position = 0; position < (line > SCALE_LINES ? 8 : SCALE_LINE_WORDS); position++) begin
+                    case (SCALE_LINE_WORDS - position)
+                        4:       words.push_back(10'h3ff);
+                        3, 2:    words.push_back(10'h000);
+                        1:       words.push_back(10'h274);
+                        default: begin
+                            if (position == 0) begin
+                                words.push_back({~line[6], line[6:0], 2'b00});
+                            end else if (position == 1) begin
+                                words.push_back({1'b1, 3'b000, line[10:7], 2'b00});
+                            end else begin
+                                words.push_back(10'h040 + 10'(position));
+                            end
+                        end
+                    endcase
+                    lines.push_back(line);
+                    positions.push_back(position);
+                end
+            end
+
+            // One word a beat in HD, two in 3G
+            step = is_hd ? 1 : 2;
+            beat_count = words.size() / step;
+            for (int k = 0; k < beat_count; k++) begin
+                logic [9:0] first;
+                logic [9:0] second;
+                first = words[step * k];
+                second = is_hd ? 10'h000 : words[step * k + 1];
+                stimulus[k + 1] = {3'b000, is_hd, first, is_hd ? 10'h200 : first, second, is_hd ? 10'h000 : second,
+                                   12'(positions[step * k]), 12'(lines[step * k])};
+            end
+
+            scale_of_line[0] = 0;
+            for (int line = 1; line <= SCALE_LINES + 1; line++) begin
+                scale_of_line[line] = SCALE_START;
+                for (int i = 0; i < SCALE_WRITES; i++) begin
+                    if (write_line[i] < line) scale_of_line[line] = write_value[i];
+                end
+            end
+        endtask
 
         // Receive clock, offset from the core clock
         logic rx_clk = 1'b0;
@@ -371,6 +463,10 @@ module jse_filter_tb;
                 end
             end
             rx_valid = 1'b0;
+            if (scale_writes) begin
+                repeat (100) @(posedge clk);
+                done[c] = 1;
+            end
         end
 
         // Band write swept across v[6]
@@ -450,8 +546,51 @@ module jse_filter_tb;
                 end
                 samples_seen++;
             end
-            if (updates_seen >= update_count && samples_seen >= sample_count) begin
+            if (!scale_writes && updates_seen >= update_count && samples_seen >= sample_count) begin
                 done[c] = 1;
+            end
+        end
+
+        // Line bins around LINE_SCALE writes
+        // Each write is made as the front end passes on its beat, so it meets
+        // the decoder tens of beats before the EAV that ends the line. Every
+        // beat of a line must be binned with the scale in force at the EAV
+        // that began it.
+        int scale_beats [SCALE_LINES + 2];
+        int scale_wrong [SCALE_LINES + 2];
+        int next_write = 0;
+
+        initial begin
+            for (int line = 0; line <= SCALE_LINES + 1; line++) begin
+                scale_beats[line] = 0;
+                scale_wrong[line] = 0;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (scale_writes && beat_valid && beat_phase1 != 12'd0) begin
+                int     line;
+                int     position;
+                longint product;
+                int     expected;
+                line = int'(beat_phase1);
+                position = int'(beat_phase0);
+                product = (longint'(position) * longint'(scale_of_line[line])) >>> 16;
+                expected = product > 511 ? 511 : int'(product);
+                if (beat_tagged !== 1'b1 || int'(beat_line_bin) != expected) begin
+                    errors[c]++;
+                    scale_wrong[line]++;
+                    if (reports < MAX_REPORTS) begin
+                        reports++;
+                        $display("channel %0d line %0d position %0d: tagged %b line bin %0d, expected line bin %0d (LINE_SCALE %0d)",
+                                 c, line, position, beat_tagged, beat_line_bin, expected, scale_of_line[line]);
+                    end
+                end
+                scale_beats[line]++;
+                if (next_write < SCALE_WRITES && line == write_line[next_write] && position == write_position[next_write]) begin
+                    config_words[1] <= write_value[next_write];
+                    next_write++;
+                end
             end
         end
 
@@ -516,6 +655,31 @@ module jse_filter_tb;
         end
         $display("FIGURE wander_latency_cycles %0d", worst_latency[0] > worst_latency[1] ? worst_latency[0] : worst_latency[1]);
         passed = done[0] == 1 && done[1] == 1;
+        if (scale_writes) begin
+            for (int c = 0; c < 2; c++) begin
+                int beats_seen;
+                int beats_wrong;
+                int writes_made;
+                writes_made = c == 0 ? g_channel[0].next_write : g_channel[1].next_write;
+                for (int line = 1; line <= SCALE_LINES + 1; line++) begin
+                    beats_seen = c == 0 ? g_channel[0].scale_beats[line] : g_channel[1].scale_beats[line];
+                    beats_wrong = c == 0 ? g_channel[0].scale_wrong[line] : g_channel[1].scale_wrong[line];
+                    $display("channel %0d line %0d at LINE_SCALE %0d: %0d beats, %0d with a wrong line bin", c, line,
+                             g_channel[0].scale_of_line[line], beats_seen, beats_wrong);
+                    if (line > SCALE_LINES) break;
+                    if (beats_seen != SCALE_LINE_WORDS / (c == 0 ? 2 : 1)) begin
+                        $display("channel %0d line %0d: %0d beats passed on, expected %0d", c, line, beats_seen,
+                                 SCALE_LINE_WORDS / (c == 0 ? 2 : 1));
+                        errors[c]++;
+                    end
+                end
+                if (writes_made != SCALE_WRITES) begin
+                    $display("channel %0d: %0d of %0d LINE_SCALE writes made", c, writes_made, SCALE_WRITES);
+                    errors[c]++;
+                end
+            end
+            case_dir = "line scale writes";
+        end
         if (other_dir == "") begin
             passed &= errors[0] == 0 && errors[1] == 0;
         end else begin

@@ -3,16 +3,24 @@
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$root/rtl
 bad=0
+defect=
 
 # --rtl DIR takes the RTL from another folder. --bad runs inputs that must
 # fail: the short case held to tests/cases/filter_bad, a case held to the
 # files of the other write position, and a write swept past v[6] held to the
-# outcome before it.
+# outcome before it. --bad PATCH instead patches a copy of the RTL with the
+# defect in PATCH and runs the LINE_SCALE writes, which must then fail.
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl) rtl=$(cd "$2" && pwd) || exit 1; shift 2 ;;
-        --bad) bad=1; shift ;;
-        *) echo "usage: $0 [--rtl DIR] [--bad]"; exit 2 ;;
+        --bad)
+            bad=1
+            shift
+            case $1 in
+                *.patch) defect=$1; shift ;;
+            esac
+            ;;
+        *) echo "usage: $0 [--rtl DIR] [--bad [PATCH]]"; exit 2 ;;
     esac
 done
 work=${WORK:-$root/build/filter_unit/run}
@@ -22,6 +30,12 @@ cases=tests/cases
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
+if [ -n "$defect" ]; then
+    mkdir -p "$work/rtl"
+    cp "$rtl"/*.sv "$work/rtl/"
+    patch -d "$work/rtl" -p1 < "$defect" || exit 1
+    rtl=$work/rtl
+fi
 for name in sync reset_sync clock_gate rx_reset rx_capture async_fifo frontend cic halfband band_filter delay_line \
     interpolator filter_chain; do
     [ -f "$rtl/jse_$name.sv" ] || { echo "no $rtl/jse_$name.sv"; exit 1; }
@@ -48,6 +62,7 @@ run() {
     else
         failed=$((failed + 1))
         echo "wrong $* (exit $status, expected to $expected, see $log)"
+        grep -h -m 4 'expected' "$log"
     fi
 }
 
@@ -93,7 +108,10 @@ sweep_point() {
     fi
 }
 
-if [ $bad -eq 1 ]; then
+if [ -n "$defect" ]; then
+    run pass +line_scale_writes +rx_period_ns=13.468
+    run pass +line_scale_writes +rx_period_ns=10
+elif [ $bad -eq 1 ]; then
     # tests/unit/make_bad_case.py alters update 2000 of channel 0 and sample
     # 100 of channel 1, and the run must fail on those two records alone.
     run fail +case=$cases/short +expect=$cases/filter_bad
@@ -130,6 +148,10 @@ else
         run pass +case=$cases/$name +rx_reset_at=50,111 +rx_period_ns=13.468
         run pass +case=$cases/$name +rx_reset_at=50,111 +rx_period_ns=10
     done
+
+    # LINE_SCALE written inside lines, 3G on channel 0 and HD on channel 1
+    run pass +line_scale_writes +rx_period_ns=13.468
+    run pass +line_scale_writes +rx_period_ns=10
 
     rm -f "$work/sweep.txt"
     for delay in $SWEEP_DELAYS; do
