@@ -174,6 +174,9 @@ test-unit:
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_edge_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_no_extra_edge.patch,has unknown bits)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/sram_bypass_bad sh tests/unit/run_sram.sh --bad tests/cases/sram_bypass_bit_inverted.patch,data errors)
 	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/filter_line_scale_bad sh tests/unit/run_filter.sh --bad tests/cases/frontend_line_scale_running_sum.patch,expected line bin)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/average_count_bad sh tests/unit/run_averager.sh --bad tests/cases/average_count_passed_by.patch,written at 4 done)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/welch_count_bad sh tests/unit/run_spectrum.sh --bad tests/cases/welch_count_passed_by.patch,written at 4 done with the engine idle)
+	$(call expect_failure,$(UNIT_ENV) WORK=$(CURDIR)/build/unit/welch_start_bad sh tests/unit/run_spectrum.sh --bad tests/cases/welch_start_dropped_in_restart.patch,START while restart is held)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)ci_function

@@ -534,6 +534,12 @@ Each channel has three averages: line (target 1), frame (target 2) and Welch
   Its first segment holds samples 256 q to 256 q + 511, and each further
   segment starts 256 samples after the one before.  After WELCH_COUNT
   segments it sets WELCH_DONE.
+* LINE_COUNT, FRAME_COUNT and WELCH_COUNT are read while the average runs, so
+  a raised count extends it.  A line or frame count written at or below the
+  count done ends the average at the next start-of-line or start-of-frame
+  beat, which is counted and not added.  A WELCH_COUNT written at or below the
+  segments already issued ends the average once the segment in the engine, if
+  any, is written and counted.
 * STOP returns an armed or running average to idle and sets ABORTED.  A band
   event and a receive reset do the same to every armed and running average of
   the channel.

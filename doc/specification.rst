@@ -687,14 +687,14 @@ Filter chain to averager, one update per beat leaving the delay line:
 ``sample`` (16 bits, j[n]), and to both: ``settled``.
 
 Host unit to channel.  Configuration is held in the host unit and drives the
-channel as static values: ``enable``, ``band``, ``line_count``,
-``frame_count``, ``welch_count``, ``line_scale``, ``frame_scale`` and
-``settle0`` to ``settle4``.  Commands are one-cycle pulses, for each of the
-line, frame and Welch averages: ``*_start``, ``*_stop`` and ``*_clear``.
-Each average reports ``*_armed``, ``*_running``, ``*_done``, ``*_aborted``
-and ``*_clearing``, and its count and first index (LINES_DONE and LINE_FIRST
-and so on).  The averager and the spectrum engine each clear their arrays
-after ``rst_n`` and report ``init_done``.
+channel as levels, which the channel reads in every cycle: ``enable``,
+``band``, ``line_count``, ``frame_count``, ``welch_count``, ``line_scale``,
+``frame_scale`` and ``settle0`` to ``settle4``.  Commands are one-cycle
+pulses, for each of the line, frame and Welch averages: ``*_start``,
+``*_stop`` and ``*_clear``.  Each average reports ``*_armed``, ``*_running``,
+``*_done``, ``*_aborted`` and ``*_clearing``, and its count and first index
+(LINES_DONE and LINE_FIRST and so on).  The averager and the spectrum engine
+each clear their arrays after ``rst_n`` and report ``init_done``.
 
 Readout.  The host unit sends one read at a time: ``read_req`` (one cycle),
 ``read_target`` (1 line, 2 frame, 3 spectrum) and ``read_addr`` (10 bits).

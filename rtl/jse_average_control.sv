@@ -49,7 +49,10 @@ module jse_average_control (
         end
     end
 
-    // The count is static, so its last value is prepared a cycle ahead
+    // Last mark
+    // The count can be written while the average runs. A count at or below
+    // the marks already done ends the average at the next mark, so the
+    // compare is at least, not equal. Its bound is prepared a cycle ahead.
     logic [15:0] last_mark_count;
     logic        last_mark;
 
@@ -57,7 +60,7 @@ module jse_average_control (
         last_mark_count <= count - 16'd1;
     end
 
-    assign last_mark = (marks_done == last_mark_count);
+    assign last_mark = (marks_done >= last_mark_count);
 
     // Transitions
     logic begin_average;

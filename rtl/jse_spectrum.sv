@@ -129,15 +129,25 @@ module jse_spectrum (
     logic [15:0] segments_issued_q;
     logic [15:0] segments_done_q;
     logic        last_segment;
+    logic        count_reached;
+    logic        finish_average;
 
+    // A START that meets an abort event is taken and aborted at once, as in
+    // the line and frame averages.
     assign abort_event = restart | band_event | welch_stop | welch_clear;
-    assign start_accept = welch_start & ~armed_q & ~running_q & ~abort_event;
+    assign start_accept = welch_start & ~armed_q & ~running_q;
     assign block_start = sample_accept & (sample_low_q == 8'h00);
     assign block_end = sample_accept & (sample_low_q == 8'hff);
     assign begin_average = armed_q & block_start & settled & ~abort_event;
     assign segment_due = running_q & block_end & ~first_block_q & (segments_issued_q < welch_count) & ~abort_event;
     assign segment_accept = segment_due & engine_idle & ~sweep_active_q;
     assign last_segment = segments_done_q + 16'd1 >= welch_count;
+
+    // WELCH_COUNT can be written while the average runs. One written at or
+    // below the segments done ends it once no counted segment is left in the
+    // engine, since no further segment is issued to end it.
+    assign count_reached = running_q & (segments_done_q >= welch_count) & (segments_issued_q == segments_done_q);
+    assign finish_average = (segment_complete & segment_counts_q & last_segment) | (count_reached & ~abort_event);
 
     // Segment clock, for the sequencer and the segment counts
     // The gate also opens in reset, so that a simulation that starts with
@@ -173,7 +183,7 @@ module jse_spectrum (
             running_q <= 1'b0;
         end else if (begin_average) begin
             running_q <= 1'b1;
-        end else if (segment_complete && segment_counts_q && last_segment) begin
+        end else if (finish_average) begin
             running_q <= 1'b0;
         end
     end
@@ -183,7 +193,7 @@ module jse_spectrum (
             done_q <= 1'b0;
         end else if (start_accept) begin
             done_q <= 1'b0;
-        end else if (segment_complete && segment_counts_q && last_segment) begin
+        end else if (finish_average) begin
             done_q <= 1'b1;
         end
     end
@@ -191,7 +201,7 @@ module jse_spectrum (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aborted_q <= 1'b0;
-        end else if (abort_event && (armed_q || running_q)) begin
+        end else if (abort_event && (armed_q || running_q || start_accept)) begin
             aborted_q <= 1'b1;
         end else if (start_accept) begin
             aborted_q <= 1'b0;

@@ -155,7 +155,7 @@ module jse_averager_tb;
         end else if (state.running) begin
             if (mark) begin
                 state.marks_done++;
-                if (state.marks_done == count) begin
+                if (state.marks_done >= count) begin
                     state.running = 1'b0;
                     state.done = 1'b1;
                 end else begin
@@ -460,6 +460,85 @@ module jse_averager_tb;
         idle(1);
     endtask
 
+    // Lines of ten beats, each line on bins of its own and every line a
+    // frame, so the bins show which lines were added
+    task automatic count_lines(input int first, input int lines);
+        for (int line = first; line < first + lines; line++) begin
+            beat(1000 + line, 200 + line, 600 + line, 1'b1, 1'b1);
+            for (int i = 0; i < 9; i++) begin
+                beat(10 * line + i, 200 + line, 600 + line);
+            end
+        end
+    endtask
+
+    task automatic expect_average(input string label, input int lines_expected, input int frames_expected);
+        check_status();
+        if (lines_done != 16'(lines_expected) || line_running || !line_done) begin
+            errors++;
+            $display("ERROR %s: LINES_DONE %0d, LINE_RUN %b, LINE_DONE %b, expected %0d, 0, 1", label, lines_done,
+                     line_running, line_done, lines_expected);
+        end
+        if (frames_done != 16'(frames_expected) || frame_running || !frame_done) begin
+            errors++;
+            $display("ERROR %s: FRAMES_DONE %0d, FRAME_RUN %b, FRAME_DONE %b, expected %0d, 0, 1", label, frames_done,
+                     frame_running, frame_done, frames_expected);
+        end
+        for (int bin = 200; bin < 220; bin++) begin
+            check_bin(1, bin);
+        end
+        for (int bin = 600; bin < 620; bin++) begin
+            check_bin(2, bin);
+        end
+    endtask
+
+    // Counts of 6, and LINE_COUNT and FRAME_COUNT written in the line after
+    // the fourth mark done
+    task automatic count_write(input logic [15:0] line_written, input logic [15:0] frame_written,
+                               input int marks_expected);
+        string label;
+        label = $sformatf("LINE_COUNT %0d and FRAME_COUNT %0d written at 4 done", line_written, frame_written);
+        clear_both();
+        wait_cleared();
+        line_count = 16'd6;
+        frame_count = 16'd6;
+        start_both();
+        count_lines(0, 5);
+        idle(4);
+        if (lines_done != 16'd4 || frames_done != 16'd4 || !line_running || !frame_running) begin
+            errors++;
+            $display("ERROR %s: %0d lines and %0d frames done before the write, expected 4 of each, running", label,
+                     lines_done, frames_done);
+        end
+        line_count = line_written;
+        frame_count = frame_written;
+        for (int i = 0; i < 5; i++) begin
+            beat(-20 - i, 204, 604);
+        end
+        count_lines(5, 12);
+        idle(8);
+        expect_average(label, marks_expected, marks_expected);
+    endtask
+
+    // Counts of 3 raised to 5 after the second mark done
+    task automatic count_raise();
+        string label;
+        label = "LINE_COUNT and FRAME_COUNT raised from 3 to 5 at 2 done";
+        clear_both();
+        wait_cleared();
+        line_count = 16'd3;
+        frame_count = 16'd3;
+        start_both();
+        count_lines(0, 3);
+        line_count = 16'd5;
+        frame_count = 16'd5;
+        for (int i = 0; i < 5; i++) begin
+            beat(-20 - i, 202, 602);
+        end
+        count_lines(3, 8);
+        idle(8);
+        expect_average(label, 5, 5);
+    endtask
+
     initial begin
         logic [31:0] data;
         int reads_before;
@@ -637,6 +716,13 @@ module jse_averager_tb;
         idle(8);
         check_status();
         check_all();
+
+        // Counts written while the averages run
+        // A count at or below the marks done ends the average at the next
+        // mark, and a raised count extends it.
+        count_write(16'd1, 16'd4, 5);
+        count_write(16'd4, 16'd1, 5);
+        count_raise();
 
         if (errors == 0) begin
             $display("partial reads %0d, %0d of them returned a sum newer than the oldest allowed", partial_reads,

@@ -72,13 +72,15 @@ module jse_spectrum_tb;
     bit feeding = 1'b0;
 
     // Sample source, one sample every 16 to 24 cycles
+    // Past its end the stream starts again from its first sample, for the
+    // checks that compare no sums with the model.
     initial begin
         int gap;
         wait (feeding);
-        while (sample_index < STREAM_SAMPLES) begin
+        forever begin
             @(posedge clk);
             sample_valid <= 1'b1;
-            sample <= stream_memory[sample_index];
+            sample <= stream_memory[sample_index % STREAM_SAMPLES];
             sample_index++;
             @(posedge clk);
             sample_valid <= 1'b0;
@@ -87,7 +89,7 @@ module jse_spectrum_tb;
         end
     end
 
-    typedef enum {START, CLEAR, BAND_EVENT} command_t;
+    typedef enum {START, CLEAR, BAND_EVENT, RESTART} command_t;
 
     task automatic pulse(input command_t command);
         @(posedge clk);
@@ -186,6 +188,134 @@ module jse_spectrum_tb;
         end
     endtask
 
+    // Status checks
+    task automatic expect_status(input string label, input bit armed, input bit running, input bit done,
+                                 input bit aborted, input int segments);
+        if (welch_armed !== armed || welch_running !== running || welch_done !== done || welch_aborted !== aborted
+                || segments_done !== 16'(segments)) begin
+            $display("ERROR %s: WELCH_ARMED %b WELCH_RUN %b WELCH_DONE %b ABORTED %b SEGMENTS_DONE %0d, expected %b %b %b %b %0d",
+                     label, welch_armed, welch_running, welch_done, welch_aborted, segments_done, armed, running, done,
+                     aborted, segments);
+            errors++;
+        end
+    endtask
+
+    logic [31:0] snapshot [256];
+
+    task automatic take_snapshot();
+        for (int k = 0; k < 256; k++) begin
+            read_bin(k, snapshot[k]);
+        end
+    endtask
+
+    // No segment may reach the accumulator after an average has ended
+    task automatic expect_unchanged(input string label);
+        logic [31:0] value;
+        int changed;
+        changed = 0;
+        for (int k = 0; k < 256; k++) begin
+            read_bin(k, value);
+            if (value !== snapshot[k]) changed++;
+        end
+        if (changed != 0) begin
+            $display("ERROR %s: %0d bins changed after the average ended", label, changed);
+            errors++;
+        end
+    endtask
+
+    task automatic wait_segments(input int count, input int limit_blocks);
+        int start;
+        start = sample_index;
+        @(posedge clk);
+        while (segments_done < 16'(count)) begin
+            @(posedge clk);
+            if (sample_index > start + 256 * limit_blocks) begin
+                $display("ERROR %0d segments not done after %0d blocks", count, limit_blocks);
+                errors++;
+                break;
+            end
+        end
+    endtask
+
+    // WELCH_COUNT written at or below SEGMENTS_DONE while no counted segment
+    // is in the engine: the average ends within a few cycles
+    task automatic count_write_idle(input int written);
+        string label;
+        label = $sformatf("WELCH_COUNT 6, %0d written at 4 done with the engine idle", written);
+        clear_accumulator();
+        welch_count <= 16'd6;
+        pulse(START);
+        wait_segments(4, 8);
+        repeat (4) @(posedge clk);
+        if (!dut.engine_idle || !welch_running) begin
+            $display("ERROR %s: the engine is busy or the average stopped before the write", label);
+            errors++;
+        end
+        welch_count <= 16'(written);
+        repeat (8) @(posedge clk);
+        expect_status(label, 1'b0, 1'b0, 1'b1, 1'b0, 4);
+        take_snapshot();
+        repeat (256 * 24 * 3) @(posedge clk);
+        expect_status({label, ", three blocks later"}, 1'b0, 1'b0, 1'b1, 1'b0, 4);
+        expect_unchanged(label);
+    endtask
+
+    // The same with the fourth segment in the engine: the average ends as
+    // that segment is counted
+    task automatic count_write_busy(input int written);
+        string label;
+        label = $sformatf("WELCH_COUNT 6, %0d written at 3 done with the fourth segment in the engine", written);
+        clear_accumulator();
+        welch_count <= 16'd6;
+        pulse(START);
+        wait_segments(3, 8);
+        while (dut.engine_idle) @(posedge clk);
+        repeat (20) @(posedge clk);
+        if (dut.engine_idle || segments_done != 16'd3) begin
+            $display("ERROR %s: the fourth segment is not in the engine at the write", label);
+            errors++;
+        end
+        welch_count <= 16'(written);
+        while (!dut.engine_idle) @(posedge clk);
+        repeat (8) @(posedge clk);
+        expect_status(label, 1'b0, 1'b0, 1'b1, 1'b0, 4);
+        take_snapshot();
+        repeat (256 * 24 * 3) @(posedge clk);
+        expect_status({label, ", three blocks later"}, 1'b0, 1'b0, 1'b1, 1'b0, 4);
+        expect_unchanged(label);
+    endtask
+
+    // A raised WELCH_COUNT extends the average
+    task automatic count_raise();
+        string label;
+        label = "WELCH_COUNT raised from 2 to 4 at 1 done";
+        clear_accumulator();
+        welch_count <= 16'd2;
+        pulse(START);
+        wait_segments(1, 6);
+        repeat (4) @(posedge clk);
+        welch_count <= 16'd4;
+        wait_done(8);
+        repeat (8) @(posedge clk);
+        expect_status(label, 1'b0, 1'b0, 1'b1, 1'b0, 4);
+    endtask
+
+    // START while an abort event is present: taken and aborted at once
+    task automatic start_in_abort(input command_t command, input string label);
+        @(posedge clk);
+        restart <= command == RESTART;
+        band_event <= command == BAND_EVENT;
+        repeat (3) @(posedge clk);
+        welch_start <= 1'b1;
+        @(posedge clk);
+        welch_start <= 1'b0;
+        repeat (3) @(posedge clk);
+        restart <= 1'b0;
+        band_event <= 1'b0;
+        repeat (4) @(posedge clk);
+        expect_status(label, 1'b0, 1'b0, 1'b0, 1'b1, 0);
+    endtask
+
     initial begin
         string vectors;
         logic [31:0] value;
@@ -265,6 +395,27 @@ module jse_spectrum_tb;
             $display("ERROR longest segment time %0d cycles", segment_cycles_max);
             errors++;
         end
+        // Counts written while the average runs
+        count_write_idle(1);
+        count_write_idle(4);
+        count_write_busy(3);
+        count_raise();
+
+        // START during a channel restart and with a band event
+        clear_accumulator();
+        welch_count <= 16'd1;
+        pulse(START);
+        wait_done(4);
+        expect_status("one segment before the restart", 1'b0, 1'b0, 1'b1, 1'b0, 1);
+        start_in_abort(RESTART, "START while restart is held");
+        expect_status("START while restart is held, after it", 1'b0, 1'b0, 1'b0, 1'b1, 0);
+        pulse(START);
+        @(posedge clk);
+        expect_status("START after the restart", 1'b1, 1'b0, 1'b0, 1'b0, 0);
+        wait_done(4);
+        expect_status("one segment after the restart", 1'b0, 1'b0, 1'b1, 1'b0, 1);
+        start_in_abort(BAND_EVENT, "START with a band event");
+
         $display("FIGURE segment_cycles %0d", segment_cycles_max);
         $display("%0d bins compared, %0d errors", bins_checked, errors);
         if (errors != 0) begin

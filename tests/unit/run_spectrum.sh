@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds and runs the spectrum engine unit testbench in the simulator.
-# With --bad, the engine is first patched with the defect in
-# tests/cases/spectrum_short_drain.patch, and the run must fail.
+# With --bad [PATCH], the engine is first patched with the defect in PATCH
+# (tests/cases/spectrum_short_drain.patch if none is given), and the run
+# must fail.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/spectrum_unit}
@@ -15,7 +16,7 @@ cp "$root"/rtl/jse_spectrum.sv "$root"/rtl/jse_rotator.sv "$root"/rtl/jse_power.
    "$root"/rtl/jse_twiddle_rom.sv "$root"/rtl/jse_hann_rom.sv \
    "$root"/rtl/jse_sram_256x32.sv "$root"/rtl/jse_clock_gate.sv "$work/rtl/"
 if [ "$1" = "--bad" ]; then
-    patch -d "$work/rtl" -p1 < "$root/tests/cases/spectrum_short_drain.patch"
+    patch -d "$work/rtl" -p1 < "$root/${2:-tests/cases/spectrum_short_drain.patch}"
 fi
 cd "$work"
 MAKEFLAGS= $SIM_VERILATE --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
