@@ -237,22 +237,27 @@ test-sram-wrappers:
 	patch -s build/sram_wrapper_proof/patched.sv tests/cases/sram_wrapper_proof/no_extra_edge.patch
 	$(call expect_failure,$(SRAM_WRAPPER_PROOF) build/sram_wrapper_proof/patched.sv build/sram_wrapper_proof/patched,the wrappers differ)
 
-# Every unit of jse against release 2.0's (UNIT_BASE), the SRAM wrappers
+# Every unit of jse against release 2.0's (UNIT_BASE) with the function
+# repairs made since then applied to it (UNIT_REPAIRS), the SRAM wrappers
 # being black boxes compared at their inputs: registers pair by name, clocks
 # become logic, and a gated register meets its enable-muxed copy. It must
-# fail on the front end's beat count gated a stage early.
+# fail on the front end's beat count gated a stage early, and without the
+# repairs.
 UNIT_BASE := 1a02033
+UNIT_REPAIRS := $(addprefix tests/cases/unit_equivalence/release_2_0_,line_scale_at_eav.patch count_at_or_below_done.patch welch_count_and_start.patch)
 UNIT_SOURCES := $(filter-out rtl/jse_sram_%,$(sort $(wildcard rtl/*.sv)))
 UNIT_EQUIVALENCE = sh scripts/unit_equivalence.sh $(UNIT_BASE)
 .PHONY: check-unit-equivalence test-unit-equivalence
 check-unit-equivalence:
-	$(UNIT_EQUIVALENCE) jse build/unit_equivalence/jse $(UNIT_SOURCES)
+	BASE_PATCHES="$(UNIT_REPAIRS)" $(UNIT_EQUIVALENCE) jse build/unit_equivalence/jse $(UNIT_SOURCES)
 
 test-unit-equivalence:
 	mkdir -p build/unit_equivalence
 	cp rtl/jse_frontend.sv build/unit_equivalence/jse_frontend.sv
 	patch -s build/unit_equivalence/jse_frontend.sv tests/cases/unit_equivalence/frontend_count_gate_early.patch
-	$(call expect_failure,$(UNIT_EQUIVALENCE) jse_frontend build/unit_equivalence/frontend build/unit_equivalence/jse_frontend.sv rtl/jse_clock_gate.sv,signals not proven)
+	$(call expect_failure,BASE_PATCHES="$(word 1,$(UNIT_REPAIRS))" $(UNIT_EQUIVALENCE) jse_frontend build/unit_equivalence/frontend build/unit_equivalence/jse_frontend.sv rtl/jse_clock_gate.sv,signals not proven)
+	$(call expect_failure,$(UNIT_EQUIVALENCE) jse_average_control build/unit_equivalence/average_control rtl/jse_average_control.sv rtl/jse_clock_gate.sv,signals not proven)
+	$(call expect_failure,BASE_PATCHES="$(word 2,$(UNIT_REPAIRS))" $(UNIT_EQUIVALENCE) jse_frontend build/unit_equivalence/wrong_file rtl/jse_frontend.sv rtl/jse_clock_gate.sv,is not among the listed files)
 
 # Wander path latency L at one beat per core cycle, at 10 and 8 ns, against
 # the specification's 45 cycles. The check must fail with the limit set

@@ -2,7 +2,9 @@
 # RTL unit against an earlier release's: unit_equivalence.sh BASE TOP WORK FILE...
 #
 # FILE... are the unit's sources. The other copy of each is the same path at
-# commit BASE, or rtl/NAME for a file outside rtl/. Registers pair
+# commit BASE, or rtl/NAME for a file outside rtl/, with the patches that
+# BASE_PATCHES lists applied: the function changes made since BASE, each
+# against BASE's file. Registers pair
 # by name, so a pass means that the copies stay equal from any state in
 # which their registers start equal. The clock gate cell is a latch and an
 # AND, every clock becomes logic on one global step, and scan_en is held at
@@ -35,6 +37,18 @@ for file in "$@"; do
     esac
     cp "$file" "$work/unit/$name"
     git -C "$root" show "$base:$path" > "$work/base/$name" 2> /dev/null || fail "no $path in $base"
+done
+
+# Function changes since BASE
+for change in $BASE_PATCHES; do
+    [ -f "$root/$change" ] || fail "$change: no such patch"
+    target=$(sed -n 's|^+++ b/rtl/\([^[:space:]]*\).*|\1|p' "$root/$change")
+    [ -n "$target" ] || fail "$change: names no file under rtl/"
+    for name in $target; do
+        [ -f "$work/base/$name" ] || fail "$change: $name is not among the listed files"
+    done
+    patch -s -d "$work/base" -p2 < "$root/$change" > "$work/patch.log" 2>&1 || fail "$change does not apply to $base's copy ($(head -1 "$work/patch.log"))"
+    echo "unit_equivalence: $base's copy patched with $change"
 done
 
 # SRAM wrappers as black boxes with BASE's ports
