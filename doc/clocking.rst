@@ -92,12 +92,15 @@ reset must never clear ``clk`` registers asynchronously, because those feed
 ``clk`` registers that it does not clear and the clear could land inside their
 setup window.  It works in four steps:
 
-1. ``rxC_rst_n`` falls and clears the pin registers and the FIFO write side at
-   once, through the reset synchronizer in ``rxC_clk``.
+1. ``rxC_rst_n`` falls and clears the pin registers and the FIFO write side,
+   with its drop count (RX_DROPPED), at once, through the reset synchronizer
+   in ``rxC_clk``.
 2. The low level passes ``jse_sync`` into ``clk``.  While it reads 0,
    ``restart`` is 1 and synchronously clears the FIFO read side, the front
-   end, the filter chain and the ring fill, and aborts every average of the
-   channel.  Configuration, arrays and counts stay.
+   end, the filter chain, the ring fill, BEATS, SAMPLES and the sequence
+   numbers, and aborts every average of the channel.  Configuration, arrays,
+   LINES_DONE, FRAMES_DONE, SEGMENTS_DONE, LINE_FIRST, FRAME_FIRST,
+   WELCH_FIRST, SEGMENT_CYCLES and the other channel stay.
 3. ``rxC_rst_n`` rises.  The reset synchronizer in ``rxC_clk`` releases two
    edges later, but the FIFO write side stays in reset.
 4. The core side sees the rise through its ``jse_sync`` and ends ``restart``.
@@ -391,8 +394,8 @@ is a few stages, about 0.15 ns.  Between regions the paths split at the
 trunk, and a port path shares nothing with the mean arrival that its budget
 counts from, so both lose about a tenth of the insertion delay: about 0.5
 ns at 5.15 ns, against 0.6 ns on release 2.0's 6.07 ns tree.  The flow adds
-0.6 ns to the host budgets before the tree is built, so that synthesis and
-placement see what the derates will take.
+0.6 ns to the host budgets before the tree is built, so that placement sees
+what the derates will take.
 
 Skew.  The regions' mean arrivals are set by the trunk, and the builder
 keeps each local tree's registers within 0.2 ns.  Sign-off holds the port

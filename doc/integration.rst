@@ -408,8 +408,9 @@ reset alike, and the receive clock for its own reset and for ``rst_n``.  A
 receive clock must also run for 8 cycles after its reset rises.  The resets
 need no order among themselves and no timing relation to any clock, because
 each is released through its own synchronizers.  A receive reset alone
-restarts its channel and leaves the arrays, counts and configuration as they
-are.  Inside the block, the path from each reset pin to its synchronizers is
+restarts its channel and leaves the configuration, the arrays and the
+averages' counts as they are (Charmeuse-JSE interface, section "Reset", lists
+what it clears).  Inside the block, the path from each reset pin to its synchronizers is
 held to one ``clk`` period, 8 ns in the 125 MHz SDC and 10 ns in the
 100 MHz one.
 

@@ -282,14 +282,14 @@ Response header:
    * - 2
      - TARGET
      - a target that the opcode does not take
-     - nothing; for WRITE, count payload words are consumed
+     - nothing; for WRITE, CLEAR, START and STOP, count payload words are consumed
    * - 3
      - RANGE
-     - count 0, or address + count beyond the target's size, or count not 0 for CLEAR, START or STOP
+     - for WRITE and READ, count 0 or address + count beyond the target's size; for CLEAR, START and STOP, a count that is not 0 (their address is ignored)
      - nothing; for WRITE and for CLEAR, START and STOP, count payload words are consumed
    * - 4
      - VALUE
-     - a WRITE word to a read-only or unused address, or out of its range
+     - a WRITE word to a read-only or unused address, or out of its range (any bit set above the register's field is out of range)
      - that word is discarded, the other words are written
    * - 5
      - ABSENT
@@ -392,12 +392,12 @@ and are read-only.
      - LINE_SCALE
      - rw
      - 15251
-     - 23:0 position to line bin scale, about 2^16 * 512 / samples per line; the reset value puts position 2,199 of a 2,200-sample line in bin 511
+     - 23:0 position to line bin scale, 0 to 2^24 - 1, about 2^16 * 512 / samples per line; the reset value puts position 2,199 of a 2,200-sample line in bin 511
    * - 0x06
      - FRAME_SCALE
      - rw
      - 59652
-     - 23:0 line to frame bin scale, 2^16 * 1024 / lines per frame
+     - 23:0 line to frame bin scale, 0 to 2^24 - 1, 2^16 * 1024 / lines per frame
    * - 0x08 to 0x0C
      - SETTLE_0 to SETTLE_4
      - rw
@@ -412,12 +412,12 @@ and are read-only.
      - LINES_DONE
      - ro
      - 0
-     - 15:0 lines accumulated in the current or last line average
+     - 15:0 lines completed in the current or last line average, counted at each start-of-line beat after the first
    * - 0x12
      - FRAMES_DONE
      - ro
      - 0
-     - 15:0 frames accumulated in the current or last frame average
+     - 15:0 frames completed in the current or last frame average, counted at each start-of-frame beat after the first
    * - 0x13
      - SEGMENTS_DONE
      - ro
@@ -427,22 +427,22 @@ and are read-only.
      - LINE_FIRST
      - ro
      - 0
-     - 31:0 line sequence number of the first line of the current or last line average
+     - 31:0 line sequence number of the first line of the current or last line average; START leaves it, and it is loaded when the average begins
    * - 0x15
      - FRAME_FIRST
      - ro
      - 0
-     - 31:0 frame sequence number of the first frame of the current or last frame average
+     - 31:0 frame sequence number of the first frame of the current or last frame average; START leaves it, and it is loaded when the average begins
    * - 0x16
      - WELCH_FIRST
      - ro
      - 0
-     - 31:0 block number q of the first segment of the current or last Welch average
+     - 31:0 block number q of the first segment of the current or last Welch average; START leaves it, and it is loaded when the average begins
    * - 0x17
      - SEGMENT_CYCLES
      - ro
      - 0
-     - 15:0 longest segment time since ``rst_n``, in ``clk`` cycles
+     - 15:0 longest segment time since ``rst_n``, in ``clk`` cycles, 0 until a Welch average has transformed a segment
    * - 0x18
      - RX_DROPPED
      - ro
@@ -462,8 +462,9 @@ and are read-only.
 STATUS bits: 0 LOCKED, 1 SETTLED, 2 LINE_RUN, 3 LINE_DONE, 4 FRAME_RUN, 5
 FRAME_DONE, 6 WELCH_RUN, 7 WELCH_DONE, 8 LINE_ARMED, 9 FRAME_ARMED, 10
 WELCH_ARMED, 11 HD (the last beat's ``rxC_hd``), 12 F and 13 V (of the last
-timing reference code), 14 ABORTED (an average was stopped by a band change,
-a receive reset or STOP since the last START), 16 CLEARING.
+timing reference code), 14 ABORTED (the OR of one flag for each average, set
+when that average is stopped by a band event, a receive reset or STOP, and
+cleared by its own START), 16 CLEARING.
 
 A WRITE to BAND, even of the value it holds, or to CONTROL that changes
 ENABLE, is a band event.  SETTLED is 0 from a channel restart or band event
@@ -521,8 +522,8 @@ Each channel has three averages: line (target 1), frame (target 2) and Welch
 (target 3).  Each is idle, armed, running or done.
 
 * START arms an idle, done or stopped average, clearing its count (LINES_DONE,
-  FRAMES_DONE or SEGMENTS_DONE) and its DONE and ABORTED bits.  It does not
-  clear the array.  START of an armed or running average answers OK and
+  FRAMES_DONE or SEGMENTS_DONE), its DONE bit and its ABORTED flag.  It does
+  not clear the array.  START of an armed or running average answers OK and
   changes nothing.
 * An armed line average begins at the first start-of-line beat that reaches
   the averager while SETTLED is 1.  It then adds every tagged beat into the
@@ -530,29 +531,30 @@ Each channel has three averages: line (target 1), frame (target 2) and Welch
   carrying the last of these is not added.  It then sets LINE_DONE.
 * A frame average is the same with start-of-frame beats and FRAME_COUNT.
 * An armed Welch average begins at the first decimated sample whose index n is
-  a multiple of 256 while SETTLED is 1, taking q = n / 256 as its first block.
-  Its first segment holds samples 256 q to 256 q + 511, and each further
-  segment starts 256 samples after the one before.  After WELCH_COUNT
-  segments it sets WELCH_DONE.
+  a multiple of 256 and that finds SETTLED 1 or itself brings the settle count
+  to SETTLE_b, taking q = n / 256 as its first block.  Its first segment holds
+  samples 256 q to 256 q + 511, and each further segment starts 256 samples
+  after the one before.  After WELCH_COUNT segments it sets WELCH_DONE.
 * LINE_COUNT, FRAME_COUNT and WELCH_COUNT are read while the average runs, so
   a raised count extends it.  A line or frame count written at or below the
   count done ends the average at the next start-of-line or start-of-frame
   beat, which is counted and not added.  A WELCH_COUNT written at or below the
   segments already issued ends the average once the segment in the engine, if
   any, is written and counted.
-* STOP returns an armed or running average to idle and sets ABORTED.  A band
-  event and a receive reset do the same to every armed and running average of
-  the channel.
+* STOP returns an armed or running average to idle and sets its ABORTED
+  flag.  A band event and a receive reset do the same to every armed and
+  running average of the channel.
 * CLEAR first does what STOP does, then waits for the pipeline to drain and
   writes zero to every bin of the array.  It does not touch the counts.
 
 Commands and the datapath meet as follows.  A beat that reaches the averager
 in the same cycle as STOP, CLEAR, a band event or a restart is not added.  A
-START while a receive reset is still seen in ``clk`` is aborted at once, so
-the host waits for the receive side to come back (BEATS counting again)
-before it starts an average.  A Welch segment that is already in the engine
-when its average is stopped is written to the accumulator but not counted in
-SEGMENTS_DONE.  SETTLED is taken in the cycle of a block's first sample.
+START taken on ``host_in`` while ``rxC_rst_n`` is low is aborted at once, and
+one taken after its rise arms normally.  One taken at either of the last two
+``clk`` edges before the rise arms as well, and for one taken at the third
+edge before it the outcome is free.  A Welch segment that is already in the
+engine when its average is stopped is written to the accumulator but not
+counted in SEGMENTS_DONE.
 
 SETTLED judges w at the band filter, but a beat reaches the averager about 112
 beats after it entered the filter chain.  A line or frame average that begins
@@ -586,8 +588,8 @@ Reset
      -
    * - ``rxC_rst_n``
      - 4 cycles of the slower of ``rxC_clk`` and ``clk``, 54 ns
-     - channel C's capture logic, its FIFO on both sides, its raster lock, its filter chain and ring fill; stops its averages (ABORTED)
-     - configuration, arrays, counts, the other channel
+     - channel C's capture logic, its FIFO on both sides, its raster lock, its filter chain and ring fill, BEATS, SAMPLES, RX_DROPPED and the sequence numbers; stops its averages (ABORTED)
+     - configuration, arrays, LINES_DONE, FRAMES_DONE, SEGMENTS_DONE, LINE_FIRST, FRAME_FIRST, WELCH_FIRST, SEGMENT_CYCLES, the other channel
 
 The receive clock of a channel must run while its reset is low, and for 8
 cycles after it rises.  A channel restart is the release of either reset.

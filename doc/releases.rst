@@ -442,9 +442,7 @@ records give the figures.
   places its events at known beats.  A band event or ENABLE change while
   beats flow, which beats the FIFO drops after the first loss, and a timing
   reference code split by a loss are checked by property and count, or not
-  at all.  Whether a Welch average starts on the block boundary at which
-  SETTLED rises is not settled by the specification; the bench allows one
-  block there.  No RTL run moves the input's offset while ENABLE is 0 (W6 is
+  at all.  No RTL run moves the input's offset while ENABLE is 0 (W6 is
   covered by the model's self-checks).  The bench checks no STATUS F or V
   bit (F is 0 in every case) and reaches no raster or accumulator saturation
   and no full response buffer.

@@ -57,9 +57,9 @@ side reports, through a second synchronizer back into ``rxC_clk``, that its
 clear has been seen and released.  This avoids an asynchronous clear of core
 registers that feed core registers which the receive reset does not clear.
 
-Minimum reset lengths: the core side needs the low level for two ``clk``
-edges to pass its synchronizer, and the receive side two ``rxC_clk`` edges.
-Four cycles of the slower clock (54 ns) leaves a cycle of margin on each.
+Minimum reset lengths: the low level must span three edges of each clock,
+since the first can be lost.  Four cycles of the slower clock (54 ns) leave at
+least a cycle of margin on each.
 
 Speed grade
 ~~~~~~~~~~~
@@ -650,8 +650,10 @@ clock edge).  The channel also drives:
 
 * ``restart``: a level, 1 while the channel's receive reset is seen in
   ``clk`` (after ``jse_sync``).  It is a synchronous clear of the FIFO read
-  side, the front end, the filter chain and the ring fill, and it aborts every
-  average.  Arrays, counts and configuration stay.
+  side, the front end, the filter chain, the ring fill, BEATS, SAMPLES and the
+  sequence numbers, and it aborts every average.  Configuration, arrays,
+  LINES_DONE, FRAMES_DONE, SEGMENTS_DONE, LINE_FIRST, FRAME_FIRST, WELCH_FIRST
+  and SEGMENT_CYCLES stay.
 * ``band_event``: a one-cycle pulse from the host unit when BAND is written or
   ENABLE changes.  It restarts the band filter's state and settle count and the
   ring fill, and aborts every average.
