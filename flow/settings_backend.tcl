@@ -116,6 +116,10 @@ set eco_slew_margin 10
 # Clock pins slower than this (ns) at ss on the extracted wires get a
 # stronger driver
 set eco_clock_slew_aim 0.230
+# A clock pin slower than this (ns) whose driver is already the largest
+# gets a repeater. It sits closer to the SDC's 250 ps than the aim, since a
+# repeater adds a stage to every register below it.
+set eco_clock_repeat_slew 0.245
 set eco_cap_margin 10
 set eco_case_ports {scan_mode 0}
 # OpenROAD checks the antennas. A violating sink pin gets diodes for the
