@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Write the eqcheck job for one netlist of a top against its RTL reference.
+"""Write the eqcheck jobs for one netlist of a top against its RTL reference.
 
 eqcheck refuses a path through a symbolic link and inputs in its own folder,
-so the job lives in the real folder and its inputs one folder below (in/).
+so the jobs live in the real folder and their inputs one folder below (in/).
 The scan outputs are taken off the netlist copy here, and off the reference
 by gatesyn ref --remove-port.
+
+Copies of clock gates (SOURCE_part_N, from the clock tree stage) have no
+partner in the RTL, so in/joined.v ties each copy's output net to its
+source's. copies.yaml proves the netlist against in/joined.v register by
+register, and job.yaml proves in/joined.v against the RTL.
 """
 
 import argparse
@@ -15,6 +20,7 @@ import sys
 CLOCKS = ["clk", "rx0_clk", "rx1_clk"]
 CONSTANTS = {"scan_en": 0, "scan_mode": 0}
 REMOVED_PORTS = ["scan_out"]
+COPY_NAME = re.compile(r"^(?P<source>.+)_part_\d+$")
 
 
 def module_header(text, top):
@@ -39,6 +45,55 @@ def without_ports(text, top, ports):
         if count != 1:
             raise ValueError("no single output declaration of %s" % port)
     return text[:header.start(2)] + kept + text[header.end(2):header.end()] + body + text[end:]
+
+
+def clock_gate_cells(paths):
+    """Integrated clock gate cells of the libraries, with their output pin."""
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'\s*(cell|pin)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if match and match.group(1) == "cell":
+                    cell, pin = match.group(2), None
+                elif match:
+                    pin = match.group(2)
+                elif cell and pin and re.match(r'\s*clock_gate_out_pin\s*:\s*"?true', line):
+                    cells[cell] = pin
+    return cells
+
+
+def joined_gate_copies(text, gates):
+    """The netlist with each clock gate copy replaced by an assign from its source's output net."""
+    if not gates:
+        return text, 0
+    instance = re.compile(r"^[ \t]*(%s)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;[ \t]*$"
+                          % "|".join(re.escape(cell) for cell in sorted(gates)), re.M | re.S)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+    pieces = []
+    joined = 0
+    position = 0
+    for module in re.finditer(r"\bmodule\b.*?\bendmodule\b", text, re.S):
+        found = {}
+        for match in instance.finditer(text, module.start(), module.end()):
+            found[match.group(2)] = (match, dict(connection.findall(match.group(3))))
+        for name, (match, pins) in sorted(found.items(), key=lambda item: item[1][0].start()):
+            copy = COPY_NAME.match(name)
+            if copy is None or copy.group("source") not in found:
+                continue
+            source_match, source_pins = found[copy.group("source")]
+            output = pins.get(gates[match.group(1)], "")
+            source_output = source_pins.get(gates[source_match.group(1)], "")
+            if not source_output:
+                raise ValueError("clock gate %s has no output net" % copy.group("source"))
+            pieces.append(text[position:match.start()])
+            if output:
+                pieces.append("  assign %s = %s ;" % (output, source_output))
+            position = match.end()
+            joined += 1
+    pieces.append(text[position:])
+    return "".join(pieces), joined
 
 
 def quoted(items):
@@ -75,35 +130,63 @@ def main():
         if unlisted:
             raise ValueError("clock port %s is not in the job's clock list" % ", ".join(unlisted))
         text = without_ports(text, args.top, REMOVED_PORTS)
+        joined_text, copies = joined_gate_copies(text, clock_gate_cells(args.lib))
     except (OSError, ValueError) as error:
         sys.exit("equiv_job: %s: %s" % (args.netlist, error))
     with open(os.path.join(input_dir, "net.v"), "w") as handle:
         handle.write("// Written by tools/equiv_job.py from %s without %s\n" % (args.netlist, ", ".join(REMOVED_PORTS)))
         handle.write(text)
+    with open(os.path.join(input_dir, "joined.v"), "w") as handle:
+        handle.write("// Written by tools/equiv_job.py from %s without %s, %d clock gate copies joined to their sources\n"
+                     % (args.netlist, ", ".join(REMOVED_PORTS), copies))
+        handle.write(joined_text)
+    print("equiv_job: %d clock gate copies joined to their sources" % copies)
 
     libraries = [os.path.realpath(lib) for lib in args.lib]
+    common = [
+        "verilog_design1_top: '%s'" % args.top,
+        "verilog_design2_top: '%s'" % args.top,
+        "liberty_files: %s" % quoted(libraries),
+        "clock: %s" % quoted(clocks),
+        "threads: %d" % args.threads,
+        "budget_wall_s: %d" % args.wall,
+    ]
+
+    # Netlist against the RTL
     lines = [
         "# Written by tools/equiv_job.py for %s" % os.path.realpath(args.netlist),
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: '%s'" % args.top,
-        "verilog_design2_top: '%s'" % args.top,
-        "liberty_files: %s" % quoted(libraries),
+        "  - ['in/joined.v', 'in/ref.v.boxes']",
+    ] + common + [
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
-        "clock: %s" % quoted(clocks),
         "control_rule: off",
         "constants: {%s}" % ", ".join("%s: %d" % item for item in CONSTANTS.items()),
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
-        "threads: %d" % args.threads,
-        "budget_wall_s: %d" % args.wall,
     ]
     if args.hints:
         lines.append("hints: ['%s']" % os.path.realpath(args.hints))
     with open(os.path.join(job_dir, "job.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Netlist against its joined copy
+    # Both netlists hold the same cells, so this job pairs every register by
+    # name, keeps the control rule and lets scan run.
+    lines = [
+        "# Written by tools/equiv_job.py for %s" % os.path.realpath(args.netlist),
+        "input_paths:",
+        "  - ['in/joined.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+    ] + common + [
+        "registers: paired",
+        "cloned_gates: allow",
+        "report_json: 'copies.json'",
+        "log_file: 'copies.log'",
+    ]
+    with open(os.path.join(job_dir, "copies.yaml"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
