@@ -111,16 +111,19 @@ check-xcheck: $(XCHECK_NETLIST)
 	exit $$status
 
 # Equivalence
-# The job runs in the real folder behind build/, with scan_en and
-# scan_mode held at 0. Only a proof passes: a run that ends without an
-# answer fails like a difference. On the synthesized netlist:
+# The jobs run in the real folder behind build/, with scan_en and
+# scan_mode held at 0 against the RTL. The copies of clock gates that the
+# clock tree stage makes are proved against their sources first, and the
+# netlist with each copy joined to its source is then proved against the
+# RTL. Only a proof passes: a run that ends without an answer fails like a
+# difference. On the synthesized netlist:
 #   make check-equiv EQUIV_NETLIST=build/jse/synth/jse.v
-# To see it fail on a netlist with one gate inverted:
-#   python3 tests/cases/equiv/flip_gate.py build/jse/synth/jse.v build/checks/equiv_flip/jse.v
+# To see it fail on a final netlist with one gate of the host's response
+# path inverted, which ends as a difference rather than without an answer:
+#   python3 tests/cases/equiv/flip_gate.py --index 6901 build/jse/final/jse.v build/checks/equiv_flip/jse.v
 #   make check-equiv EQUIV_NETLIST=build/checks/equiv_flip/jse.v
-# and on the derivative's final netlist, with a gate of the host's response
-# path, which ends as a difference rather than without an answer:
-#   python3 tests/cases/equiv/flip_gate.py --index 2881 build/single/final/jse_single.v build/single/checks/equiv_flip/jse_single.v
+# and on the derivative's:
+#   python3 tests/cases/equiv/flip_gate.py --index 2745 build/single/final/jse_single.v build/single/checks/equiv_flip/jse_single.v
 #   make CONFIG=single check-equiv EQUIV_NETLIST=build/single/checks/equiv_flip/jse_single.v
 EQUIV_NETLIST ?= $(LAST_NETLIST)
 EQUIV_DIR = $(realpath build)/$(EQUIV_FOLDER)
