@@ -10,7 +10,8 @@ signed off at 100 MHz; the speed grade ``jse-fast`` judges the same final
 database with the core clock at 8 ns; the single-channel derivative
 ``jse-single`` has a layout of its own (``make CONFIG=single TARGET`` runs
 any flow or check target for it, in build/single).  All three are built
-from rtl/, which holds release 1.1's function.
+from rtl/, which holds release 2.0's function with the repairs that the
+Charmeuse-JSE releases document lists for main.
 
 Releases 1.0, 1.1 and 1.2 are built from commit 17477a9, release 1.2's, as
 the Charmeuse-JSE releases document describes.
@@ -25,8 +26,9 @@ installs what it uses and passes with an empty HOME.
   design, bench, coverage, mutants), the unit testbenches and each one's
   failure run, the host unit's equivalence to release 1.1's and its failure
   run (``make check-host-equivalence``, ``make test-host-equivalence``; the
-  clone needs commit 17477a9 in its history), every RTL unit's and both SRAM
-  wrappers' equivalence to release 2.0's and their failure runs (``make
+  clone needs commit 17477a9 in its history), every RTL unit's equivalence
+  to release 2.0's with main's function repairs applied to it, both SRAM
+  wrappers' equivalence to release 2.0's, and their failure runs (``make
   check-unit-equivalence``, ``test-unit-equivalence``,
   ``check-sram-wrappers``, ``test-sram-wrappers``; the clone needs commit
   1a02033), the wander path latency at
@@ -96,8 +98,10 @@ Targets
        four-state), and each one's runs on a copy with a defect, which must
        fail
    * - ``make check-unit-equivalence``, ``make check-sram-wrappers``
-     - every RTL unit of jse proven equal to release 2.0's by induction over
-       registers of the same name, and each SRAM wrapper proven equal to
+     - every RTL unit of jse proven equal to release 2.0's with the function
+       repairs in tests/cases/unit_equivalence/release_2_0_*.patch applied
+       to it, by induction over registers of the same name, and each SRAM
+       wrapper proven equal to
        release 2.0's at its read data and active macro edges; the test-
        targets of each must fail on a patched copy
    * - ``make power-breakdown``, ``make clock-tree-levels``, ``make

@@ -393,7 +393,7 @@ and capture clock paths that the two do not share.  Inside a tap that part
 is a few stages, about 0.15 ns.  Between regions the paths split at the
 trunk, and a port path shares nothing with the mean arrival that its budget
 counts from, so both lose about a tenth of the insertion delay: about 0.5
-ns at 5.15 ns, against 0.6 ns on release 2.0's 6.07 ns tree.  The flow adds
+ns at 5.17 ns, against 0.6 ns on release 2.0's 6.07 ns tree.  The flow adds
 0.6 ns to the host budgets before the tree is built, so that placement sees
 what the derates will take.
 
@@ -419,7 +419,7 @@ modes, one timer session a corner, and fails on any pin over the limit that
 each mode's SDC sets.
 
 As built, the trees give the following figures on the final layout of run
-r22 (``make clock-tree``: mean latency of each clock's register clock pins,
+r24 (``make clock-tree``: mean latency of each clock's register clock pins,
 their spread, and the SRAM clock pins against that mean).
 
 .. list-table::
@@ -433,33 +433,33 @@ their spread, and the SRAM clock pins against that mean).
      - SRAM pins against the mean (ns)
    * - ``clk``
      - ss
-     - 19,923
-     - 5.15
-     - 0.36
-     - +0.066
+     - 19,971
+     - 5.17
+     - 0.63
+     - +0.084
    * - ``clk``
      - tt
-     - 19,923
-     - 2.83
-     - 0.22
-     - +0.025
+     - 19,971
+     - 2.85
+     - 0.37
+     - +0.041
    * - ``clk``
      - ff
-     - 19,923
-     - 1.89
-     - 0.16
-     - +0.006
+     - 19,971
+     - 1.90
+     - 0.24
+     - +0.015
    * - ``rx0_clk``
      - ss
      - 499
-     - 2.34
-     - 0.11
+     - 2.51
+     - 0.06
      -
    * - ``rx1_clk``
      - ss
      - 499
-     - 2.21
-     - 0.07
+     - 2.57
+     - 0.06
      -
 
 .. list-table:: Each region's mean arrival against the clock's mean (ns)
@@ -471,32 +471,37 @@ their spread, and the SRAM clock pins against that mean).
      - tt
      - ff
    * - host corner
-     - 4,721
-     - +0.010
-     - +0.010
-     - +0.020
+     - 4,622
+     - -0.031
+     - -0.019
+     - -0.000
    * - upper arm
-     - 9,758
-     - -0.015
-     - -0.010
-     - -0.011
-   * - notch strip
-     - 3,731
-     - -0.020
-     - -0.009
+     - 10,498
+     - -0.012
      - -0.008
+     - -0.010
+   * - notch strip
+     - 3,229
+     - -0.042
+     - -0.020
+     - -0.011
    * - lower arm
-     - 1,713
-     - +0.103
-     - +0.052
-     - +0.027
+     - 1,622
+     - +0.254
+     - +0.144
+     - +0.084
 
 Release 2.0's tree was 6.07 ns deep at ss.  The plan's aim of 4.5 ns is not
-reached: it would take two stages fewer on the farthest path, and the lower
-arm ends 3 ps outside the 100 ps aim at ss (at the tree stage, on the
-placement estimate, it was 5 ps after the mean).  The worst ``clk`` tree
-pin is at 231.5 ps at ss, and the worst pin of all at 235.4 ps, the
-``rx0_clk`` root's input, which the port drives.  Port budgets count from
+reached: it would take two stages fewer on the farthest path.  The lower
+arm ends 254 ps after the mean at ss, against the 100 ps aim.  Its 173
+gates and registers are fewer than a tap of its own needs
+(``clock_tap_least``), so they join the upper arm's fourth tap, and the
+builder placed that tap's first two buffers 700 and 1,000 um from it, in
+the lower arm.  The ECO stage puts a repeater halfway along each of those
+two wires, which brings them under the slew limit but adds a stage in
+front of the lower arm.  The worst ``clk`` tree pin is at 243.8 ps at ss
+(a leaf below the ring RAM gate of channel 1), and the ``rx0_clk`` root's
+input, which the port drives, is at 207.9 ps.  Port budgets count from
 the mean arrival, so the chip must allow for the insertion delay where it
 times a path across the block's boundary.
 
@@ -550,11 +555,10 @@ and such a chain takes one from the nearest core chain that has one to
 spare.  The core chains therefore differ in length by a few flops.
 
 The trees are built as for the two-channel block.  The derivative's notch
-strip holds only 48 registers, which join the nearest tap.  On the derivative's
-final layout in run r22 the insertion delay at ss is 4.27 to 4.57 ns on
-``clk``, 4.41 ns on average, and 3.60 to 3.67 ns on ``rx0_clk`` (``make
+strip holds only 49 registers, which join the nearest tap.  On the derivative's
+final layout in run r24 the insertion delay at ss is 4.74 to 5.10 ns on
+``clk``, 4.88 ns on average, and 3.37 to 3.45 ns on ``rx0_clk`` (``make
 CONFIG=single clock-tree``), shorter than the two-channel block's because
-the die is smaller.  Every region's mean is within 95 ps of the clock's at
-ss.  The worst ``clk`` tree pin is at 227.5 ps at ss, and the ``rx0_clk``
-root's input, which the port drives, at 241.8 ps (240.2 ps in release
-2.0).
+the die is smaller.  Every region's mean is within 75 ps of the clock's at
+ss.  The worst ``clk`` tree pin is at 219.6 ps at ss, and the ``rx0_clk``
+root's input, which the port drives, at 204.8 ps.

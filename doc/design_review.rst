@@ -708,8 +708,9 @@ the power work run r22.
        with delay buffers until every tap's mean register arrival is within
        0.04 to 0.11 ns of the latest tap's (clocks and resets, "Clock
        tree").
-     - ``make clock-tree`` on the final layout of run r22: the host corner,
-       upper arm and notch strip within 20 ps of the clock's mean at ss, tt
-       and ff; the lower arm +103 ps at ss, +52 ps at tt, +27 ps at ff;
-       sign-off's port skew in run r22
-     - fixed, with the lower arm 3 ps outside the 100 ps aim at ss (open)
+     - ``make clock-tree`` on the final layout of run r24: the host corner,
+       upper arm and notch strip within 42 ps of the clock's mean at ss, tt
+       and ff; the lower arm +254 ps at ss, +144 ps at tt, +84 ps at ff,
+       its sinks hanging on an upper arm tap behind two ECO repeaters (+103
+       ps at ss in run r22); sign-off's port skew
+     - fixed, with the lower arm 154 ps outside the 100 ps aim at ss (open)

@@ -358,11 +358,32 @@ specification's locked limits beside the clone and an empty HOME::
     make CONFIG=single handoff abutment-trial          # jse-single
 
 The hand-offs take the sign-off runs that ``make signoff`` leaves in
-build/signoff/jse, build/signoff/jse-fast and build/signoff/single.  Later
-commits of main add records, documents, the host unit's equivalence check
-and a unit testbench failure run, and change no RTL, constraint, flow
-script, setting or sign-off configuration and no make rule of the layouts
-or hand-offs.
+build/signoff/jse, build/signoff/jse-fast and build/signoff/single.  Main
+has changed the RTL and the flow since, as the next section says, so
+release 2.0 is built from 1a02033 itself.
+
+Main after release 2.0
+----------------------
+
+Main holds release 2.1's power work, not yet released: clock gates on every
+SRAM port and on most register groups that hold their value in most cycles,
+and a clock trunk to taps in each region (design review, P1 and P2; runs
+r21 to r23).  Its function is release 2.0's with three repairs at the host's
+configuration and average commands (run r24):
+
+* A write of LINE_SCALE applies from the next line.  Release 2.0 forms the
+  line bin from a running sum of LINE_SCALE, so a write inside a line bins
+  the rest of that line with neither value.
+* A LINE_COUNT, FRAME_COUNT or WELCH_COUNT written at or below what its
+  running average has done ends the average.  In release 2.0 such an average
+  runs on, until its 16-bit count comes round again for a line or frame
+  average, and without end for a Welch average.
+* A Welch START while a receive reset is seen in ``clk`` is aborted at once,
+  as a line or frame START is.  Release 2.0 drops it, so STATUS still shows
+  the last average done.
+
+The interface, sections "Raster lock and tags" and "Averages", gives the
+behaviour.  The same three faults are in releases 1.0 to 2.0.
 
 Open items
 ----------
@@ -374,22 +395,17 @@ configurations named ("all" means releases 1.0 to 2.0).  The
 Charmeuse-JSE design review gives W8 and G1 to G4 in full, and the runs'
 records give the figures.
 
-* Release 2.1's power work (main, run r22) is not released: ``--release``,
-  the hand-off views and the abutment trials on its layouts are the next
-  step.  Its targets that are not met: the mean ``clk`` insertion is 5.15 ns
-  at ss against the plan's 4.5 ns (the farthest path has 14 stages at about
-  0.37 ns each, and 4.5 ns would take two fewer); the lower arm's mean
-  arrival is 103 ps after the clock's at ss, 3 ps outside the 100 ps aim (5
-  ps after it at the tree stage, on the placement estimate); jse-single's
-  ``rx0_clk`` root input, which the port drives through the SDC's driving
-  cell, is at 241.8 ps at ss against the 240 ps aim (240.2 ps in release
-  2.0), while its ``clk`` tree stays at 227.5 ps.
-* Own equivalence check (main, run r23): the project's check of jse's
-  final netlist against the RTL ends INCONCLUSIVE after 11 minutes (545
-  registers without a partner), so ``make signoff`` exits 2 although the
-  three sign-offs pass and sign-off's own equiv and rtl checks prove the
-  same netlist; the same check on the placed netlist passes in CI.
-  jse-single's own checks did not run after it.  The cause is not found.
+* Main (release 2.1's power work and the three repairs, run r24) is not
+  released: ``--release``, the hand-off views and the abutment trials on
+  its layouts are the next step.  Its targets that are not met: the mean
+  ``clk`` insertion is 5.17 ns at ss against the plan's 4.5 ns (the
+  farthest path has 14 stages at about 0.37 ns each, and 4.5 ns would take
+  two fewer); the lower arm's mean arrival is 254 ps after the clock's at
+  ss against the 100 ps aim, because its sinks fall under the size of a tap
+  of their own and hang on an upper arm tap, behind two ECO repeaters (the
+  Charmeuse-JSE clocks and resets, section "Budget at 8 ns").  jse-fast's
+  setup margin at 8 ns fell from +0.197 ns (run r22) to +0.017 ns on the
+  channel 1 spectrum datapath below that tap.
 * Free registers (main): the response queue's entries (about 1.9 mW at 8
   ns) stay free because gated, they left three gated clock signals unproven
   by ``make check-host-equivalence``; about 2,900 registers that load in

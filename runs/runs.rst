@@ -243,3 +243,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r24 repairs at the host's configuration and average commands (working build)
+     - 4c874b2
+     - LINE_SCALE from the next line, counts at or below what is done end the average, Welch START aborted in a receive reset; relaid from synthesis; ECO repeaters on one tap's net (own clock slew 296.5 to 243.8 ps); jse-fast SIGNOFF PASS whole on the first layout, all three levels' figure checks with --record on the last
+     - +0.017 (jse-fast, 8 ns), +1.375 (jse), +0.486
+     - 0
+     - +0.037, +0.037, +0.123
+     - 0
+     - 0 router, KLayout pass (first layout)
+     - L 5.727, 5.727, 2.886
