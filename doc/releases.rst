@@ -438,7 +438,8 @@ records give the figures.
   release 2.0's line (run r20), a minute over the 30-minute aim.  On main
   (f647483) it took 42 min 23 s from a fresh clone beside the fresh clone's
   ``make signoff`` (run r23), with the unit equivalence proof (about 2.5
-  min), the SRAM wrapper proofs and testbench added; it was not timed alone.
+  min), the SRAM wrapper proofs and testbench added, and 58 min 54 s so at
+  0b21fa0 (run r25); it was not timed alone.
   Its steps run one after another, jse's layout flow at full size to the
   final database among them; how the time splits between them was not
   measured.
@@ -486,7 +487,8 @@ records give the figures.
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
   check settles about 520 of its compare points in jse by 20,000 random
   cycles rather than by proof (517 of 63,463 in r18, 520 of 20,907
-  registers in r19), and about 260 in jse-single.  The project's own
+  registers in r19; 839 of 63,779 on main in r25), and about 260 in
+  jse-single (258 of 32,700 in r25).  The project's own
   equivalence check proves each final netlist equal to its RTL.
 * SRAM estimates (all): the SRAMs have typical views only, so their
   timing and power are estimates, and sign-off counts each SRAM at its

@@ -252,3 +252,12 @@ and what followed.
      - 0
      - 0 router, KLayout pass (first layout)
      - L 5.727, 5.727, 2.886
+   * - r25 repaired RTL, fresh clone; CI
+     - 0b21fa0
+     - make signoff: jse, jse-fast and jse-single SIGNOFF PASS (30 checks each, record passed), final DEFs equal r24's, own checks of both layouts pass, exit 0 in 7,623 s; CI passed in 58 min 54 s beside it
+     - +0.017 (jse-fast, 8 ns), +1.375 (jse), +0.486
+     - 0
+     - +0.037, +0.037, +0.123
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886
