@@ -158,7 +158,9 @@ The line number of the current line comes from the LN words that follow its
 own EAV.  The tag of the beat at position 0 already uses the new line number.
 In HD, LN1 arrives one beat after that beat, so the front end holds every beat,
 in HD and in 3G alike, for one beat before tagging it; the last beat of a
-stream therefore leaves the front end only when the next beat arrives.  Beats received while not locked
+stream therefore leaves the front end only when the next beat arrives.
+STATUS LOCKED changes as a beat leaves the front end, so the lock that a held
+beat gains or loses shows when the next beat arrives.  Beats received while not locked
 have no tag and are never accumulated.  An EAV with line number 0 drops lock,
 so the beat at position 0 after it is untagged and counts as neither a start
 of line nor a start of frame.
