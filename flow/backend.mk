@@ -37,7 +37,7 @@ $(eval $(call backend_stage,cts,cts,detail_place,flow/clock_trunk.tcl))
 $(eval $(call backend_stage,route,route,cts))
 # The ECO stage works on the routed layout, and fill and the hand-off files
 # of the final stage come from its database.
-$(eval $(call backend_stage,eco,eco,route,scripts/antenna_nets.tcl flow/clock_trunk.tcl))
+$(eval $(call backend_stage,eco,eco,route,scripts/antenna_nets.tcl))
 $(eval $(call backend_stage,finish,final,eco))
 
 # The netlist and parasitics come with the final database

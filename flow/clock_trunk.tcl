@@ -66,10 +66,9 @@ proc clock_region {bounds x y} {
     return upper_arm
 }
 
-# A region's sinks, each {x y item}, are split in two across their longer
-# side at the median until each part spans at most span um between its 5th
-# and 95th percentiles, or holds fewer than twice least sinks.
-proc split_sinks {sinks span least} {
+# Width and height (um) of the box between the 5th and 95th percentiles of
+# sinks, each {x y ...}
+proc sink_extents {sinks} {
     set count [llength $sinks]
     set low [expr {int(0.05 * $count)}]
     set high [expr {max($low, int(ceil(0.95 * $count)) - 1)}]
@@ -78,13 +77,51 @@ proc split_sinks {sinks span least} {
         set values [lsort -real [lmap sink $sinks { lindex $sink $index }]]
         lappend extents [expr {[lindex $values $high] - [lindex $values $low]}]
     }
-    lassign $extents width height
+    return $extents
+}
+
+# A region's sinks, each {x y item}, are split in two across their longer
+# side at the median until each part spans at most span um between its 5th
+# and 95th percentiles, or holds fewer than twice least sinks.
+proc split_sinks {sinks span least} {
+    set count [llength $sinks]
+    lassign [sink_extents $sinks] width height
     if {max($width, $height) <= $span || $count < 2 * $least} {
         return [list $sinks]
     }
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
     set half [expr {$count / 2}]
     concat [split_sinks [lrange $sorted 0 $half-1] $span $least] [split_sinks [lrange $sorted $half end] $span $least]
+}
+
+# A gate's registers, each {x y item}, are split in two until the
+# half-perimeter of the box between their 5th and 95th percentiles is at
+# most span um, or a part holds fewer than twice least registers. The
+# half-perimeter is the least wire that a tree below the gate must run, so
+# registers spread along both sides are split as well as those spread
+# along one. The cut lies across the longer side, at the widest gap
+# between neighbouring registers where that gap is over gap um and leaves
+# at least least registers on each side, so that two clusters (at two edges
+# of an SRAM, say) part where they lie apart, and otherwise at the median.
+proc split_gate_sinks {sinks span least gap} {
+    set count [llength $sinks]
+    lassign [sink_extents $sinks] width height
+    if {$width + $height <= $span || $count < 2 * $least} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set cut [expr {$count / 2}]
+    set widest $gap
+    for {set index $least} {$index <= $count - $least} {incr index} {
+        set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$step > $widest} {
+            set widest $step
+            set cut $index
+        }
+    }
+    concat [split_gate_sinks [lrange $sorted 0 [expr {$cut - 1}]] $span $least $gap] \
+        [split_gate_sinks [lrange $sorted $cut end] $span $least $gap]
 }
 
 # A point inside a macro (with the halo) moves to the nearest point outside

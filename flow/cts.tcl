@@ -36,8 +36,9 @@ proc pin_center {iterm} {
 # 191 registers over 2.6 mm, a delay line half over 2.4 mm), and the tree
 # below such a gate is several stages deeper than the rest of its tap's,
 # which the builder then pads everywhere else. A gate whose registers span
-# more than clock_gate_span gets a copy for each part of them, with the same
-# clock, enable and test enable; sign-off proves copies of gates as enables.
+# more than clock_gate_span (half-perimeter) gets a copy for each part of
+# them, with the same clock, enable and test enable; sign-off proves copies
+# of gates as enables.
 set clones 0
 foreach inst [$block getInsts] {
     if {![is_clock_gate $inst] || [$inst isFixed]} continue
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
         lassign [pin_center $iterm] x y
         list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
     }]
-    set parts [split_sinks $sinks $clock_gate_span $clock_gate_least]
+    set parts [split_gate_sinks $sinks $clock_gate_span $clock_gate_least $clock_gate_gap]
     if {[llength $parts] < 2} continue
     foreach part [lrange $parts 1 end] {
         incr clones
@@ -143,7 +144,11 @@ foreach iterm [loads_of $clock_net] {
         puts [format "cts: tap %-60s %-12s %5d sinks" [$inst getName] $region [llength [tree_sinks [output_net $inst]]]]
         continue
     }
-    dict lappend members $region [list $x $y $iterm]
+    set registers [expr {[is_clock_gate $inst] ? [llength [tree_sinks [output_net $inst]]] : 1}]
+    dict lappend members $region [list $x $y $iterm $registers]
+}
+proc group_registers {group} {
+    tcl::mathop::+ 0 {*}[lmap sink $group { lindex $sink 3 }]
 }
 set groups {}
 dict for {region sinks} $members {
@@ -153,16 +158,18 @@ dict for {region sinks} $members {
         lappend groups [list $region $x $y $group]
     }
 }
-# A region with fewer sinks than clock_tap_least joins the nearest tap,
-# since a tap of its own would take a trunk branch and its delay buffers
-# for a handful of registers.
-set large [lmap entry $groups { if {[llength [lindex $entry 3]] < $clock_tap_least} continue { set entry } }]
+# A region whose sinks clock fewer registers than clock_tap_least joins
+# the nearest tap, since a tap of its own would take a trunk branch and its
+# delay buffers for a handful of registers. A gate counts the registers
+# below it, so that a region of gated registers keeps a tap of its own and
+# no tap's tree has to reach into another region.
+set large [lmap entry $groups { if {[group_registers [lindex $entry 3]] < $clock_tap_least} continue { set entry } }]
 if {[llength $large] == 0} {
     set large $groups
 }
 foreach entry $groups {
     lassign $entry region x y group
-    if {[llength $group] >= $clock_tap_least || $entry in $large} continue
+    if {[group_registers $group] >= $clock_tap_least || $entry in $large} continue
     set nearest 0
     set nearest_distance 1e12
     set index 0
@@ -189,7 +196,7 @@ foreach entry $large {
     }
     dict set taps $name [$block findInst $name]
     dict set tap_regions $name $region
-    puts [format "cts: tap %-60s %-12s %5d sinks" $name $region [llength $group]]
+    puts [format "cts: tap %-60s %-12s %5d sinks, %5d registers" $name $region [llength $group] [group_registers $group]]
 }
 detailed_placement
 
@@ -229,6 +236,26 @@ dict for {name tap} $taps {
     odb::dbInst_destroy $root
     odb::dbNet_destroy $root_net
 }
+
+# Receive clock roots beside their pins
+# The wire from a receive clock's pin to its root buffer is driven by the
+# port's driver alone, so every micron of it slows the root's input, the
+# one tree pin that the constraints' driver sets. The builder may place
+# the root tens of microns in; it moves beside its pin, and its own drive
+# takes the wire.
+foreach clock_port $receive_clock_ports {
+    set bterm [$block findBTerm $clock_port]
+    if {$bterm eq "NULL"} continue
+    set loads [loads_of [$bterm getNet]]
+    if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} {
+        error "cts: $clock_port drives [llength $loads] pins, not one root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $root setPlacementStatus PLACED
+}
+detailed_placement
 
 # Trunk
 # The root buffer stays at the clk pin. The trunk runs from it down to a

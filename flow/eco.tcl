@@ -3,7 +3,6 @@
 
 source flow/common.tcl
 source flow/settings_backend.tcl
-source flow/clock_trunk.tcl
 set_thread_count $backend_threads
 set ::clock_tree_built 1
 load_stage_corners route
@@ -220,56 +219,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $upsized clock drivers resized for slew"
-
-# A driver already at the largest size gets a repeater of that size halfway
-# to each load over eco_clock_repeat_slew. The builder placed the first
-# buffers below one tap 700 to 1,000 um from it, and that net came out at
-# 296 ps at ss. The trunk's cells are not touched.
-set repeater_master sky130_fd_sc_hd__clkbuf_16
-set largest_drivers [list $repeater_master sky130_fd_sc_hd__sdlclkp_4]
-set dbu [$block getDbUnitsPerMicron]
-set macro_boxes [layout_macros $block]
-set far_loads {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        }
-    }
-    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] getName] ni $largest_drivers} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slew [get_property $pin slew_max]
-        if {$slew > $eco_clock_repeat_slew} {
-            lappend far_loads [list $iterm [lindex $drivers 0] $net $slew]
-        }
-    }
-}
-set repeaters 0
-foreach entry $far_loads {
-    lassign $entry iterm driver net slew
-    lassign [$driver getLocation] driver_x driver_y
-    set load [$iterm getInst]
-    lassign [$load getLocation] load_x load_y
-    lassign [clear_of_macros [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}] \
-        $macro_boxes $macro_halo] x y
-    set name eco_clock_repeater_[incr repeaters]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] $name]
-    set repeater_net [odb::dbNet_create $block ${name}_net]
-    $repeater_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $repeater_net
-    $iterm disconnect
-    $iterm connect $repeater_net
-    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $repeater setPlacementStatus PLACED
-    puts [format "eco: %s at %.1f ps, repeater %s at (%.0f, %.0f) um" [$load getName]/[[$iterm getMTerm] getName] \
-        [expr {$slew * 1000}] $name $x $y]
-}
-puts "eco: $repeaters clock repeaters"
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach {port value} $eco_case_ports {

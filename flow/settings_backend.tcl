@@ -34,20 +34,30 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # typical. A clkbuf_8 has half the input capacitance.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_max_slew 0.150
-# The builder's estimate of a trunk's slew ran up to 15% under the
-# extracted one, so the trunks aim at 210 ps against the SDC's 250 ps.
-set clock_trunk_slew 0.210
+# The builder's estimate of a tree net's slew ran up to 22% under the
+# extracted one (a clkbuf_16 driving 850 um of wire in a T), so the nets
+# above the leaves aim at 195 ps, which leaves the 240 ps that the tree is
+# built to against the SDC's 250 ps.
+set clock_trunk_slew 0.195
+# Receive clocks, whose root buffers the builder places
+set receive_clock_ports {rx0_clk rx1_clk}
 set clock_max_skew 0.200
 set clock_layers met3-met4
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
-# A gate whose registers span more than this (um) is copied, one copy for
-# each part of them, each part holding at least the least count of sinks
+# A gate whose registers span more than this (um, half-perimeter) is
+# copied, one copy for each part of them, each part holding at least the
+# least count of registers; parts are cut at a gap between registers wider
+# than clock_gate_gap (um), else at the median. Channel 1's ring RAM write
+# launch gate clocks 36 registers at the SRAM's data pins and 8 at its
+# address pins, 660 um away.
 set clock_gate_span 500.0
-set clock_gate_least 16
+set clock_gate_least 8
+set clock_gate_gap 100.0
 # Trunk of the core clock
 # Each region is fed through taps of clkbuf_16, one for every part of it
-# no wider than the tap span (um); a region with fewer sinks than the least
-# joins the nearest tap, and a gate over clock_gate_tap_sinks registers is
+# no wider than the tap span (um); a region whose sinks clock fewer
+# registers than the least (a gate counting the registers below it) joins
+# the nearest tap, and a gate over clock_gate_tap_sinks registers is
 # a tap of its own. Trunk buffers stand at most the spacing (um) apart.
 # Each trunk stage costs about 0.37 ns at ss whatever its load, so fewer
 # and longer stages make a shallower tree: at 650 um the mean register
@@ -87,7 +97,9 @@ set macro_clock_repeat 200.0
 set scan_enable_max_fanout 64
 
 # Timing repair
-set setup_margin 0.05
+# Setup is repaired to a margin above release 2.1's floor of +0.141 ns at
+# 8 ns at ss, which sign-off judges on its own extraction.
+set setup_margin 0.15
 set hold_margin 0.10
 set diode_cell sky130_fd_sc_hd__diode_2
 set tie_cell sky130_fd_sc_hd__conb_1
@@ -116,10 +128,6 @@ set eco_slew_margin 10
 # Clock pins slower than this (ns) at ss on the extracted wires get a
 # stronger driver
 set eco_clock_slew_aim 0.230
-# A clock pin slower than this (ns) whose driver is already the largest
-# gets a repeater. It sits closer to the SDC's 250 ps than the aim, since a
-# repeater adds a stage to every register below it.
-set eco_clock_repeat_slew 0.245
 set eco_cap_margin 10
 set eco_case_ports {scan_mode 0}
 # OpenROAD checks the antennas. A violating sink pin gets diodes for the
