@@ -95,3 +95,9 @@ reason = "the core side's view of the receive reset returns to the receive clock
 [[goal]]
 figure = "power_mw"
 max = 240
+
+# Setup at 8 ns at ss no worse than release 2.0's +0.141 ns (run r20), the
+# floor of release 2.1's plan.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.141
