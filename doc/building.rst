@@ -113,6 +113,11 @@ Targets
    * - ``make clock-tree``
      - each clock's insertion, spread and SRAM pins at ss, tt and ff on the
        final layout, and each region's mean against the clock's
+   * - ``make clock-tree-picture``
+     - a picture of the final layout's clock trees in build/, a line from
+       each clock driver to each load pin (trunk red, tap nets green, tree
+       blue, nets to registers grey, taps as squares), drawn by
+       scripts/clock_tree_dump.tcl and scripts/clock_tree_picture.py
    * - ``make wander-latency``, ``make test-wander-latency``
      - the wander path latency L at one beat per core cycle, at 10 and 8 ns,
        against the specification's 45 cycles; the second must fail with the

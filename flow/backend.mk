@@ -58,6 +58,15 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/gds_inputs.sha256 $(FINAL_DIR)/$(DESIGN
 	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
 	    --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
+# A picture of the clock trees: a line from each clock driver to each load
+# pin, trunk, tap, tree and leaf nets in their own colours
+.PHONY: clock-tree-picture
+clock-tree-picture: $(FINAL_DIR)/$(DESIGN).odb
+	LEFS="$(GDS_LEFS)" DEF=$(FINAL_DIR)/$(DESIGN).def OUT=$(FINAL_DIR)/clock_tree.txt \
+	    openroad -no_init -exit scripts/clock_tree_dump.tcl > $(FINAL_DIR)/clock_tree_dump.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/clock_tree_dump.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/clock_tree_picture.py --dump $(FINAL_DIR)/clock_tree.txt --out $(FINAL_DIR)/$(DESIGN)_clock_tree.png
+
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $< --layers $(LAYER_PROPERTIES) --width 800 --out $@
 
