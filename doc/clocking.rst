@@ -266,11 +266,14 @@ The span is the width plus the height of the box around a gate's
 registers on jse's final layout in run r22, over the gate and its layout
 copies (``make power-breakdown`` lists every gate).  No gate clocks more than 280 registers.  Each is placed beside the
 registers that it drives, and where placement spreads a gate's registers
-over more than 500 um in x or y (the farthest 5% at each end aside), the
-tree stage gives the gate one copy for each part of them, with the same
-clock, enable and test enable (77 copies on jse's final layout).  A part
-keeps at least 16 registers, so a few small groups still span more than
-1 mm.  The gate's own clock pin is reached earlier than its
+over more than 500 um in width plus height (the farthest 5% at each end
+aside), the tree stage gives the gate one copy for each part of them, with
+the same clock, enable and test enable (109 copies on jse's final layout
+and 36 on jse-single's).  A cut falls at the widest gap over 100 um between
+neighbouring registers that leaves at least 8 on each side, so that
+registers at two edges of an SRAM part where they lie apart, and otherwise
+at the median.  A part keeps at least 8 registers, so a few small groups
+still span more than 1 mm.  The gate's own clock pin is reached earlier than its
 registers, so its enable check sees a clock a few hundred picoseconds
 earlier than a register would.  Enables come from registers or shallow logic
 for that reason.  The response queue's entries, the channel status copies
@@ -337,7 +340,7 @@ difference in one direction.  Each SRAM pin is now driven by its port gate,
 which stands beside the macro, and the builder balances the gate's branch
 against the registers like any other gated branch, so the gate's own clock
 pin is reached earlier by the gate's delay.  On the final layout the 28 pins
-are 66 ps after the registers' mean at ss.
+are 87 ps after the registers' mean at ss (run r26).
 
 Distribution
 ~~~~~~~~~~~~
@@ -349,12 +352,16 @@ The tree is built in three steps.
    upper half), the upper arm (the rest of the upper half), the notch strip
    (the logic strip above the notch, left of x = 1,437 um) and the lower arm.
    Each region is cut into parts no wider than 700 um, and every part gets a
-   tap, a ``clkbuf_16`` at the middle of its sinks.  jse has nine taps: five
-   in the upper arm, two in the host corner and one each in the notch strip
-   and the lower arm.
+   tap, a ``clkbuf_16`` at the middle of its sinks.  A region whose sinks
+   clock fewer than 200 registers, a gate counting the registers below it,
+   would join the nearest tap instead.  jse has nine taps: five in the
+   upper arm, two in the host corner and one each in the notch strip and
+   the lower arm.
 2. Local trees.  The builder builds the tree below each tap on its own, gated
    branches included, with the leaves aimed at 150 ps and the upper levels
-   at 210 ps.  Below a tap a register is five to eight stages deep.
+   at 195 ps.  Each receive clock's root buffer, which the builder places,
+   then moves beside its pin, since the port's driver alone drives the wire
+   up to it.
 3. Trunk.  A ``clkbuf_8`` stays at the pin, and ``clkbuf_16`` buffers run
    from it down to a corridor at y = 1,595 um, midway between the notch's top
    and the second macro row, and along it at most 650 um apart.  A branch
@@ -364,13 +371,14 @@ The tree is built in three steps.
    within 0.04 to 0.11 ns of it.  Neighbouring taps on one trunk net share
    the delay that they all need, so that registers under different taps
    share most of their clock path.  jse's trunk, taps, branches and delay
-   buffers are 50 cells.
+   buffers are 47 cells.
 
 Each trunk or tree stage costs about 0.37 ns at ss whatever its load, so the
-insertion follows the stage count: the root, up to four trunk stages and a
-branch bring the farthest tap's input to about 2.2 ns, and its local tree
-(five stages, a gate and a leaf) adds about 3.1 ns (late, at ss, at the
-tree stage).  Taps nearer the root get up to five delay buffers each.
+insertion follows the stage count: the root, up to four trunk stages, a
+branch and the delay buffers bring the taps' inputs to 2.1 to 3.6 ns, and
+the local trees below them add 1.8 to 3.2 ns (late, at ss, at the tree
+stage), the deepest trees behind the fewest delay buffers.  Taps nearer the
+root get up to five delay buffers each.
 
 Registers on port paths must arrive within 3% of the period or 500 ps of
 the mean arrival at every corner, which is the sign-off rule for a block
@@ -393,7 +401,7 @@ and capture clock paths that the two do not share.  Inside a tap that part
 is a few stages, about 0.15 ns.  Between regions the paths split at the
 trunk, and a port path shares nothing with the mean arrival that its budget
 counts from, so both lose about a tenth of the insertion delay: about 0.5
-ns at 5.17 ns, against 0.6 ns on release 2.0's 6.07 ns tree.  The flow adds
+ns at 5.04 ns, against 0.6 ns on release 2.0's 6.07 ns tree.  The flow adds
 0.6 ns to the host budgets before the tree is built, so that placement sees
 what the derates will take.
 
@@ -401,16 +409,19 @@ Skew.  The regions' mean arrivals are set by the trunk, and the builder
 keeps each local tree's registers within 0.2 ns.  Sign-off holds the port
 registers within 3% of the period or 500 ps of the mean arrival, whichever
 is larger, so 500 ps at 8 ns.  The receive port registers sit in small trees
-of their own and stay within 0.07 ns of their means.
+of their own and stay within 0.08 ns of their means.
 
 Slew.  The constraints hold every pin of every clock tree to 250 ps at
 every corner and in both modes (``set_max_transition -clock_path 0.250``).
 On the extracted layout a clock pin's slew at ss is about 1.6 times its
 slew at typical, so sign-off's 150 ps at typical on register clock pins
 corresponds to about 240 ps at ss, rounded to 250 ps for the whole tree.
-The trunk and the local trees' upper levels are built to 210 ps and the
-register pins to 150 ps on the builder's estimate, which ran up to 15% under
-the extracted slew.  Slew repair leaves clock nets alone, so the ECO stage
+The tree is built to leave at least 10 ps of the limit at ss, 240 ps.  The
+trunk is spaced for it, and the local trees' upper levels are built to 195
+ps and the register pins to 150 ps on the builder's estimate, which ran up
+to 22% under the extracted slew on long nets.  Where placement spreads a
+gate's registers, the gate's copies (section "Clock gating") keep its tree
+short.  Slew repair leaves clock nets alone, so the ECO stage
 reads every tree cell's and gate's clock pin on the extracted wires and
 gives its driver the next size up where the pin is over 230 ps.  ``make
 check-clock-slew`` reads the slew at every tree pin (buffers, gates,
@@ -419,7 +430,7 @@ modes, one timer session a corner, and fails on any pin over the limit that
 each mode's SDC sets.
 
 As built, the trees give the following figures on the final layout of run
-r24 (``make clock-tree``: mean latency of each clock's register clock pins,
+r26 (``make clock-tree``: mean latency of each clock's register clock pins,
 their spread, and the SRAM clock pins against that mean).
 
 .. list-table::
@@ -434,32 +445,32 @@ their spread, and the SRAM clock pins against that mean).
    * - ``clk``
      - ss
      - 19,971
-     - 5.17
-     - 0.63
-     - +0.084
+     - 5.04
+     - 0.40
+     - +0.087
    * - ``clk``
      - tt
      - 19,971
-     - 2.85
-     - 0.37
-     - +0.041
+     - 2.78
+     - 0.23
+     - +0.033
    * - ``clk``
      - ff
      - 19,971
-     - 1.90
-     - 0.24
-     - +0.015
+     - 1.85
+     - 0.15
+     - +0.008
    * - ``rx0_clk``
      - ss
      - 499
-     - 2.51
-     - 0.06
+     - 2.59
+     - 0.13
      -
    * - ``rx1_clk``
      - ss
      - 499
-     - 2.57
-     - 0.06
+     - 2.37
+     - 0.07
      -
 
 .. list-table:: Each region's mean arrival against the clock's mean (ns)
@@ -471,39 +482,35 @@ their spread, and the SRAM clock pins against that mean).
      - tt
      - ff
    * - host corner
-     - 4,622
-     - -0.031
-     - -0.019
-     - -0.000
+     - 4,623
+     - +0.020
+     - +0.009
+     - +0.016
    * - upper arm
-     - 10,498
-     - -0.012
-     - -0.008
-     - -0.010
+     - 10,501
+     - -0.004
+     - -0.001
+     - -0.003
    * - notch strip
-     - 3,229
-     - -0.042
-     - -0.020
-     - -0.011
+     - 3,227
+     - -0.065
+     - -0.028
+     - -0.017
    * - lower arm
-     - 1,622
-     - +0.254
-     - +0.144
-     - +0.084
+     - 1,620
+     - +0.097
+     - +0.038
+     - +0.011
 
 Release 2.0's tree was 6.07 ns deep at ss.  The plan's aim of 4.5 ns is not
-reached: it would take two stages fewer on the farthest path.  The lower
-arm ends 254 ps after the mean at ss, against the 100 ps aim.  Its 173
-gates and registers are fewer than a tap of its own needs
-(``clock_tap_least``), so they join the upper arm's fourth tap, and the
-builder placed that tap's first two buffers 700 and 1,000 um from it, in
-the lower arm.  The ECO stage puts a repeater halfway along each of those
-two wires, which brings them under the slew limit but adds a stage in
-front of the lower arm.  The worst ``clk`` tree pin is at 243.8 ps at ss
-(a leaf below the ring RAM gate of channel 1), and the ``rx0_clk`` root's
-input, which the port drives, is at 207.9 ps.  Port budgets count from
-the mean arrival, so the chip must allow for the insertion delay where it
-times a path across the block's boundary.
+reached: it would take about two stages fewer on the farthest path.  Every
+region lies within 0.1 ns of the mean at every corner.  The worst clock
+tree pin is at 217.7 ps at ss (``clock_trunk_4``'s input), and the
+receive roots' inputs, which the ports drive, at 202.7 ps (``rx0_clk``) and
+204.0 ps (``rx1_clk``); jse-single's worst is 232.0 ps, a pin of its
+``rx0_clk`` tree.  Port budgets count from the mean arrival, so the chip
+must allow for the insertion delay where it times a path across the
+block's boundary.
 
 Single-channel derivative
 -------------------------
@@ -554,11 +561,13 @@ asynchronous reset, so that ``scan_out`` is known after reset in ``func``,
 and such a chain takes one from the nearest core chain that has one to
 spare.  The core chains therefore differ in length by a few flops.
 
-The trees are built as for the two-channel block.  The derivative's notch
-strip holds only 49 registers, which join the nearest tap.  On the derivative's
-final layout in run r24 the insertion delay at ss is 4.74 to 5.10 ns on
-``clk``, 4.88 ns on average, and 3.37 to 3.45 ns on ``rx0_clk`` (``make
-CONFIG=single clock-tree``), shorter than the two-channel block's because
-the die is smaller.  Every region's mean is within 75 ps of the clock's at
-ss.  The worst ``clk`` tree pin is at 219.6 ps at ss, and the ``rx0_clk``
-root's input, which the port drives, at 204.8 ps.
+The trees are built as for the two-channel block, with five taps: three in
+the upper arm and one each in the host corner and the lower arm.  The
+derivative's notch strip holds only 49 registers, which join the nearest
+tap.  On the derivative's final layout in run r26 the insertion delay at ss
+is 4.10 to 4.36 ns on ``clk``, 4.23 ns on average, and 3.56 to 3.70 ns on
+``rx0_clk`` (``make CONFIG=single clock-tree``); ``clk``'s is shorter than
+the two-channel block's because the die is smaller.  Every region's mean is
+within 65 ps of the clock's at ss.  The worst ``clk`` tree pin is at 225.6
+ps at ss, the worst ``rx0_clk`` pin at 232.0 ps, and the ``rx0_clk`` root's
+input, which the port drives, at 204.8 ps.

@@ -708,9 +708,7 @@ the power work run r22.
        with delay buffers until every tap's mean register arrival is within
        0.04 to 0.11 ns of the latest tap's (clocks and resets, "Clock
        tree").
-     - ``make clock-tree`` on the final layout of run r24: the host corner,
-       upper arm and notch strip within 42 ps of the clock's mean at ss, tt
-       and ff; the lower arm +254 ps at ss, +144 ps at tt, +84 ps at ff,
-       its sinks hanging on an upper arm tap behind two ECO repeaters (+103
-       ps at ss in run r22); sign-off's port skew
-     - fixed, with the lower arm 154 ps outside the 100 ps aim at ss (open)
+     - ``make clock-tree`` on the final layout of run r26: every region
+       within 97 ps of the clock's mean at ss (the lower arm +97 ps, with a
+       tap of its own) and within 38 ps at tt and ff; sign-off's port skew
+     - fixed

@@ -385,6 +385,11 @@ configuration and average commands (run r24):
 The interface, sections "Raster lock and tags" and "Averages", gives the
 behaviour.  The same three faults are in releases 1.0 to 2.0.
 
+The layout of run r26 gives the lower arm a tap of its own, copies clock
+gates whose registers lie in clusters apart, and puts each receive clock's
+root buffer beside its pin (the Charmeuse-JSE clocks and resets, sections
+"Clock gating" and "Distribution").
+
 Open items
 ----------
 
@@ -395,17 +400,15 @@ configurations named ("all" means releases 1.0 to 2.0).  The
 Charmeuse-JSE design review gives W8 and G1 to G4 in full, and the runs'
 records give the figures.
 
-* Main (release 2.1's power work and the three repairs, run r24) is not
-  released: ``--release``, the hand-off views and the abutment trials on
-  its layouts are the next step.  Its targets that are not met: the mean
-  ``clk`` insertion is 5.17 ns at ss against the plan's 4.5 ns (the
-  farthest path has 14 stages at about 0.37 ns each, and 4.5 ns would take
-  two fewer); the lower arm's mean arrival is 254 ps after the clock's at
-  ss against the 100 ps aim, because its sinks fall under the size of a tap
-  of their own and hang on an upper arm tap, behind two ECO repeaters (the
-  Charmeuse-JSE clocks and resets, section "Budget at 8 ns").  jse-fast's
-  setup margin at 8 ns fell from +0.197 ns (run r22) to +0.017 ns on the
-  channel 1 spectrum datapath below that tap.
+* Main (release 2.1's power work and the three repairs, runs r24 to r27)
+  is not released: ``--release``, the hand-off views and the abutment
+  trials on its layouts are the next step.  Its target that is not met: the
+  mean ``clk`` insertion is 5.04 ns at ss against the plan's 4.5 ns
+  (registers sit 14 to 20 tree cells deep at about 0.37 ns a stage, and 4.5
+  ns would take about two stages fewer; the Charmeuse-JSE clocks and
+  resets, section "Budget at 8 ns").  Release 2.1's setup floor at 8 ns
+  (+0.141 ns at ss, a goal of jse-fast's sign-off) and the tree's 240 ps at
+  ss are met: +0.205 ns and 217.7 ps (jse-single 232.0 ps) in run r27.
 * Free registers (main): the response queue's entries (about 1.9 mW at 8
   ns) stay free because gated, they left three gated clock signals unproven
   by ``make check-host-equivalence``; about 2,900 registers that load in
@@ -438,8 +441,9 @@ records give the figures.
   release 2.0's line (run r20), a minute over the 30-minute aim.  On main
   (f647483) it took 42 min 23 s from a fresh clone beside the fresh clone's
   ``make signoff`` (run r23), with the unit equivalence proof (about 2.5
-  min), the SRAM wrapper proofs and testbench added, and 58 min 54 s so at
-  0b21fa0 (run r25); it was not timed alone.
+  min), the SRAM wrapper proofs and testbench added, 58 min 54 s so at
+  0b21fa0 (run r25) and 50 min 14 s at de7a965 (run r27); it was not timed
+  alone.
   Its steps run one after another, jse's layout flow at full size to the
   final database among them; how the time splits between them was not
   measured.
@@ -487,8 +491,8 @@ records give the figures.
 * Compare points settled by random simulation: sign-off's RTL-to-netlist
   check settles about 520 of its compare points in jse by 20,000 random
   cycles rather than by proof (517 of 63,463 in r18, 520 of 20,907
-  registers in r19; 839 of 63,779 on main in r25), and about 260 in
-  jse-single (258 of 32,700 in r25).  The project's own
+  registers in r19; 839 of 63,779 on main in r25, 521 in r27), and about
+  260 in jse-single (258 of 32,700 in r25, 257 in r27).  The project's own
   equivalence check proves each final netlist equal to its RTL.
 * SRAM estimates (all): the SRAMs have typical views only, so their
   timing and power are estimates, and sign-off counts each SRAM at its

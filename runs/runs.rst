@@ -261,3 +261,21 @@ and what followed.
      - 0
      - 0 router, KLayout pass
      - L 5.727, 5.727, 2.886
+   * - r26 the lower arm's own tap, the tree's slew and setup margins (working build)
+     - 70e18ca, de7a965
+     - five layouts from the clock tree stage: tap rule by registers, gate copies by cluster, 195 ps aim above the leaves, receive roots at their pins, setup repair to 0.15 ns; ECO repeaters out of the build; own clock slew 217.7 ps (jse), 232.0 (jse-single); all three levels' layout checks with --record, own checks of both layouts pass
+     - +0.205 (jse-fast, 8 ns), +1.321 (jse), +0.905
+     - 0
+     - +0.082, +0.082, +0.114
+     - 0
+     - 0 router (KLayout left to r27)
+     - L 5.727, 5.727, 2.886
+   * - r27 the clock tree's layout, fresh clone; CI
+     - de7a965
+     - make signoff: jse, jse-fast and jse-single SIGNOFF PASS (30 checks each, record passed, jse-fast's setup goal passed), final DEFs equal r26's, own checks of both layouts pass, exit 0 in 6,690 s; CI passed in 50 min 14 s beside it
+     - +0.205 (jse-fast, 8 ns), +1.321 (jse), +0.905
+     - 0
+     - +0.082, +0.082, +0.114
+     - 0
+     - 0 router, KLayout pass
+     - L 5.727, 5.727, 2.886
