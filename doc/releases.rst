@@ -409,6 +409,14 @@ records give the figures.
   resets, section "Budget at 8 ns").  Release 2.1's setup floor at 8 ns
   (+0.141 ns at ss, a goal of jse-fast's sign-off) and the tree's 240 ps at
   ss are met: +0.205 ns and 217.7 ps (jse-single 232.0 ps) in run r27.
+* Margins of main's layout (run r26): jse-fast's setup floor is met by 64
+  ps and jse-single's worst clock pin is 8 ps inside the 240 ps aim.  Over
+  the four layouts of run r26 that repaired setup to 0.15 ns, the worst
+  setup path at 8 ns moved between channel 1's spectrum datapath and the
+  host ports, and its slack between +0.144 and +0.334 ns, so a change
+  anywhere in the layout can take it under the floor; sign-off's goal then
+  fails.  The tree's aim of 195 ps rests on the builder's estimate running
+  up to 22% under the extracted slew on this layout's long nets.
 * Free registers (main): the response queue's entries (about 1.9 mW at 8
   ns) stay free because gated, they left three gated clock signals unproven
   by ``make check-host-equivalence``; about 2,900 registers that load in

@@ -80,6 +80,7 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 
 - Main is not released: `--release`, its hand-off views and abutment trials are the next step.
 - Clock insertion 5.04 ns at ss against the plan's 4.5 ns (6.07 in release 2.0): registers sit 14 to 20 tree cells deep at about 0.37 ns a stage, and 4.5 ns would take about two stages fewer.
+- Thin margins: jse-fast's setup floor is met by 64 ps, and jse-single's worst clock pin is 8 ps inside the 240 ps aim; over run r26's layouts the setup slack at 8 ns moved between +0.144 and +0.334 ns.
 - The response queue's entries and about 2,900 registers that load in every cycle stay free.
 - The timing models and sign-off time gate inputs that carry one signal one by one; the layout tool, timing them as switching together, finds `host_in_valid`'s hold path 85 ps faster at ss.
 - The response queue's slice rests on its unit testbench and the locked bench, without a proof against release 1.1's queue.
