@@ -450,8 +450,8 @@ records give the figures.
   (f647483) it took 42 min 23 s from a fresh clone beside the fresh clone's
   ``make signoff`` (run r23), with the unit equivalence proof (about 2.5
   min), the SRAM wrapper proofs and testbench added, 58 min 54 s so at
-  0b21fa0 (run r25) and 50 min 14 s at de7a965 (run r27); it was not timed
-  alone.
+  0b21fa0 (run r25) and 50 min 14 s at de7a965 (run r27), and 49 min 41 s
+  alone on the machine from a fresh clone of ad2261d.
   Its steps run one after another, jse's layout flow at full size to the
   final database among them; how the time splits between them was not
   measured.

@@ -106,5 +106,7 @@ CI
 
 ``.ci/run`` from a fresh clone of de7a965 with an empty HOME passed (exit
 0) in 50 min 14 s, beside the ``make signoff`` above, against the
-30-minute aim; it was not timed alone.  The wander path latency was 31
-cycles in every case at 13.468 and 10 ns.
+30-minute aim.  The wander path latency was 31 cycles in every case at
+13.468 and 10 ns.  Run alone on the machine afterwards from a fresh clone
+of ad2261d (documents and records on top of de7a965, and the clock tree
+picture's make target), ``.ci/run`` passed in 49 min 41 s.

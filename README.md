@@ -88,7 +88,7 @@ Open (each with its reason in the Charmeuse-JSE releases, section "Open items"):
 - Model and bench gaps: events while beats flow, STATUS F and V, saturation, a full response buffer.
 - Surviving mutants: three a level of the earlier kind, and in jse and jse-fast a bypass data bit of the accumulator RAM's wrapper, caught by the SRAM wrapper unit testbench; jse-single's mutant 96 (release 2.0's 98) is caught by the host unit testbench, and its two survivors on gate enables (29, 111) by no test. About 520 (jse) and 260 (jse-single) of sign-off's compare points settled by random simulation; the own check proves each final netlist.
 - SRAM timing and power are estimates; the PHY black box has no supplies; the abutment trial runs no merged DRC, LVS or timing.
-- CI took 50 minutes from a fresh clone of main beside a whole `make signoff` (run r27; 59 minutes so in run r25, 31 minutes alone in run r20), over its 30-minute aim.
+- CI took 50 minutes from a fresh clone of main, both beside a whole `make signoff` (run r27) and alone (ad2261d, 49 min 41 s), over its 30-minute aim (31 minutes alone in run r20).
 
 ## Building and testing
 
